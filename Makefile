@@ -148,7 +148,7 @@ early: $(FLOW_BUILD)/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/placed.def -j $(SIGNOFF_JOBS) --out build/signoff/early
 
 # the test command of continuous integration
-ci: model-test function place check-design check-design-test check-placed check-placed-test eqcheck eqcheck-test \
+ci: model-test function place check-design check-design-test check-placed check-placed-test check-equivalence check-equivalence-test \
   check-mux check-mux-test check-xreset check-xreset-test check-scan check-scan-test check-slvt check-slvt-test early
 
 # the small picture of the README, from the placed layout, or the routed one with LAYOUT=final
@@ -247,7 +247,7 @@ route: $(RESULTS)/5_3_fillcell.odb
 
 # the layout for sign-off: DEF, GDS and netlist of the final database
 FINAL := $(FLOW_BUILD)/final
-final: $(FINAL)/$(TOP).def $(FINAL)/$(TOP).gds $(FINAL)/$(TOP).v
+final: $(FINAL)/$(TOP).def $(FINAL)/$(TOP).gds $(FINAL)/$(TOP).v $(FINAL)/$(TOP).spef
 
 $(FINAL)/$(TOP).def: $(RESULTS)/6_1_fill.odb
 	@mkdir -p $(@D)
@@ -257,6 +257,22 @@ $(FINAL)/$(TOP).v: $(RESULTS)/6_1_fill.odb
 	@mkdir -p $(@D)
 	cp $(RESULTS)/6_final.v $@
 
+# parasitics that the final report extracted with the platform's rules
+$(FINAL)/$(TOP).spef: $(RESULTS)/6_1_fill.odb
+	@mkdir -p $(@D)
+	cp $(RESULTS)/6_final.spef $@
+
+# congestion picture of the global route: guide demand per gcell and the
+# gcells that the router reported over capacity
+.PHONY: congestion
+$(FLOW_BUILD)/grt.def: $(RESULTS)/5_1_grt.odb
+	$(call write_def,$<,$@)
+
+congestion: $(FLOW_BUILD)/grt.def flow/congestion_map.py
+	python3 flow/congestion_map.py --guides $(RESULTS)/route.guide --def $< \
+	  --report $(REPORTS)/congestion.rpt --macro-lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+	  --out doc/images/congestion.png
+
 # the stock merge streams from the final DEF beside its own layer map
 $(FINAL)/$(TOP).gds: $(RESULTS)/6_1_fill.odb
 	@mkdir -p $(@D)
@@ -264,10 +280,14 @@ $(FINAL)/$(TOP).gds: $(RESULTS)/6_1_fill.odb
 	cp $(RESULTS)/6_final.gds $@
 
 # insertion and skew from the source gates in both functional modes
-CHECK_CLOCK = CHECK_LIBS="$(SYNTH_LIBS)" CHECK_DB=$(RESULTS)/4_cts.odb CHECK_PARASITICS=placement \
+# CLOCK_FROM=final reads the routed database with its extracted parasitics
+CLOCK_FROM := cts
+CHECK_CLOCK_DB = $(if $(filter final,$(CLOCK_FROM)),$(RESULTS)/6_final.odb,$(RESULTS)/4_cts.odb)
+CHECK_CLOCK = CHECK_LIBS="$(SYNTH_LIBS)" CHECK_DB=$(CHECK_CLOCK_DB) CHECK_PARASITICS=placement \
+  $(if $(filter final,$(CLOCK_FROM)),CHECK_SPEF=$(FINAL)/$(TOP).spef) \
   $(layout_script) flow/check_clock.tcl
 
-check-clock: $(RESULTS)/4_1_cts.odb
+check-clock: $(RESULTS)/4_1_cts.odb $(if $(filter final,$(CLOCK_FROM)),$(FINAL)/$(TOP).spef)
 	@failed=; for mode in full economy; do \
 	  log=$(FLOW_BUILD)/check_clock_$$mode.log; \
 	  CHECK_MODE=$$mode CHECK_REPORT=$(FLOW_BUILD)/check_clock_$$mode.txt $(CHECK_CLOCK) > $$log 2>&1 || failed=1; \
@@ -285,11 +305,11 @@ check-clock-test: $(RESULTS)/4_1_cts.odb
 	echo "check-clock fails on a delayed leaf, as it must"
 
 # the placed netlist against the RTL, by way of the synthesized netlist
-.PHONY: eqcheck eqcheck-test
-eqcheck: equivalence-synth equivalence-placed
+.PHONY: check-equivalence check-equivalence-test
+check-equivalence: equivalence-synth equivalence-placed
 
 # a copy of the placed netlist with one gate changed must fail
-eqcheck-test: equivalence-fault
+check-equivalence-test: equivalence-fault
 
 .PHONY: check-slvt check-slvt-test
 check-slvt: $(CHECKS)/placed.v
@@ -329,3 +349,63 @@ check-scan-test: $(CHECKS)/placed.v $(CHECKS)/models.v
 	@grep -E "FAIL|shift" $(CHECKS)/scan_fault/check.log
 	@grep -q "FAIL pattern lost" $(CHECKS)/scan_fault/check.log
 	@echo "check-scan fails on a flip-flop out of shift, as it must"
+
+# standard-cell idle power against full load, from the workload and idle runs
+# of the top-level bench on the final netlist, at SS (judged) and TT
+POWER := build/power
+empty :=
+space := $(empty) $(empty)
+comma := ,
+# Verilator builds the final netlist on cell models written from Liberty (two-state);
+# tools/README.rst says why these runs use Verilator
+SIMULATOR_BUILD = verilator --binary --timing --trace-saif --trace-underscore --x-initial unique \
+  -Wno-fatal -Wno-lint -Wno-style --top-module power_top -j $(THREADS) --build-jobs $(THREADS) \
+  --timescale 1ps/1fs -MAKEFLAGS "OPT_SLOW=-O0" -o power_sim
+POWER_LIBS = $(foreach vt,RVT LVT SLVT,\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
+  $(LIB_DIR)/fakeram_256x128.lib
+POWER_BENCH := tb/ncp_rx_port_check.sv tb/ncp_rx_tb.sv tests/power/power_top.sv
+POWER_SIM = $(CURDIR)/$(POWER)/sim/obj_dir/power_sim
+POWER_RUN = $(POWER_SIM) +test=$(1) +period_ns=0.8138 +saif=$(2) +verilator+seed+1 +verilator+rand+reset+2
+
+.PHONY: idle-power idle-power-test
+$(POWER)/cells.v: $(FINAL)/$(TOP).v tests/gate/liberty_models.py
+	@mkdir -p $(@D)
+	python3 tests/gate/liberty_models.py --netlist $< $(foreach lib,$(call POWER_LIBS,SS),--lib $(lib)) \
+	  --skip fakeram_256x128 --out $@
+
+$(POWER)/sim/obj_dir/power_sim: $(FINAL)/$(TOP).v $(POWER)/cells.v tb/models/fakeram_256x128.v $(POWER_BENCH) $(RTL_HEADERS)
+	@mkdir -p $(POWER)/sim
+	@if $(unchanged); then echo "power simulation build: inputs unchanged"; touch $@; else \
+	  printf '%s\n' $(abspath $(filter %.v %.sv,$^)) > $(POWER)/sim/files.f && \
+	  cd $(POWER)/sim && $(SIMULATOR_BUILD) -I$(CURDIR)/$(RTL_INCLUDE) -I$(CURDIR)/tb -f files.f \
+	    > build.log 2>&1 || { tail -20 build.log; exit 1; }; \
+	  cd $(CURDIR) && $(remember); fi
+
+$(POWER)/%.saif: $(POWER)/sim/obj_dir/power_sim tests/cases/%/stim.hex
+	@if $(unchanged); then echo "$*: inputs unchanged"; touch $@; else \
+	  $(call POWER_RUN,$*,$@) > $(POWER)/$*.log 2>&1; status=$$?; \
+	  grep -E "BENCH|FIGURE cycles" $(POWER)/$*.log; \
+	  test $$status = 0 && grep -q "BENCH PASS" $(POWER)/$*.log || { echo "$* run failed"; rm -f $@; exit 1; }; \
+	  $(remember); fi
+
+IDLE_POWER = python3 tests/power/idle_power.py --netlist $(FINAL)/$(TOP).v --spef $(FINAL)/$(TOP).spef \
+  --sdc constraints/full.sdc --scope power_top/u_tb/dut \
+  --corner SS=$(subst $(space),$(comma),$(strip $(call POWER_LIBS,SS))) \
+  --corner TT=$(subst $(space),$(comma),$(strip $(call POWER_LIBS,TT)))
+
+idle-power: $(POWER)/workload.saif $(POWER)/idle.saif $(FINAL)/$(TOP).spef
+	@$(IDLE_POWER) --workload $(POWER)/workload.saif --idle $(POWER)/idle.saif --out $(POWER)/report
+
+# the workload's activity given as the idle run's must fail the limit
+idle-power-test: $(POWER)/workload.saif $(FINAL)/$(TOP).spef
+	@if $(IDLE_POWER) --workload $(POWER)/workload.saif --idle $(POWER)/workload.saif \
+	  --out $(POWER)/fault > $(POWER)/fault.log 2>&1; then \
+	  echo "idle-power passed with full load as idle"; exit 1; fi
+	@grep -E "^idle over|^FAIL" $(POWER)/fault.log
+	@grep -q "^FAIL SS: idle is 100.0% of full load" $(POWER)/fault.log
+	@echo "idle-power fails with full load as idle, as it must"

@@ -106,7 +106,12 @@ read_sdc [dict get $modes $mode sdc]
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
-estimate_parasitics -$::env(CHECK_PARASITICS)
+if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+  # the routed database with its extracted parasitics
+  read_spef $::env(CHECK_SPEF)
+} else {
+  estimate_parasitics -$::env(CHECK_PARASITICS)
+}
 
 lassign [walk_tree $source_inst] sinks passed
 puts "mode $mode: clock $clock, [llength $sinks] sinks behind $source_name, $passed clock cells passed"

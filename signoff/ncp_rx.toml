@@ -1,5 +1,7 @@
 include = "signoff/ncp_rx.limits.toml"
 design = "design.json"
+# a large die: the drawing check alone takes hours, so every tool gets three times its time-out
+patience = 3
 
 [files]
 synth = "build/flow/synth/ncp_rx.v"
