@@ -62,7 +62,7 @@ the project's own checks of the targets that sign-off does not measure.
      - Workload and idle run at the real rate. The throughput run measures
        throughput only.
      - idle-power script at SS and TT on the workload and idle runs
-     - open: the idle-power script is not written yet; it needs the routed netlist
+     - run and failed (run 14): ``make idle-power`` on the final netlist, both runs at the real rate, gives idle at 88.9% of full load at SS and 88.6% at TT; the script fails on the workload's activity given as idle
    * - R6
      - high
      - One word of prefetch against a four-cycle read stretches the 3,840
@@ -118,7 +118,7 @@ the project's own checks of the targets that sign-off does not measure.
      - A limit on engine cycles per symbol is derived from the target (at most
        about 900), and configuration registers are clocked only on writes.
      - idle-power script at SS, engine cycles in the status beats
-     - open: the idle-power script is not written yet; status beats report the decoder iterations
+     - failed (run 14): idle is 88.9% of full load at SS; the decoder engine takes only 0.3 mW, and the miss comes from units clocked in every cycle (PLC gather 4.6 mW, pointer queue, buffer write registers, configuration registers), which this row's mitigation did not reach
    * - R13
      - medium
      - ``test_mode`` held by case analysis makes its maximum delay match

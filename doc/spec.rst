@@ -860,6 +860,18 @@ per cycle falls with the cycle count. The iteration limit bounds only the
 failing case, which the idle workload does not contain. Configuration
 registers are clocked only on configuration writes, so they add nothing to A.
 
+The first measurement (run 14, ``make idle-power`` on the final netlist)
+departs from this budget: idle is 88.9% of full load at SS. The decoder
+engine takes 0.3 mW in both runs, so D is not what decides the ratio. A is
+far larger than planned, because the RTL clocks the PLC gather's storage
+(4,103 flip-flops, 4.6 mW), the pointer queue, the buffer banks' write
+registers, the writer, the bank select and the 340 configuration registers
+from the always-on branch of ``clk_rx`` in every cycle. E_load, on the other
+hand, is about 1.8 mW, smaller than the cell-cycle estimate above, since the
+extractor's 3,840 cycles are gated tightly. With that E_load the target
+needs the whole idle power, L + C + A + E_dec, below 0.176 x 1.8 = 0.32 mW at
+SS, against 0.35 mW of standard-cell leakage alone.
+
 Power and workloads
 -------------------
 
@@ -966,14 +978,16 @@ The macros take 12 x 1,404.5 = 16,854 um2. The first estimate, a core of
 standard cells, about 0.15 um2 for each of 50,000 cells. The core is derived
 again from every synthesis.
 
-The netlist at the clock-tree runs (run 09) has 89,704 cells, which take
-15,788 um2 with every flip-flop counted as its scan cell (the swap adds
-1,740 um2 of that). With the macros that is 32,642 um2, so the core is
-32,642 / 0.53 = 61,588 um2, 217.7 um wide by 283.0 um tall at the exact
-ratio. Rounded to whole rows it is 217.7 um x 283.5 um (ratio 1.302, 52.9%
-utilization), inside a die of 219.9 um x 285.7 um (62,815 um2) with 1.08 um
-between core and die edge. The corridor is 115.5 um and each macro channel
-19.6 um.
+The netlist at RTL freeze (run 14, synthesized from the frozen RTL) has
+91,465 standard cells, which take 15,911.5 um2 with every flip-flop counted as
+its scan cell (the swap adds 1,739.8 um2 of that). With the macros that is
+15,911.5 + 16,853.8 = 32,765.3 um2, so the core is 32,765.3 / 0.53 =
+61,821 um2, 218.1 um wide by 283.5 um tall at the exact ratio. Rounded to
+whole rows and sites it is 218.16 um x 284.04 um (ratio 1.302, 52.9%
+utilization), inside a die of 220.32 um x 286.20 um (63,056 um2) with 1.08 um
+between core and die edge. The corridor is 116.0 um and each macro channel
+19.6 um. The floorplan step prints these figures into its own report, and
+derives them again from every synthesis.
 
 The SRAMs stand upright (84 um tall) in two rows. The north row holds banks 0
 to 5 and the south row banks 6 and 7 at the west with the four bit-loading

@@ -21,6 +21,7 @@ Run   Stage reached      Commit     WNS (ps)  TNS (ns)   Hold      Overflow  DRC
 11    final database     ca0a415    +36.7     0          +6.8      147       0    89,716   `11_detailed_route.rst`
 12    sign-off (part)    9cb2c82    +42.3     0          +6.9      --        0    89,716   `12_signoff.rst`
 13    final database     3ce1bb9    +32.7     0          --        --        0    91,477   `13_rebuild.rst`
+14    whole sign-off     43baffd    +37.2     0          +8.2      224       0    91,477   `14_whole_signoff.rst`
 ====  =================  =========  ========  =========  ========  ========  ===  =======  ==============================
 
 Cells are those of the synthesized netlist, SRAMs included. A commit with a

@@ -11,51 +11,89 @@ macros.
 
 <img src="doc/images/layout.png" width="300" alt="routed layout">
 
-The picture is the routed layout of run 11 (`make picture LAYOUT=final`):
+The picture is the routed layout of run 14 (`make picture LAYOUT=final`):
 buffer banks 0 to 5 along the north edge, banks 6 and 7 and the four
 bit-loading tables along the south edge, logic and the clock trunk in the
 corridor between them.
 
+<img src="doc/images/congestion.png" width="300" alt="global-route congestion">
+
+The congestion picture is the global route of run 14 (`make congestion`):
+router guide demand over the nominal tracks of M2 to M7 (blue low, red at
+capacity), SRAM outlines in white, and in magenta the gcells that the router
+reported over capacity. They sit at the west edge of bank 1, where the buffer
+read select gathers the banks' words; the red column below them is the read
+data of bank 7 climbing from the south row. Detailed routing cleared them.
+
 ## Status
 
-The design is **not signed off**. It is routed at the specification's clock
-with scan in all three modes, and every sign-off check that has run on the
-routed layout passes, but no whole sign-off run has finished: the drawing
-check, gate simulation, mutants on the routed netlist, goals and record have
-not reported on a routed layout (run 12). The function checks pass on the
-RTL in CI. The standard-cell idle-power target has no measurement yet. The
-list of open items, `signoff/pending`, holds only the idle-power target: every
-sign-off item that failed in the last runs was fixed and checked again (runs
-12 and 13).
+The design is **not signed off**. One layout, routed at the specification's
+clock with scan, carries all three modes, and the whole sign-off run on it
+passed every check of the design in every mode at SS, TT and FF (run 14): 28
+checks passed, 5 were not applicable, and the only failure was the record
+check, because `runs/signoff.csv` did not exist yet. The figures of that run
+are in the table below.
 
-The RTL is not frozen yet.
+The specification's idle-power target is **missed**: the project's
+idle-power check measures standard-cell idle power at 88.9% of full load at
+SS, against at most 15% (run 14). Registers that the RTL clocks in every cycle
+(the PLC gather's 4,103 flip-flops alone take 4.6 mW of 14.2 mW) make up
+nearly all of it. This is the one row of `signoff/pending`.
+
+**RTL freeze** is declared at commit `3ce1bb9`, the RTL of runs 13 and 14.
+From here an RTL change needs a reason from a report, a review or a failing
+test, and names it in its commit and in `runs/`. The idle-power report of run
+14 is such a reason for the clock gating that it calls for (runs/14), which
+is not made yet. At freeze the netlist has 91,465 standard cells and twelve
+SRAMs; the 53% utilization and the 1.3:1 outline give a core of 218.16 um x
+284.04 um inside a die of 220.32 um x 286.20 um (63,056 um2), derived in the
+specification's section on the floorplan.
 
 | Target (specification) | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Setup, full rate, SS | slack >= 0 | +37.2 ps (sign-off slack check on the rebuilt layout) | runs/13 | met |
-| Setup, economy, SS | slack >= 0 | +430.7 ps | runs/13 | met |
-| Setup, shift, SS | slack >= 0 | +281.4 ps | runs/13 | met |
-| Hold, all modes, SS and FF | slack >= 0 | +8.2 ps at FF, +26.2 ps at SS | runs/13 | met |
-| Clock skew, full and economy | <= 80 ps | 52.9 ps at global route, 38.5 ps after the tree | runs/09 | met |
-| Insertion delay from the mux inputs | <= 350 ps | 337.2 ps at global route, 309.2 ps after the tree | runs/09 | met, 13 ps of margin |
+| Setup, full rate, SS | slack >= 0 | +37.2 ps (whole sign-off run) | runs/14 | met |
+| Setup, economy, SS | slack >= 0 | +430.7 ps | runs/14 | met |
+| Setup, shift, SS | slack >= 0 | +281.4 ps | runs/14 | met |
+| Hold, all modes, SS, TT and FF | slack >= 0 | +8.2 ps at FF, +16.6 ps at TT, +26.2 ps at SS | runs/14 | met |
+| Clock skew, full and economy | <= 80 ps | 44.1 ps late and 35.9 ps early of the mean on the routed layout (`make check-clock CLOCK_FROM=final`); sign-off's skew 36.9 ps | runs/14 | met |
+| Insertion delay from the mux inputs | <= 350 ps | 308.0 ps on the routed layout with extracted parasitics (`make check-clock CLOCK_FROM=final`) | runs/14 | met |
 | SLVT share of cells | <= 28% | 0.0% of 100,976 placed cells (`make check-slvt`) | commit 77ebfcd | met |
-| Standard-cell idle power against full load | <= 15% | not measured: no script yet | -- | open |
-| Static IR drop per rail | <= 3% | 1.1% on VDD, 1.0% on VSS (6.8 and 6.4 mV) | runs/12 | met |
+| Standard-cell idle power against full load | <= 15% at SS | 88.9% at SS, 88.6% at TT (`make idle-power`) | runs/14 | **missed** |
+| Static IR drop per rail | <= 3% | 1.1% (7.0 mV), sign-off's ir check | runs/14 | met |
 | Narrowest clk_rx pulse over 20 switches | >= 406.9 ps | 406.9 ps on the RTL and the placed netlist (`make check-mux`) | commit 3d237df | met |
 | Switch time | <= 14.6 ns | 12.6 ns on the RTL and the placed netlist (`make check-mux`) | commit 3d237df | met |
-| Pointers of a symbol after its last subcarrier | <= 5,000 cycles | 1,357 (bench, workload) | runs/10 | met on RTL |
-| Extraction of an 8K symbol x lanes | <= 7,680 | 5,467 x 1 (bench, throughput) | runs/10 | met on RTL |
-| Synthesized cells | <= 150,000 (1.5 x 100,000) | 91,477 at one lane | runs/13 | met |
+| Pointers of a symbol after its last subcarrier | <= 5,000 cycles | 1,357 (bench, workload; sign-off's goals) | runs/14 | met |
+| Extraction of an 8K symbol x lanes | <= 7,680 | 5,467 x 1 (bench, throughput; sign-off's goals) | runs/14 | met |
+| Synthesized cells | <= 150,000 (1.5 x 100,000) | 91,477 at one lane, SRAMs included | runs/14 | met |
 | Planned size | about 50,000 | 91,477 | runs/01 | missed: the decoder's storage |
 
-Also run on the RTL or the placed netlist, each seen to fail on a planted
-fault: the four-state reset check (no unknown control output after reset, full
-rate and economy), the scan shift check (16 chains of 1,492 or 1,493
-flip-flops, each pattern intact), the equivalence check of the placed netlist
-against the RTL, the clock check after the tree, and the gate of the flow
-(no unconstrained endpoint, constraint that matches nothing, illegal macro or
-open supply). The sign-off command's mutant check catches 26 of 30 and 16 of
-20 (runs/10).
+Also run on the RTL, the placed or the final netlist, each seen to fail on a
+planted fault: the four-state reset check (no unknown control output after
+reset, full rate and economy), the scan shift check (16 chains of 1,492 or
+1,493 flip-flops, each pattern intact), the equivalence check of the placed
+netlist against the RTL, the clock check, the idle-power check (which fails
+when the workload's activity stands in for the idle run's) and the gate of the
+flow (no unconstrained endpoint, constraint that matches nothing, illegal
+macro or open supply). The sign-off command's gate simulation passed every
+bench run on the synthesized and the final netlist, and its mutant check
+catches 26 of 30 and 16 of 20 (run 14); the eight survivors are listed in
+runs/14.
+
+Known weaknesses, beside the idle-power miss:
+
+- The chip has 91,477 cells against the planned 50,000, since the decoder's
+  storage is 11,700 flip-flops (runs/01); the scan chains are therefore
+  1,492 flip-flops long, not about 650.
+- Signal routing uses M2 to M7; M1 is left to the cell rails and pin access.
+- The power feed points in `signoff/ncp_rx.toml` are a copy of what the grid
+  step writes to `build/flow/sources.toml` (equal at run 14); a floorplan
+  that moves the M9 straps makes them stale, and the ir check then fails.
+- The global route leaves 224 gcell edges over the adjusted capacity, all
+  within the 25% reserve, at the buffer read select beside bank 1; detailed
+  routing clears them.
+- The drawing check ran on 134 of the die's 667 windows, as sign-off draws
+  them; the other windows are not checked.
+- The testbenches each repeat the port hookup of `ncp_rx`.
 
 ## Layout of the repository
 
@@ -88,8 +126,10 @@ step it runs.
 | `make place` | synthesis through detailed placement, each stage redone only when its inputs' content changes |
 | `make check-placed` | the placed design against the floorplan and scan targets |
 | `make check-design` | unconstrained endpoints, unmatched constraints, illegal macros and open supplies |
-| `make cts`, `make grt`, `make final` | clock tree, global route, detailed route, fill and the final DEF, GDS and netlist |
-| `make check-clock` | insertion delay and skew after the tree, in full rate and economy |
+| `make cts`, `make grt`, `make final` | clock tree, global route, detailed route, fill and the final DEF, GDS, netlist and SPEF |
+| `make check-clock` | insertion delay and skew after the tree, in full rate and economy; `CLOCK_FROM=final` on the routed layout with its extracted parasitics |
+| `make idle-power` | standard-cell idle power against full load at SS and TT, from the workload and idle runs on the final netlist (about half an hour) |
+| `make congestion` | the congestion picture of the global route |
 | `signoff run signoff/ncp_rx.toml` | the whole sign-off on the final layout |
 | `make picture LAYOUT=final` | the picture above |
 
