@@ -110,7 +110,7 @@ the project's own checks of the targets that sign-off does not measure.
        level, clock cells are LVT or SLVT, and each stage has a budget
        (330 ps in all).
      - trial clock tree, skew and insertion script
-     - met at global route: 337.2 ps worst insertion and 52.9 ps skew in full rate, economy within 1 ps (run 09)
+     - met on the routed layout with extracted parasitics: 308.0 ps worst insertion and 44.1 ps skew in full rate, economy within 1 ps (run 14, ``make check-clock CLOCK_FROM=final``); 337.2 ps at global route in run 09
    * - R12
      - high
      - Decoder bursts of D = 5,000 cycles a symbol make idle power 50% of

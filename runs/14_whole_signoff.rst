@@ -163,7 +163,20 @@ data in the corridor, to shorten that column.
 Clock tree
 ----------
 
-``make check-clock`` on this build (placement parasitics after the tree):
-insertion 226.1 to 303.2 ps (mean 256.4 ps), skew 45.4 ps late and 37.1 ps
-early, port registers within 5.7 ps of the mean, clean in full rate and
-economy.
+``make check-clock`` on this build, in full rate (economy within 1 ps), in ps:
+
+==========================  ===========================  =====================
+Figure                      after the tree, placement    routed, extracted
+                            parasitics                   SPEF (``CLOCK_FROM=
+                                                         final``)
+==========================  ===========================  =====================
+insertion, latest           303.2                        308.0
+insertion, earliest         226.1                        230.0
+spread of late arrivals     45.4                         44.1
+spread of early arrivals    37.1                         35.9
+port registers from mean    5.7                          5.7
+==========================  ===========================  =====================
+
+Both are clean against 350 ps of insertion and 80 ps of skew. The routed
+figure replaces the 337.2 ps that run 09 read at global route, whose wire
+estimate was pessimistic, so insertion has 42 ps of margin, not 13.

@@ -55,7 +55,7 @@ specification's section on the floorplan.
 | Setup, economy, SS | slack >= 0 | +430.7 ps | runs/14 | met |
 | Setup, shift, SS | slack >= 0 | +281.4 ps | runs/14 | met |
 | Hold, all modes, SS, TT and FF | slack >= 0 | +8.2 ps at FF, +16.6 ps at TT, +26.2 ps at SS | runs/14 | met |
-| Clock skew, full and economy | <= 80 ps | 44.1 ps late and 35.9 ps early of the mean on the routed layout (`make check-clock CLOCK_FROM=final`); sign-off's skew 36.9 ps | runs/14 | met |
+| Clock skew, full and economy | <= 80 ps | 44.1 ps spread of the late arrivals, 35.9 ps of the early ones, on the routed layout (`make check-clock CLOCK_FROM=final`); sign-off's skew 36.9 ps | runs/14 | met |
 | Insertion delay from the mux inputs | <= 350 ps | 308.0 ps on the routed layout with extracted parasitics (`make check-clock CLOCK_FROM=final`) | runs/14 | met |
 | SLVT share of cells | <= 28% | 0.0% of 100,976 placed cells (`make check-slvt`) | commit 77ebfcd | met |
 | Standard-cell idle power against full load | <= 15% at SS | 88.9% at SS, 88.6% at TT (`make idle-power`) | runs/14 | **missed** |
