@@ -249,18 +249,23 @@ route: $(RESULTS)/5_3_fillcell.odb
 FINAL := $(FLOW_BUILD)/final
 final: $(FINAL)/$(TOP).def $(FINAL)/$(TOP).gds $(FINAL)/$(TOP).v $(FINAL)/$(TOP).spef
 
+# each output is made again only when the final database's content changes,
+# since the merge writes its date into the GDS
 $(FINAL)/$(TOP).def: $(RESULTS)/6_1_fill.odb
 	@mkdir -p $(@D)
-	$(call write_def,$(RESULTS)/6_final.odb,$@)
+	@if $(unchanged); then echo "final DEF: inputs unchanged"; touch $@; else \
+	  $(call write_def,$(RESULTS)/6_final.odb,$@) && $(remember); fi
 
 $(FINAL)/$(TOP).v: $(RESULTS)/6_1_fill.odb
 	@mkdir -p $(@D)
-	cp $(RESULTS)/6_final.v $@
+	@if $(unchanged); then echo "final netlist: inputs unchanged"; touch $@; else \
+	  cp $(RESULTS)/6_final.v $@ && $(remember); fi
 
 # parasitics that the final report extracted with the platform's rules
 $(FINAL)/$(TOP).spef: $(RESULTS)/6_1_fill.odb
 	@mkdir -p $(@D)
-	cp $(RESULTS)/6_final.spef $@
+	@if $(unchanged); then echo "final SPEF: inputs unchanged"; touch $@; else \
+	  cp $(RESULTS)/6_final.spef $@ && $(remember); fi
 
 # congestion picture of the global route: guide demand per gcell and the
 # gcells that the router reported over capacity
@@ -276,8 +281,9 @@ congestion: $(FLOW_BUILD)/grt.def flow/congestion_map.py
 # the stock merge streams from the final DEF beside its own layer map
 $(FINAL)/$(TOP).gds: $(RESULTS)/6_1_fill.odb
 	@mkdir -p $(@D)
-	$(ORFS) do-gds > $(LOGS)/6_gds.log 2>&1 || { tail -20 $(LOGS)/6_gds.log; exit 1; }
-	cp $(RESULTS)/6_final.gds $@
+	@if $(unchanged); then echo "final GDS: inputs unchanged"; touch $@; else \
+	  $(ORFS) do-gds > $(LOGS)/6_gds.log 2>&1 || { tail -20 $(LOGS)/6_gds.log; exit 1; }; \
+	  cp $(RESULTS)/6_final.gds $@ && $(remember); fi
 
 # insertion and skew from the source gates in both functional modes
 # CLOCK_FROM=final reads the routed database with its extracted parasitics
@@ -409,3 +415,47 @@ idle-power-test: $(POWER)/workload.saif $(FINAL)/$(TOP).spef
 	@grep -E "^idle over|^FAIL" $(POWER)/fault.log
 	@grep -q "^FAIL SS: idle is 100.0% of full load" $(POWER)/fault.log
 	@echo "idle-power fails with full load as idle, as it must"
+
+# hand-off views: LEF abstract, a timing model for each functional mode and
+# corner, the constraints of each mode as the timer resolved them, and the
+# final GDS, netlist and SPEF
+VIEWS := build/views
+VIEW_MODES := full economy
+VIEW_CORNERS := SS TT FF
+VIEW_SCRIPT = VIEW_DB=$(RESULTS)/6_final.odb VIEW_SPEF=$(FINAL)/$(TOP).spef $(layout_script) flow/write_views.tcl
+VIEW_FILES := $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).spef \
+  $(foreach mode,$(VIEW_MODES) shift,$(VIEWS)/$(TOP)_$(mode).sdc) \
+  $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(mode)_$(corner).lib))
+
+.PHONY: views
+views: $(VIEW_FILES)
+	@ls -l $(VIEW_FILES)
+
+$(VIEWS)/$(TOP).lef: $(RESULTS)/6_1_fill.odb flow/write_views.tcl
+	@mkdir -p $(@D)
+	VIEW_KIND=lef VIEW_OUT=$@ $(VIEW_SCRIPT) > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
+
+$(VIEWS)/$(TOP).%: $(FINAL)/$(TOP).%
+	@mkdir -p $(@D)
+	cp $< $@
+
+# a model is written from constraints without set_driving_cell, because the
+# model would otherwise carry the port driver's delay into every arc
+.PRECIOUS: $(VIEWS)/sdc/%.sdc
+$(VIEWS)/sdc/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	grep -v "^set_driving_cell" $< > $@
+
+$(VIEWS)/$(TOP)_%.sdc: $(VIEWS)/sdc/%.sdc $(VIEWS)/sdc/common.sdc $(RESULTS)/6_1_fill.odb flow/write_views.tcl
+	VIEW_KIND=sdc VIEW_LIBS="$(call POWER_LIBS,SS)" VIEW_SDC=$< VIEW_OUT=$@ $(VIEW_SCRIPT) > $@.log 2>&1 \
+	  || { tail -5 $@.log; exit 1; }
+
+# one session for each corner, since with several corners loaded a model
+# takes the slow corner's clock-to-output
+define view_model
+$(VIEWS)/$(TOP)_$(1)_$(2).lib: $(VIEWS)/sdc/$(1).sdc $(VIEWS)/sdc/common.sdc $(RESULTS)/6_1_fill.odb $(FINAL)/$(TOP).spef flow/write_views.tcl
+	VIEW_KIND=model VIEW_NAME=$(TOP)_$(1)_$(2) VIEW_LIBS="$$(call POWER_LIBS,$(2))" VIEW_SDC=$$< VIEW_OUT=$$@ \
+	  $$(VIEW_SCRIPT) > $$@.log 2>&1 || { tail -5 $$@.log; exit 1; }
+	@grep -q 'cell *( *"*$(TOP)"* *)' $$@ || { echo "no cell $(TOP) in $$@"; exit 1; }
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_model,$(mode),$(corner)))))

@@ -379,13 +379,24 @@ Scan pins                 40% in and 45% out of the mode's period, every mode
 Asynchronous ports        ``clk_sel``, ``rst_n`` and ``clk_sel_ack``, at most
                           0.8 ns from pin to register without clock latency
 Clock insertion           at most 350 ps from the clock pins, skew 80 ps
-Timing views              one per functional mode (full, economy) at the slow
-                          and fast corners
+Timing views              one per functional mode (full, economy) at SS, TT
+                          and FF, from the routed layout with its extracted
+                          parasitics (``make views``)
+Hand-off                  ``make views`` writes the LEF abstract, the six
+                          timing views, each mode's constraints as the timer
+                          resolved them, and the final GDS, netlist and SPEF
+                          into ``build/views``
 Pins                      input stream on the west edge, output stream on the
                           east edge, clocks, reset, select and test on the
                           south edge
 ========================  ====================================================
 
 Port delays count from the mean clock arrival at the block's port registers.
+Each timing view is written in a session of its own corner, from constraints
+without the ports' driving cells, so that a view's arcs hold no driver delay
+and no other corner's clock arrival. The views leave out the path exceptions
+that name ``-through`` or ``-to`` points, such as the maximum delay and the
+hold false path on ``clk_sel_ack``, so integration must apply those two from
+the mode's constraints.
 ``clk_pll`` and ``clk_cnv`` are unrelated clocks, and the neighbours take the
 same two sources through their own muxes.

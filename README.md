@@ -130,6 +130,7 @@ step it runs.
 | `make check-clock` | insertion delay and skew after the tree, in full rate and economy; `CLOCK_FROM=final` on the routed layout with its extracted parasitics |
 | `make idle-power` | standard-cell idle power against full load at SS and TT, from the workload and idle runs on the final netlist (about half an hour) |
 | `make congestion` | the congestion picture of the global route |
+| `make views` | the hand-off views in `build/views`: LEF abstract, timing views of full rate and economy at SS, TT and FF, each mode's constraints, and the final GDS, netlist and SPEF |
 | `signoff run signoff/ncp_rx.toml` | the whole sign-off on the final layout |
 | `make picture LAYOUT=final` | the picture above |
 
