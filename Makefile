@@ -149,7 +149,8 @@ early: $(FLOW_BUILD)/placed.def
 
 # the test command of continuous integration
 ci: model-test function place check-design check-design-test check-placed check-placed-test check-equivalence check-equivalence-test \
-  check-mux check-mux-test check-xreset check-xreset-test check-scan check-scan-test check-slvt check-slvt-test early
+  check-mux check-mux-test check-xreset check-xreset-test check-scan check-scan-test check-slvt check-slvt-test early \
+  final check-clock-final views
 
 # the small picture of the README, from the placed layout, or the routed one with LAYOUT=final
 PICTURE_FROM := $(if $(filter final,$(LAYOUT)),$(FLOW_BUILD)/final/$(TOP).def,$(FLOW_BUILD)/placed.def)
@@ -229,7 +230,7 @@ check-xreset-test:
 # clock tree with the repair after it, and global route
 LOGS := $(FLOW_BUILD)/orfs/logs/asap7/$(TOP)/base
 
-.PHONY: cts grt check-clock check-clock-test
+.PHONY: cts grt check-clock check-clock-test check-clock-final results
 cts: $(RESULTS)/4_1_cts.odb
 	@grep -E "^(SRAM gate hung|clock trunk nets|worst slack|tns)" $(LOGS)/4_1_cts.log
 
@@ -300,6 +301,13 @@ check-clock: $(RESULTS)/4_1_cts.odb $(if $(filter final,$(CLOCK_FROM)),$(FINAL)/
 	  grep -E "^(mode|insertion|skew|SRAM|port|FAIL|Error|clock check)" $$log; \
 	  grep -q "^clock check $$mode: clean" $$log || failed=1; \
 	done; test -z "$$failed"
+
+check-clock-final: $(FINAL)/$(TOP).spef
+	@$(MAKE) --no-print-directory check-clock CLOCK_FROM=final
+
+# every result from the committed files: the routed layout, its views, the
+# clock check on it, the congestion picture and the idle-power check
+results: final views check-clock-final congestion idle-power
 
 # four buffers ahead of one register must fail the skew limit
 check-clock-test: $(RESULTS)/4_1_cts.odb

@@ -122,7 +122,8 @@ step it runs.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, sign-off function checks (lock, design, bench, coverage, mutants), synthesis, floorplan, scan and placement with their gates, the placed-design check, equivalence of the placed netlist, the mux-switching, four-state reset, scan shift and SLVT checks, the early sign-off run |
+| `make ci` | the test command: model tests, sign-off function checks (lock, design, bench, coverage, mutants), synthesis, floorplan, scan and placement with their gates, the placed-design check, equivalence of the placed netlist, the mux-switching, four-state reset, scan shift and SLVT checks, the early sign-off run, then the routed layout, the clock check on it and the hand-off views |
+| `make results` | every result from the committed files: the routed layout, its views, the clock check on it, the congestion picture and the idle-power check (which fails today, run 14) |
 | `make place` | synthesis through detailed placement, each stage redone only when its inputs' content changes |
 | `make check-placed` | the placed design against the floorplan and scan targets |
 | `make check-design` | unconstrained endpoints, unmatched constraints, illegal macros and open supplies |
