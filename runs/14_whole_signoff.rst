@@ -54,8 +54,19 @@ others                lock, size, design, placement, structure, grid,
                       exceptions: pass
 ====================  ======================================================
 
-A second whole run with ``--record`` writes ``runs/signoff.csv``; its result
-is in the section at the end.
+A second whole run, ``signoff run signoff/ncp_rx.toml -j 6 --record``, on
+the same layout wrote the run's 23 main figures to ``runs/signoff.csv`` and
+ended::
+
+    SIGNOFF PASS ncp_rx: 28 passed; not applicable: frozen, antenna, rebuilt,
+      levels, faults, record
+
+Its figures equal the first run's. While it ran, the final GDS was merged
+again by the make rule of the final outputs (since then made to depend on the
+database's content, not its date). A third merge, compared record by record
+with that file, differs only in the dates of the library and cell headers, so
+the drawing check's windows, cut from the earlier file, and the later checks
+read the same layout.
 
 Mutant survivors, as the check printed them (each is a weakness of the
 benches, listed here and in the README):

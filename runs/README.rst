@@ -24,6 +24,10 @@ Run   Stage reached      Commit     WNS (ps)  TNS (ns)   Hold      Overflow  DRC
 14    whole sign-off     43baffd    +37.2     0          +8.2      224       0    91,477   `14_whole_signoff.rst`
 ====  =================  =========  ========  =========  ========  ========  ===  =======  ==============================
 
+``signoff.csv`` holds the main figures of the last recorded sign-off run
+(run 14); the sign-off command writes it with ``--record`` and compares later
+runs with it.
+
 Cells are those of the synthesized netlist, SRAMs included. A commit with a
 ``+`` carried RTL edits that were in progress. Runs 07 and 08 are before any
 repair after the tree; their hold column counts failing endpoints. Overflow

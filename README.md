@@ -27,18 +27,19 @@ data of bank 7 climbing from the south row. Detailed routing cleared them.
 
 ## Status
 
-The design is **not signed off**. One layout, routed at the specification's
-clock with scan, carries all three modes, and the whole sign-off run on it
-passed every check of the design in every mode at SS, TT and FF (run 14): 28
-checks passed, 5 were not applicable, and the only failure was the record
-check, because `runs/signoff.csv` did not exist yet. The figures of that run
-are in the table below.
+The sign-off command passes: `signoff run signoff/ncp_rx.toml` on the routed
+layout of run 14 ended with **SIGNOFF PASS** (28 checks passed, the rest not
+applicable), with its figures recorded in `runs/signoff.csv`. One layout,
+routed at the specification's clock with scan, carries all three modes, and
+every mode passed at SS, TT and FF.
 
-The specification's idle-power target is **missed**: the project's
-idle-power check measures standard-cell idle power at 88.9% of full load at
+The design does not yet meet every target of the specification. The
+idle-power target, which the sign-off command does not judge, is **missed**:
+the project's idle-power check measures standard-cell idle power at 88.9% of full load at
 SS, against at most 15% (run 14). Registers that the RTL clocks in every cycle
 (the PLC gather's 4,103 flip-flops alone take 4.6 mW of 14.2 mW) make up
-nearly all of it. This is the one row of `signoff/pending`.
+nearly all of it. This is the one row of `signoff/pending`, a row of the
+project's own.
 
 **RTL freeze** is declared at commit `3ce1bb9`, the RTL of runs 13 and 14.
 From here an RTL change needs a reason from a report, a review or a failing
