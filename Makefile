@@ -454,7 +454,9 @@ $(VIEWS)/sdc/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	grep -v "^set_driving_cell" $< > $@
 
-$(VIEWS)/$(TOP)_%.sdc: $(VIEWS)/sdc/%.sdc $(VIEWS)/sdc/common.sdc $(RESULTS)/6_1_fill.odb flow/write_views.tcl
+# the hand-off constraints keep the ports' driving cells
+$(VIEWS)/$(TOP)_%.sdc: constraints/%.sdc constraints/common.sdc $(RESULTS)/6_1_fill.odb flow/write_views.tcl
+	@mkdir -p $(@D)
 	VIEW_KIND=sdc VIEW_LIBS="$(call POWER_LIBS,SS)" VIEW_SDC=$< VIEW_OUT=$@ $(VIEW_SCRIPT) > $@.log 2>&1 \
 	  || { tail -5 $@.log; exit 1; }
 
