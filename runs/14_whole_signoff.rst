@@ -61,7 +61,8 @@ ended::
     SIGNOFF PASS ncp_rx: 28 passed; not applicable: frozen, antenna, rebuilt,
       levels, faults, record
 
-Its figures equal the first run's. While it ran, the final GDS was merged
+Its 132 figures equal the first run's, but for the RTL simulation time (21.1 s
+against 20.5 s). While it ran, the final GDS was merged
 again by the make rule of the final outputs (since then made to depend on the
 database's content, not its date). A third merge, compared record by record
 with that file, differs only in the dates of the library and cell headers, so
