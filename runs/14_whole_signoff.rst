@@ -192,3 +192,12 @@ port registers from mean    5.7                          5.7
 Both are clean against 350 ps of insertion and 80 ps of skew. The routed
 figure replaces the 337.2 ps that run 09 read at global route, whose wire
 estimate was pessimistic, so insertion has 42 ps of margin, not 13.
+
+Rebuild from a clean checkout
+-----------------------------
+
+``.ci/run`` on a clean clone of commit b16fa94, with an empty ``HOME``, passed
+in 25 minutes 55 seconds. It now also builds the routed layout, checks its
+clock tree and writes the hand-off views. Its final DEF has the same SHA-256
+as the DEF that sign-off judged above (c0a7a73b...), so the signed-off layout
+is rebuilt exactly from the committed files.
