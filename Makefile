@@ -375,7 +375,8 @@ comma := ,
 SIMULATOR_BUILD = verilator --binary --timing --trace-saif --trace-underscore --x-initial unique \
   -Wno-fatal -Wno-lint -Wno-style --top-module power_top -j $(THREADS) --build-jobs $(THREADS) \
   --timescale 1ps/1fs -MAKEFLAGS "OPT_SLOW=-O0" -o power_sim
-POWER_LIBS = $(foreach vt,RVT LVT SLVT,\
+# standard cells of every Vt at one corner, and the SRAM's only view
+CORNER_LIBS = $(foreach vt,RVT LVT SLVT,\
   $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
@@ -389,7 +390,7 @@ POWER_RUN = $(POWER_SIM) +test=$(1) +period_ns=0.8138 +saif=$(2) +verilator+seed
 .PHONY: idle-power idle-power-test
 $(POWER)/cells.v: $(FINAL)/$(TOP).v tests/gate/liberty_models.py
 	@mkdir -p $(@D)
-	python3 tests/gate/liberty_models.py --netlist $< $(foreach lib,$(call POWER_LIBS,SS),--lib $(lib)) \
+	python3 tests/gate/liberty_models.py --netlist $< $(foreach lib,$(call CORNER_LIBS,SS),--lib $(lib)) \
 	  --skip fakeram_256x128 --out $@
 
 $(POWER)/sim/obj_dir/power_sim: $(FINAL)/$(TOP).v $(POWER)/cells.v tb/models/fakeram_256x128.v $(POWER_BENCH) $(RTL_HEADERS)
@@ -409,8 +410,8 @@ $(POWER)/%.saif: $(POWER)/sim/obj_dir/power_sim tests/cases/%/stim.hex
 
 IDLE_POWER = python3 tests/power/idle_power.py --netlist $(FINAL)/$(TOP).v --spef $(FINAL)/$(TOP).spef \
   --sdc constraints/full.sdc --scope power_top/u_tb/dut \
-  --corner SS=$(subst $(space),$(comma),$(strip $(call POWER_LIBS,SS))) \
-  --corner TT=$(subst $(space),$(comma),$(strip $(call POWER_LIBS,TT)))
+  --corner SS=$(subst $(space),$(comma),$(strip $(call CORNER_LIBS,SS))) \
+  --corner TT=$(subst $(space),$(comma),$(strip $(call CORNER_LIBS,TT)))
 
 idle-power: $(POWER)/workload.saif $(POWER)/idle.saif $(FINAL)/$(TOP).spef
 	@$(IDLE_POWER) --workload $(POWER)/workload.saif --idle $(POWER)/idle.saif --out $(POWER)/report
@@ -457,14 +458,14 @@ $(VIEWS)/sdc/%.sdc: constraints/%.sdc
 # the hand-off constraints keep the ports' driving cells
 $(VIEWS)/$(TOP)_%.sdc: constraints/%.sdc constraints/common.sdc $(RESULTS)/6_1_fill.odb flow/write_views.tcl
 	@mkdir -p $(@D)
-	VIEW_KIND=sdc VIEW_LIBS="$(call POWER_LIBS,SS)" VIEW_SDC=$< VIEW_OUT=$@ $(VIEW_SCRIPT) > $@.log 2>&1 \
+	VIEW_KIND=sdc VIEW_LIBS="$(call CORNER_LIBS,SS)" VIEW_SDC=$< VIEW_OUT=$@ $(VIEW_SCRIPT) > $@.log 2>&1 \
 	  || { tail -5 $@.log; exit 1; }
 
 # one session for each corner, since with several corners loaded a model
 # takes the slow corner's clock-to-output
 define view_model
 $(VIEWS)/$(TOP)_$(1)_$(2).lib: $(VIEWS)/sdc/$(1).sdc $(VIEWS)/sdc/common.sdc $(RESULTS)/6_1_fill.odb $(FINAL)/$(TOP).spef flow/write_views.tcl
-	VIEW_KIND=model VIEW_NAME=$(TOP)_$(1)_$(2) VIEW_LIBS="$$(call POWER_LIBS,$(2))" VIEW_SDC=$$< VIEW_OUT=$$@ \
+	VIEW_KIND=model VIEW_NAME=$(TOP)_$(1)_$(2) VIEW_LIBS="$$(call CORNER_LIBS,$(2))" VIEW_SDC=$$< VIEW_OUT=$$@ \
 	  $$(VIEW_SCRIPT) > $$@.log 2>&1 || { tail -5 $$@.log; exit 1; }
 	@grep -q 'cell *( *"*$(TOP)"* *)' $$@ || { echo "no cell $(TOP) in $$@"; exit 1; }
 endef

@@ -91,7 +91,6 @@ for cell in sorted(used):
     lines = [f"module {cell} ({ports});"]
     for pname, direction, _ in pins:
         lines.append(f"  {'input' if direction == 'input' else 'output'} {pname};")
-    state = {}
     ff = list(groups(body, "ff"))
     gating = attr(body, "clock_gating_integrated_cell")
     try:
@@ -130,9 +129,8 @@ for cell in sorted(used):
             lines.append("  reg IQ;")
             lines.append(f"  always @(*) if (!{clk}) IQ <= {' | '.join(enables)};")
             lines.append(f"  assign {out} = {clk} & IQ;")
-            state["gate"] = True
         for pname, direction, pbody in pins:
-            if direction != "output" or state.get("gate"):
+            if direction != "output" or gating:
                 continue
             function = attr(pbody, "function")
             if function is None:
