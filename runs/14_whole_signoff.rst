@@ -201,3 +201,10 @@ in 25 minutes 55 seconds. It now also builds the routed layout, checks its
 clock tree and writes the hand-off views. Its final DEF has the same SHA-256
 as the DEF that sign-off judged above (c0a7a73b...), so the signed-off layout
 is rebuilt exactly from the committed files.
+
+The same run repeated the project's checks of the placed netlist, each
+beside its planted fault: SLVT share 0.0% of 101,208 placed cells; over 20
+clock switches under traffic the narrowest ``clk_rx`` pulse was 406.9 ps and
+the slowest switch 12.6 ns from the final change of ``clk_sel`` (limit
+14.6 ns), on the RTL and on the placed netlist; scan shift through all 16
+chains; the four-state reset check; equivalence of the placed netlist.

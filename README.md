@@ -58,15 +58,15 @@ specification's section on the floorplan.
 | Hold, all modes, SS, TT and FF | slack >= 0 | +8.2 ps at FF, +16.6 ps at TT, +26.2 ps at SS | runs/14 | met |
 | Clock skew, full and economy | <= 80 ps | 44.1 ps spread of the late arrivals, 35.9 ps of the early ones, on the routed layout (`make check-clock CLOCK_FROM=final`); sign-off's skew 36.9 ps | runs/14 | met |
 | Insertion delay from the mux inputs | <= 350 ps | 308.0 ps on the routed layout with extracted parasitics (`make check-clock CLOCK_FROM=final`) | runs/14 | met |
-| SLVT share of cells | <= 28% | 0.0% of 100,976 placed cells (`make check-slvt`) | commit 77ebfcd | met |
+| SLVT share of cells | <= 28% | 0.0% of 101,208 placed cells (`make check-slvt`, clean-clone CI at b16fa94) | runs/14 | met |
 | Standard-cell idle power against full load | <= 15% at SS | 88.9% at SS, 88.6% at TT (`make idle-power`) | runs/14 | **missed** |
 | Static IR drop per rail | <= 3% | 1.1% (7.0 mV), sign-off's ir check | runs/14 | met |
-| Narrowest clk_rx pulse over 20 switches | >= 406.9 ps | 406.9 ps on the RTL and the placed netlist (`make check-mux`) | commit 3d237df | met |
-| Switch time | <= 14.6 ns | 12.6 ns on the RTL and the placed netlist (`make check-mux`) | commit 3d237df | met |
+| Narrowest clk_rx pulse over 20 switches | >= 406.9 ps | 406.9 ps on the RTL and the placed netlist (`make check-mux`, clean-clone CI at b16fa94) | runs/14 | met |
+| Switch time | <= 14.6 ns | 12.6 ns from the final change of `clk_sel`, on the RTL and the placed netlist (`make check-mux`, clean-clone CI at b16fa94) | runs/14 | met |
 | Pointers of a symbol after its last subcarrier | <= 5,000 cycles | 1,357 (bench, workload; sign-off's goals) | runs/14 | met |
 | Extraction of an 8K symbol x lanes | <= 7,680 | 5,467 x 1 (bench, throughput; sign-off's goals) | runs/14 | met |
 | Synthesized cells | <= 150,000 (1.5 x 100,000) | 91,477 at one lane, SRAMs included | runs/14 | met |
-| Planned size | about 50,000 | 91,477 | runs/01 | missed: the decoder's storage |
+| Planned size | about 50,000 | 91,477 (first seen in runs/01) | runs/14 | missed: the decoder's storage |
 
 Also run on the RTL, the placed or the final netlist, each seen to fail on a
 planted fault: the four-state reset check (no unknown control output after
