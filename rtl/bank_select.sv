@@ -1,5 +1,6 @@
 module bank_select (
   input  logic          clk,
+  input  logic          test_enable,
   input  logic          dp_rst,
 
   input  logic          writer_wr_req,
@@ -60,12 +61,25 @@ module bank_select (
   // read return: wrapper register, macro edge, capture, output
   logic [2:0]   ncp_valid_pipe;
   logic [2:0]   ext_valid_pipe;
+  logic         busy;
+  logic         gclk;
+
+  // clocked only while a read is in flight, a valid flag is to clear or a reset acts
+  assign busy = dp_rst | ncp_take | ext_take | (|ncp_valid_pipe) | (|ext_valid_pipe) | bank_ncp_rd_valid | bank_ext_rd_valid;
+
+  cell_clock_gate u_gate (
+    .clk        (clk),
+    .enable     (busy),
+    .test_enable(test_enable),
+    .gclk       (gclk)
+  );
+
   logic [2:0]   ncp_bank_pipe [2];
   logic [2:0]   ext_bank_pipe [2];
   logic [127:0] ncp_capture;
   logic [127:0] ext_capture;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (dp_rst) begin
       ncp_valid_pipe <= 3'd0;
       ext_valid_pipe <= 3'd0;
@@ -79,11 +93,15 @@ module bank_select (
     end
   end
 
-  always_ff @(posedge clk) begin
-    ncp_bank_pipe[0] <= ncp_bank;
-    ncp_bank_pipe[1] <= ncp_bank_pipe[0];
-    ext_bank_pipe[0] <= ext_bank;
-    ext_bank_pipe[1] <= ext_bank_pipe[0];
+  always_ff @(posedge gclk) begin
+    if (ncp_take)
+      ncp_bank_pipe[0] <= ncp_bank;
+    if (ncp_valid_pipe[0])
+      ncp_bank_pipe[1] <= ncp_bank_pipe[0];
+    if (ext_take)
+      ext_bank_pipe[0] <= ext_bank;
+    if (ext_valid_pipe[0])
+      ext_bank_pipe[1] <= ext_bank_pipe[0];
     if (ncp_valid_pipe[1])
       ncp_capture <= buf_rd[128*ncp_bank_pipe[1] +: 128];
     if (ext_valid_pipe[1])

@@ -2,6 +2,7 @@ module bitload_tables (
   input  logic         clk_rx,
   input  logic         gclk_tab,
   input  logic         on_tab,
+  input  logic         test_enable,
   input  logic         cfg_rst,
   output logic         tab_req,
 
@@ -58,7 +59,17 @@ module bitload_tables (
 
   assign write_now = pending & on_tab & ~read_1;
 
-  always_ff @(posedge clk_rx) begin
+  // clocked only for a table word, a pending write or a reset
+  logic assembly_clk;
+
+  cell_clock_gate u_assembly_gate (
+    .clk        (clk_rx),
+    .enable     (cfg_rst | cfg_tab_valid | pending),
+    .test_enable(test_enable),
+    .gclk       (assembly_clk)
+  );
+
+  always_ff @(posedge assembly_clk) begin
     if (cfg_rst) begin
       pending <= 1'b0;
     end else if (cfg_tab_valid && cfg_tab_quarter == 2'd3) begin
@@ -68,7 +79,7 @@ module bitload_tables (
     end
   end
 
-  always_ff @(posedge clk_rx) begin
+  always_ff @(posedge assembly_clk) begin
     if (cfg_tab_valid) begin
       case (cfg_tab_quarter)
         2'd0: quarters[31:0] <= cfg_tab_word;
@@ -101,7 +112,8 @@ module bitload_tables (
       .we(~read_1),
       .addr(read_1 ? row_1 : pending_row),
       .wd(pending_data),
-      .rd(table_data[p])
+      .rd(table_data[p]),
+      .test_enable(test_enable)
     );
   end
 

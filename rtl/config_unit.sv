@@ -1,5 +1,6 @@
 module config_unit (
   input  logic         clk,
+  input  logic         test_enable,
   input  logic         cfg_rst,
 
   input  logic         writer_cfg_valid,
@@ -51,8 +52,21 @@ module config_unit (
   assign skipped = take & in_payload & (opcode != OP_REGISTER) & (opcode != OP_TABLE) & (opcode != OP_STATUS);
   assign header_status = take & ~in_payload & (writer_cfg_word[31:28] == OP_STATUS);
 
+  // clocked only on a word, a dropped word, a pulse to clear, a status handshake or a reset
+  logic busy;
+  logic gclk;
+
+  assign busy = cfg_rst | writer_cfg_valid | writer_cfg_drop | cfg_stat_valid | cfg_plc_restart | cfg_tab_valid;
+
+  cell_clock_gate u_gate (
+    .clk        (clk),
+    .enable     (busy),
+    .test_enable(test_enable),
+    .gclk       (gclk)
+  );
+
   // parser
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (cfg_rst) begin
       in_payload <= 1'b0;
     end else if (take) begin
@@ -77,7 +91,7 @@ module config_unit (
   logic       plc_enable;
   logic [31:0] register0;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (cfg_rst) begin
       sub_mask <= 4'd0;
       ncp_mod <= 2'd0;
@@ -104,19 +118,25 @@ module config_unit (
 
   assign register_error = register_write & (address != 12'd0) & (address != 12'd1);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (cfg_rst) begin
-      cfg_soft_reset <= 1'b0;
       cfg_plc_restart <= 1'b0;
       cfg_tab_valid <= 1'b0;
     end else begin
-      cfg_soft_reset <= register_write & (address == 12'd0) & writer_cfg_word[31];
       cfg_plc_restart <= register_write & (address == 12'd1);
       cfg_tab_valid <= table_write;
     end
   end
 
+  // the soft-reset pulse must clear in the next cycle, so it stays on the free clock
   always_ff @(posedge clk) begin
+    if (cfg_rst)
+      cfg_soft_reset <= 1'b0;
+    else
+      cfg_soft_reset <= register_write & (address == 12'd0) & writer_cfg_word[31];
+  end
+
+  always_ff @(posedge gclk) begin
     if (table_write) begin
       cfg_tab_profile <= address[9:8];
       cfg_tab_row <= address[7:0] + index[9:2];
@@ -132,7 +152,7 @@ module config_unit (
 
   assign error_add = 2'(skipped | register_error) + 2'(writer_cfg_drop);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (cfg_rst) begin
       error_count <= 16'd0;
       table_count <= 16'd0;
@@ -145,7 +165,7 @@ module config_unit (
   end
 
   // status packet
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (cfg_rst)
       cfg_stat_valid <= 1'b0;
     else if (header_status)
@@ -156,7 +176,7 @@ module config_unit (
 
   assign cfg_stat_tag = {2'd3, 2'd3, 12'd0};
 
-  always_ff @(posedge clk)
+  always_ff @(posedge gclk)
     if (header_status)
       cfg_stat_data <= {136'd0, table_count, error_count, register0};
 

@@ -1,6 +1,7 @@
 module ncp_decoder (
   input  logic         clk_rx,
   input  logic         gclk_ncp,
+  input  logic         test_enable,
   input  logic         on_ncp,
   input  logic         dp_rst,
   input  logic         cfg_rst,
@@ -52,6 +53,7 @@ module ncp_decoder (
 
   ncp_job_queue u_jobs (
     .clk       (clk_rx),
+    .test_enable(test_enable),
     .rst       (dp_rst),
     .push      (writer_sym_valid),
     .push_base (writer_sym_base),
@@ -67,6 +69,7 @@ module ncp_decoder (
 
   ncp_plc_gather u_plc (
     .clk           (clk_rx),
+    .test_enable   (test_enable),
     .cfg_rst       (cfg_rst),
     .dp_rst        (dp_rst),
     .plc_valid     (writer_plc_valid),
@@ -85,6 +88,7 @@ module ncp_decoder (
 
   ncp_ptr_queue u_pq (
     .clk        (clk_rx),
+    .test_enable(test_enable),
     .rst        (dp_rst),
     .push       (pq_push),
     .push_entry (pq_push_entry),

@@ -1,5 +1,6 @@
 module ncp_job_queue (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        rst,
   input  logic        push,
   input  logic [11:0] push_base,
@@ -24,7 +25,17 @@ module ncp_job_queue (
   assign incoming = {push_mask, push_nsc, push_base};
   assign {head_mask, head_nsc, head_base} = entry[0];
 
-  always_ff @(posedge clk) begin
+  // clocked only on a push, a pop or a reset
+  logic gclk;
+
+  cell_clock_gate u_gate (
+    .clk        (clk),
+    .enable     (rst | accept | (pop & valid)),
+    .test_enable(test_enable),
+    .gclk       (gclk)
+  );
+
+  always_ff @(posedge gclk) begin
     if (rst) begin
       count <= 2'd0;
     end else begin

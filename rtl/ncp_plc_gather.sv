@@ -1,5 +1,6 @@
 module ncp_plc_gather (
   input  logic            clk,
+  input  logic            test_enable,
   input  logic            cfg_rst,
   input  logic            dp_rst,
   input  logic            plc_valid,
@@ -16,16 +17,30 @@ module ncp_plc_gather (
   output logic [3:0]      iter_limit
 );
 
-  // tap register and 16-QAM demapping
+  // clocked only while a PLC subcarrier is in flight, a chain unloads or a reset acts
   logic            in_valid;
-  logic [23:0]     in_sc;
   logic            v1;
   logic            v2;
   logic            v3;
+  logic            unwind;
+  logic            busy;
+  logic            gclk;
+
+  assign busy = cfg_rst | dp_rst | restart | abort | plc_valid | in_valid | v1 | v2 | v3 | pop | unwind | release_chain;
+
+  cell_clock_gate u_gate (
+    .clk        (clk),
+    .enable     (busy),
+    .test_enable(test_enable),
+    .gclk       (gclk)
+  );
+
+  // tap register and 16-QAM demapping
+  logic [23:0]     in_sc;
   logic [1:0][4:0] llr_i;
   logic [1:0][4:0] llr_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (cfg_rst || restart) begin
       in_valid <= 1'b0;
       v1 <= 1'b0;
@@ -37,11 +52,12 @@ module ncp_plc_gather (
       v2 <= v1;
       v3 <= v2;
     end
-    in_sc <= plc_sc;
+    if (plc_valid)
+      in_sc <= plc_sc;
   end
 
   ncp_demap #(.LEVELS(2)) u_demap_i (
-    .clk   (clk),
+    .clk   (gclk),
     .bits  (2'd2),
     .zero  (1'b0),
     .level (in_sc[9:0]),
@@ -50,7 +66,7 @@ module ncp_plc_gather (
   );
 
   ncp_demap #(.LEVELS(2)) u_demap_q (
-    .clk   (clk),
+    .clk   (gclk),
     .bits  (2'd2),
     .zero  (1'b0),
     .level (in_sc[19:10]),
@@ -74,7 +90,6 @@ module ncp_plc_gather (
   logic              target;
   logic              free;
   logic              complete;
-  logic              unwind;
   logic              rotate;
   logic [1:0]        ready_next;
 
@@ -113,7 +128,7 @@ module ncp_plc_gather (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (cfg_rst) begin
       ready <= 2'd0;
       fill_sel <= 1'b0;

@@ -1,5 +1,6 @@
 module ncp_ptr_queue (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        rst,
   input  logic        push,
   input  logic [51:0] push_entry,
@@ -25,16 +26,27 @@ module ncp_ptr_queue (
   assign accept = stage_valid;
   assign head = entry[0];
 
-  always_ff @(posedge clk) begin
+  // clocked only on a push, a staged entry, a pop or a reset
+  logic gclk;
+
+  cell_clock_gate u_gate (
+    .clk        (clk),
+    .enable     (rst | push | stage_valid | take),
+    .test_enable(test_enable),
+    .gclk       (gclk)
+  );
+
+  always_ff @(posedge gclk) begin
     if (rst) begin
       stage_valid <= 1'b0;
     end else begin
       stage_valid <= push && !full;
     end
-    stage_entry <= push_entry;
+    if (push)
+      stage_entry <= push_entry;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (rst) begin
       count <= 5'd0;
     end else begin

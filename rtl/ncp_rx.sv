@@ -156,6 +156,7 @@ module ncp_rx #(
 
   symbol_writer u_writer (
     .clk             (clk_rx),
+    .test_enable     (scan_en),
     .dp_rst          (dp_rst),
     .cfg_rst         (cfg_rst),
     .rst_rx_n        (rst_rx_n),
@@ -189,6 +190,7 @@ module ncp_rx #(
 
   bank_select u_bank (
     .clk              (clk_rx),
+    .test_enable      (scan_en),
     .dp_rst           (dp_rst),
     .writer_wr_req    (writer_wr_req),
     .writer_wr_word   (writer_wr_word),
@@ -225,6 +227,7 @@ module ncp_rx #(
   ncp_decoder u_ncp (
     .clk_rx          (clk_rx),
     .gclk_ncp        (gclk_ncp),
+    .test_enable     (scan_en),
     .on_ncp          (on_ncp),
     .dp_rst          (dp_rst),
     .cfg_rst         (cfg_rst),
@@ -260,6 +263,7 @@ module ncp_rx #(
   bitload_tables u_bitload (
     .clk_rx          (clk_rx),
     .gclk_tab        (gclk_tab),
+    .test_enable     (scan_en),
     .on_tab          (on_tab),
     .cfg_rst         (cfg_rst),
     .tab_req         (bitload_tab_req),
@@ -329,6 +333,7 @@ module ncp_rx #(
 
   config_unit u_cfg (
     .clk             (clk_rx),
+    .test_enable     (scan_en),
     .cfg_rst         (cfg_rst),
     .writer_cfg_valid(writer_cfg_valid),
     .writer_cfg_word (writer_cfg_word),

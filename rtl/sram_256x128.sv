@@ -15,8 +15,17 @@ module sram_256x128 (
   logic [127:0] wd_q;
   logic         macro_clk;
 
-  // input registers
-  always_ff @(posedge clk) begin
+  // input registers, clocked only for an access and the cycle after it
+  logic register_clk;
+
+  cell_clock_gate u_register_gate (
+    .clk        (clk),
+    .enable     (ce | ce_q),
+    .test_enable(test_enable),
+    .gclk       (register_clk)
+  );
+
+  always_ff @(posedge register_clk) begin
     ce_q <= ce;
     if (ce) begin
       we_q   <= we;

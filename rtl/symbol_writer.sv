@@ -1,5 +1,6 @@
 module symbol_writer (
   input  logic         clk,
+  input  logic         test_enable,
   input  logic         dp_rst,
   input  logic         cfg_rst,
   input  logic         rst_rx_n,
@@ -53,7 +54,17 @@ module symbol_writer (
   assign in_ready = port_ready & rst_rx_n & ~port_block & ~dp_rst;
   assign take_in = in_valid & in_ready;
 
-  always_ff @(posedge clk) begin
+  // clocked only while a word is offered or taken, or port_ready is behind the skid flag
+  logic port_clk;
+
+  cell_clock_gate u_port_gate (
+    .clk        (clk),
+    .enable     (cfg_rst | in_valid | pop | (port_ready == skid_valid)),
+    .test_enable(test_enable),
+    .gclk       (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
     if (cfg_rst) begin
       port_ready <= 1'b0;
       head_valid <= 1'b0;
@@ -70,7 +81,7 @@ module symbol_writer (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge port_clk) begin
     if (pop ? ~skid_valid : ~head_valid)
       head_word <= {in_type, in_data};
     else if (pop)
@@ -152,7 +163,23 @@ module symbol_writer (
   assign fill = write_ptr - release_ptr;
   assign advance = accept & ((is_sc & (slot == 3'd4)) | (is_eos & in_symbol & (slot != 3'd0)));
 
-  always_ff @(posedge clk) begin
+  // writer state, clocked only for a taken word, a flag to clear or a free flag behind the pointers
+  logic release_busy;
+  logic state_busy;
+  logic state_clk;
+
+  assign state_busy = dp_rst | accept | writer_wr_req | writer_plc_valid | writer_cfg_drop | writer_sym_valid
+                    | writer_cfg_valid | (cfg_quiet != 2'd0) | (word_free != (fill < 12'd2048))
+                    | (all_released != (fill == 12'd0));
+
+  cell_clock_gate u_state_gate (
+    .clk        (clk),
+    .enable     (state_busy),
+    .test_enable(test_enable),
+    .gclk       (state_clk)
+  );
+
+  always_ff @(posedge state_clk) begin
     if (dp_rst) begin
       word_free <= 1'b1;
       all_released <= 1'b0;
@@ -162,7 +189,7 @@ module symbol_writer (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge state_clk) begin
     if (dp_rst) begin
       write_ptr <= 12'd0;
       slot <= 3'd0;
@@ -222,16 +249,43 @@ module symbol_writer (
     end
   end
 
-  // datapath registers without reset
-  always_ff @(posedge clk) begin
+  // datapath registers without reset, clocked only for a taken word
+  logic data_clk;
+  logic word_load;
+  logic word_clk;
+
+  assign word_load = accept & ((is_sc & (slot == 3'd4)) | (is_eos & in_symbol));
+
+  cell_clock_gate u_data_gate (
+    .clk        (clk),
+    .enable     (accept),
+    .test_enable(test_enable),
+    .gclk       (data_clk)
+  );
+
+  cell_clock_gate u_word_gate (
+    .clk        (clk),
+    .enable     (word_load),
+    .test_enable(test_enable),
+    .gclk       (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    if (accept && is_sc && slot == 3'd4) begin
+      writer_wr_word <= write_ptr[10:0];
+      writer_wr_data <= {3'd0, slot_bits, held};
+    end
+    if (accept && is_eos && in_symbol) begin
+      writer_wr_word <= write_ptr[10:0];
+      writer_wr_data <= {3'd0, padded};
+    end
+  end
+
+  always_ff @(posedge data_clk) begin
     if (accept && is_sc) begin
       for (int p = 0; p < 4; p++)
         if (slot == 3'(p))
           held[25*p +: 25] <= slot_bits;
-      if (slot == 3'd4) begin
-        writer_wr_word <= write_ptr[10:0];
-        writer_wr_data <= {3'd0, slot_bits, held};
-      end
       if (head_data[25:24] == 2'd1)
         writer_plc_sc <= head_data[23:0];
       if (!in_symbol) begin
@@ -241,8 +295,6 @@ module symbol_writer (
     end
 
     if (accept && is_eos && in_symbol) begin
-      writer_wr_word <= write_ptr[10:0];
-      writer_wr_data <= {3'd0, padded};
       writer_sym_base <= sym_base;
       writer_sym_nsc <= sym_count;
       writer_sym_mask <= sym_mask;
@@ -261,8 +313,34 @@ module symbol_writer (
   logic [12:0] done_dist;
   logic [12:0] low_dist;
   logic [12:0] hold_dist;
+  logic [1:0]  settle;
+  logic        release_change;
+  logic        release_clk;
 
-  always_ff @(posedge clk) begin
+  // clocked only while a candidate changes and for three cycles after, in which the pointer
+  // and the distances settle
+  assign release_change = (ncp_done_word != done_word) | (ncp_pq_low_word != low_word) | (ext_hold_word != hold_word)
+                        | (low_dist[12] == ncp_pq_low_valid) | (hold_dist[12] == ext_hold_valid);
+  assign release_busy = dp_rst | release_change | (settle != 2'd0);
+
+  cell_clock_gate u_release_gate (
+    .clk        (clk),
+    .enable     (release_busy),
+    .test_enable(test_enable),
+    .gclk       (release_clk)
+  );
+
+  always_ff @(posedge release_clk) begin
+    if (dp_rst) begin
+      settle <= 2'd0;
+    end else if (release_change) begin
+      settle <= 2'd3;
+    end else if (settle != 2'd0) begin
+      settle <= settle - 2'd1;
+    end
+  end
+
+  always_ff @(posedge release_clk) begin
     if (dp_rst) begin
       release_ptr <= 12'd0;
       done_word <= 12'd0;

@@ -96,6 +96,7 @@ module tb;
     .clk_rx(clk),
     .gclk_tab(gclk_tab),
     .on_tab(on_tab),
+    .test_enable(1'b0),
     .cfg_rst(rst),
     .tab_req(tab_req),
     .cfg_tab_valid(cfg_tab_valid),

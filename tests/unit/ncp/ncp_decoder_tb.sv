@@ -56,6 +56,7 @@ module ncp_decoder_tb;
   ncp_decoder dut (
     .clk_rx            (clk_rx),
     .gclk_ncp          (gclk_ncp),
+    .test_enable       (1'b0),
     .on_ncp            (on_ncp),
     .dp_rst            (dp_rst),
     .cfg_rst           (cfg_rst),

@@ -9,7 +9,7 @@ seed=${SEED:-1}
 ready=${READY:-80}
 
 rtl=(ncp_rotator ncp_demap ncp_div5 ncp_engine ncp_reader ncp_parser ncp_control
-     ncp_job_queue ncp_ptr_queue ncp_plc_gather ncp_decoder)
+     ncp_job_queue ncp_ptr_queue ncp_plc_gather ncp_decoder cell_clock_gate)
 sources=()
 for name in "${rtl[@]}"; do
   sources+=("$root/rtl/$name.sv")
@@ -21,7 +21,7 @@ python3 "$here/ncp_vectors.py" "$out/vectors" > "$out/vectors.log"
 verilator --binary --timing -j "$threads" -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC \
   --x-assign unique --x-initial unique --top-module ncp_decoder_tb \
   --Mdir "$out/obj" -o ncp_decoder_tb \
-  "$here/ncp_decoder_tb.sv" "${sources[@]}" > "$out/build.log" 2>&1 \
+  "$here/ncp_decoder_tb.sv" "${sources[@]}" "$root/tb/models/asap7_cells.v" > "$out/build.log" 2>&1 \
   || { tail -30 "$out/build.log"; exit 1; }
 
 status=0

@@ -1,1 +1,3 @@
 ../../../rtl/symbol_writer.sv
+../../../rtl/cell_clock_gate.sv
+../../../tb/models/asap7_cells.v

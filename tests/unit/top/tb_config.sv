@@ -4,6 +4,7 @@ module tb_config;
 
   logic clk = 1'b0;
   logic cfg_rst = 1'b1;
+  logic test_enable = 1'b0;
 
   logic         writer_cfg_valid = 1'b0;
   logic [31:0]  writer_cfg_word = 32'd0;

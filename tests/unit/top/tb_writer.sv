@@ -34,6 +34,7 @@ module tb_writer;
 
   symbol_writer dut (
     .clk             (clk),
+    .test_enable     (1'b0),
     .dp_rst          (dp_rst),
     .cfg_rst         (cfg_rst),
     .rst_rx_n        (1'b1),
