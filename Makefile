@@ -164,6 +164,20 @@ picture: $(PICTURE_FROM) flow/picture.tcl
 	openroad -no_splash -gui -exit flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1
 	test -s doc/images/layout.png
 
+# the README's floorplan: SRAM roles, cells by unit, clock trunk and ports, from the
+# final layout, or from an earlier one with LAYOUT=grt or LAYOUT=place
+FLOORPLAN_STAGE := $(or $(LAYOUT),final)
+floorplan_def_final := $(FLOW_BUILD)/final/$(TOP).def
+floorplan_def_grt := $(FLOW_BUILD)/grt.def
+floorplan_def_place := $(FLOW_BUILD)/placed.def
+
+.PHONY: floorplan-picture
+floorplan-picture: $(floorplan_def_$(FLOORPLAN_STAGE)) flow/floorplan_picture.py flow/floorplan.py
+	@test -n "$(floorplan_def_$(FLOORPLAN_STAGE))" || { echo "LAYOUT is final, grt or place"; exit 1; }
+	@mkdir -p doc/images
+	$(or $(PYTHON_EXE),python3) flow/floorplan_picture.py --def $< --stage $(FLOORPLAN_STAGE) \
+	  $(foreach lef,$(CELL_LEFS),--lef $(lef)) --out doc/images/floorplan.png
+
 # own checks of what sign-off does not measure; each -test target plants a fault that must fail its check
 CHECKS := build/checks
 BENCH_MODELS := tb/models/asap7_cells.v tb/models/fakeram_256x128.v
