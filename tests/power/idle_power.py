@@ -70,27 +70,88 @@ def parse(report):
     return rows, a / max(1, a + u)
 
 
-def by_unit(path):
-    """Power of each unit in mW: instances summed by their first two levels
-    of hierarchy; cells at the top (the clock tree, repair buffers) as one."""
-    units = {}
-    count = 0
+def read_instances(path):
+    """Internal, switching and leakage power of each instance, in mW."""
+    rows = {}
     for line in open(path):
         parts = line.split()
         if len(parts) != 5:
             continue
         try:
-            total = float(parts[3])
+            internal, switching, leakage = (float(v) * 1e3 for v in parts[:3])
         except ValueError:
             continue
-        count += 1
-        levels = re.sub(r"\\", "", parts[4]).split(".")
-        unit = ".".join(levels[:2]) if len(levels) > 2 else levels[0] if len(levels) == 2 else "(top level)"
-        unit = re.sub(r"\[\d+\]", "[*]", unit)
-        units[unit] = units.get(unit, 0.0) + total * 1e3
-    if count == 0:
+        rows[re.sub(r"\\", "", parts[4])] = (internal, switching, leakage)
+    if not rows:
         sys.exit(f"idle_power: FAIL no instance rows in {path}")
-    return units
+    return rows
+
+
+def read_masters(path, instances):
+    masters = {}
+    for line in open(path):
+        parts = line.split()
+        if len(parts) != 2:
+            sys.exit(f"idle_power: FAIL unreadable line in {path}: {line.strip()}")
+        masters[re.sub(r"\\", "", parts[0])] = parts[1]
+    missing = [name for name in instances if name not in masters]
+    if missing:
+        sys.exit(f"idle_power: FAIL {len(missing)} instances without a master in {path}, first {missing[0]}")
+    return masters
+
+
+def unit_of(name):
+    """First two levels of hierarchy; cells at the top (clock tree, repair buffers) as one."""
+    levels = name.split(".")
+    unit = ".".join(levels[:2]) if len(levels) > 2 else levels[0] if len(levels) == 2 else "(top level)"
+    return re.sub(r"\[\d+\]", "[*]", unit)
+
+
+# the specification's idle budget at SS, in mW; leakage is its own row, the other rows are
+# the dynamic power of the cells that each names
+BUDGET = (
+    ("standard-cell leakage", 0.12),
+    ("clock root, gates, trunk and always-on registers", 0.07),
+    ("decoder bursts", 0.08),
+    ("input, writer, bank select, release and buffer ports", 0.05),
+    ("other units and repair buffers", None),
+)
+CLOCK_NAME = re.compile(r"^(clkbuf_|sram_clock_delay|u_clk\.)")
+SAMPLE_RATE_NAME = re.compile(r"^(u_writer|u_bank|u_buf\[\d+\])\.")
+
+
+def budget_row(name, master):
+    if master.startswith("ICG") or CLOCK_NAME.match(name):
+        return BUDGET[1][0]
+    if name.startswith("u_ncp."):
+        return BUDGET[2][0]
+    if SAMPLE_RATE_NAME.match(name):
+        return BUDGET[3][0]
+    return BUDGET[4][0]
+
+
+def flavour(master):
+    for suffix, name in (("_SRAM", "SRAM"), ("_SL", "SLVT"), ("_L", "LVT"), ("_R", "RVT")):
+        if master.endswith(suffix):
+            return name
+    return "macro" if master.startswith("fakeram") else "other"
+
+
+def tables(instances, masters):
+    units, rows, leakage_flavour, leakage_unit = {}, {}, {}, {}
+    for name, (internal, switching, leakage) in instances.items():
+        master = masters[name]
+        unit = unit_of(name)
+        units[unit] = units.get(unit, 0.0) + internal + switching + leakage
+        kind = flavour(master)
+        if kind == "macro":
+            continue
+        leakage_flavour[kind] = leakage_flavour.get(kind, 0.0) + leakage
+        leakage_unit[unit] = leakage_unit.get(unit, 0.0) + leakage
+        rows[BUDGET[0][0]] = rows.get(BUDGET[0][0], 0.0) + leakage
+        row = budget_row(name, master)
+        rows[row] = rows.get(row, 0.0) + internal + switching
+    return units, rows, leakage_flavour, leakage_unit
 
 
 results = {}
@@ -126,7 +187,8 @@ for corner, run, report, log, f, process in jobs:
         failed.append(f"{corner} {run}: activity reaches {share:.1%} of the pins, under {args.min_annotated:.0%}")
     total, macro = rows["Total"][3], rows["Macro"][3]
     results[(corner, run)] = (total, macro, total - macro, share)
-    units[(corner, run)] = by_unit(report + ".instances")
+    instances = read_instances(report + ".instances")
+    units[(corner, run)] = tables(instances, read_masters(report + ".masters", instances))
 
 lines = ["corner  run       total mW  SRAM mW  standard cells mW  annotated"]
 for (corner, run), (total, macro, cells, share) in results.items():
@@ -150,8 +212,23 @@ for corner in dict.fromkeys(c for c, _ in results):
     full, idle = units[(corner, "workload")], units[(corner, "idle")]
     table.append(f"power by unit at {corner}, mW (SRAM macros inside their units)")
     table.append(f"{'unit':<32} {'workload':>9} {'idle':>9}")
-    for unit in sorted(full, key=lambda u: -full[u]):
-        table.append(f"{unit:<32} {full[unit]:9.3f} {idle.get(unit, 0.0):9.3f}")
+    for unit in sorted(full[0], key=lambda u: -full[0][u]):
+        table.append(f"{unit:<32} {full[0][unit]:9.3f} {idle[0].get(unit, 0.0):9.3f}")
+    table.append("")
+    table.append(f"standard-cell power by budget row at {corner}, mW (budget at SS)")
+    table.append(f"{'row':<54} {'workload':>9} {'idle':>9} {'budget':>7}")
+    for row, budget in BUDGET:
+        limit = f"{budget:7.2f}" if budget is not None and corner == "SS" else f"{'':>7}"
+        table.append(f"{row:<54} {full[1].get(row, 0.0):9.3f} {idle[1].get(row, 0.0):9.3f} {limit}")
+    table.append(f"{'total':<54} {sum(full[1].values()):9.3f} {sum(idle[1].values()):9.3f}")
+    table.append("")
+    table.append(f"standard-cell leakage by threshold at {corner}, mW (idle run)")
+    for kind in sorted(idle[2], key=lambda k: -idle[2][k]):
+        table.append(f"{kind:<32} {idle[2][kind]:9.4f}")
+    table.append(f"standard-cell leakage by unit at {corner}, mW (idle run)")
+    for unit in sorted(idle[3], key=lambda u: -idle[3][u]):
+        table.append(f"{unit:<32} {idle[3][unit]:9.4f}")
+    table.append("")
 with open(os.path.join(args.out, "units.txt"), "w") as f:
     f.write("\n".join(table) + "\n")
 

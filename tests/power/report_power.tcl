@@ -32,7 +32,12 @@ puts $out "saif $::env(POWER_SAIF)"
 close $out
 report_activity_annotation >> $::env(POWER_REPORT)
 report_power -digits 6 >> $::env(POWER_REPORT)
-# each instance, for the table by unit
+# each instance, for the tables by unit, by budget row and by threshold
 report_power -instances [get_cells *] -digits 6 > $::env(POWER_REPORT).instances
+set out [open $::env(POWER_REPORT).masters w]
+foreach cell [get_cells *] {
+  puts $out "[get_full_name $cell] [get_property $cell ref_name]"
+}
+close $out
 puts "power report written to $::env(POWER_REPORT)"
 exit 0
