@@ -147,10 +147,9 @@ function:
 early: $(FLOW_BUILD)/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/placed.def -j $(SIGNOFF_JOBS) --out build/signoff/early
 
-# the test command of continuous integration
+# the test command of continuous integration; the routed layout and its checks are make signoff's
 ci: model-test function place check-design check-design-test check-placed check-placed-test check-equivalence check-equivalence-test \
-  check-mux check-mux-test check-xreset check-xreset-test check-scan check-scan-test check-slvt check-slvt-test early \
-  final check-clock-final views
+  check-mux check-mux-test check-xreset check-xreset-test check-scan check-scan-test check-slvt check-slvt-test early
 
 # the small picture of the README, from the placed layout, or the routed one with LAYOUT=final
 PICTURE_FROM := $(if $(filter final,$(LAYOUT)),$(FLOW_BUILD)/final/$(TOP).def,$(FLOW_BUILD)/placed.def)
@@ -180,6 +179,8 @@ floorplan-picture: $(floorplan_def_$(FLOORPLAN_STAGE)) flow/floorplan_picture.py
 
 # own checks of what sign-off does not measure; each -test target plants a fault that must fail its check
 CHECKS := build/checks
+# the gate-level checks read the placed netlist, or the routed one with CHECK_FROM=final
+CHECK_NETLIST = $(if $(filter final,$(CHECK_FROM)),$(FINAL)/$(TOP).v,$(CHECKS)/placed.v)
 BENCH_MODELS := tb/models/asap7_cells.v tb/models/fakeram_256x128.v
 
 $(CHECKS)/placed.v: private THREADS := 4
@@ -195,15 +196,15 @@ $(CHECKS)/models.v: tests/gate/kit_models.py
 bench_result = status=$$?; sed -n '/$(2)/,$$p' $(1) | grep -v "warning:"; test $$status = 0 && grep -q ": PASS$$" $(1)
 
 .PHONY: check-mux check-mux-test
-check-mux: $(CHECKS)/placed.v $(CHECKS)/models.v
+check-mux: $(CHECK_NETLIST) $(CHECKS)/models.v
 	@mkdir -p $(CHECKS)/mux
 	@printf '%s\n' +incdir+$(RTL_INCLUDE) $(RTL_FILES) $(BENCH_MODELS) tests/clock/tb_mux.sv > $(CHECKS)/mux/rtl.f
-	@printf '%s\n' +define+NETLIST $(CHECKS)/placed.v $(CHECKS)/models.v tb/models/fakeram_256x128.v \
+	@printf '%s\n' +define+NETLIST $(CHECK_NETLIST) $(CHECKS)/models.v tb/models/fakeram_256x128.v \
 	  tests/clock/tb_mux.sv > $(CHECKS)/mux/placed.f
 	@echo "clock switch on the RTL"
 	@$(call simulate_4state,$(CHECKS)/mux/rtl.f,tb_mux,1) > $(CHECKS)/mux/rtl.log 2>&1; \
 	  $(call bench_result,$(CHECKS)/mux/rtl.log,^switch )
-	@echo "clock switch on the placed netlist"
+	@echo "clock switch on the netlist $(CHECK_NETLIST)"
 	@$(call simulate_netlist,$(CHECKS)/mux/placed.f,tb_mux,1) > $(CHECKS)/mux/placed.log 2>&1; \
 	  $(call bench_result,$(CHECKS)/mux/placed.log,^switch )
 
@@ -340,7 +341,7 @@ check-equivalence: equivalence-synth equivalence-placed
 check-equivalence-test: equivalence-fault
 
 .PHONY: check-slvt check-slvt-test
-check-slvt: $(CHECKS)/placed.v
+check-slvt: $(CHECK_NETLIST)
 	@python3 tests/gate/slvt_share.py --netlist $<
 
 # every other cell of a netlist copy becomes SLVT
@@ -362,9 +363,9 @@ scan_check = python3 tests/scan/scan_chains.py --netlist $(2) --out $(1)/chains.
   python3 tests/scan/check_scan.py --chains $(1)/chains.txt --trace $(1)/trace.txt
 
 .PHONY: check-scan check-scan-test
-check-scan: $(CHECKS)/placed.v $(CHECKS)/models.v
+check-scan: $(CHECK_NETLIST) $(CHECKS)/models.v
 	@mkdir -p $(CHECKS)/scan
-	@$(call scan_check,$(CHECKS)/scan,$(CHECKS)/placed.v)
+	@$(call scan_check,$(CHECKS)/scan,$(CHECK_NETLIST))
 
 # one scan flip-flop of a netlist copy loses its scan enable, so the chains stay whole in the connections
 check-scan-test: $(CHECKS)/placed.v $(CHECKS)/models.v
@@ -484,3 +485,31 @@ $(VIEWS)/$(TOP)_$(1)_$(2).lib: $(VIEWS)/sdc/$(1).sdc $(VIEWS)/sdc/common.sdc $(R
 	@grep -q 'cell *( *"*$(TOP)"* *)' $$@ || { echo "no cell $(TOP) in $$@"; exit 1; }
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_model,$(mode),$(corner)))))
+
+# the release: the routed layout and its views, the whole sign-off command with its record,
+# and every project check on that layout beside it; each step's verdict and figures are
+# printed, and any failed step fails the target
+SIGNOFF_RUN_JOBS := 6
+SIGNOFF_CHECKS := check-views check-scan check-xreset check-mux check-clock-final check-slvt check-placed check-design idle-power
+SIGNOFF_FIGURES := ^(SIGNOFF|insertion|skew|SRAM insertion|port registers|idle over|SS |TT |shift|chains?|minimum|worst|switch|min |SLVT|placed|design check|PASS|FAIL|clock check|view|LEF|Liberty|netlist)
+STEPS := build/signoff/steps
+
+.PHONY: signoff signoff-run
+signoff-run: final
+	signoff run $(SIGNOFF_CONFIG) --record -j $(SIGNOFF_RUN_JOBS) --out build/signoff/whole
+
+signoff: final views
+	@rm -rf $(STEPS) && mkdir -p $(STEPS)
+	@start=$$(date +%s); \
+	{ $(MAKE) --no-print-directory signoff-run > $(STEPS)/signoff-run.log 2>&1; echo $$? > $(STEPS)/signoff-run.status; } & \
+	for step in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$step CHECK_FROM=final > $(STEPS)/$$step.log 2>&1; echo $$? > $(STEPS)/$$step.status; \
+	done; \
+	wait; failed=; \
+	for step in signoff-run $(SIGNOFF_CHECKS); do \
+	  if [ "$$(cat $(STEPS)/$$step.status)" = 0 ]; then verdict=PASS; else verdict=FAIL; failed="$$failed $$step"; fi; \
+	  echo "== $$step: $$verdict"; grep -E "$(SIGNOFF_FIGURES)" $(STEPS)/$$step.log | grep -v "^make" | head -12; \
+	done; \
+	echo "make signoff took $$(( $$(date +%s) - start )) s after the layout and views"; \
+	if [ -n "$$failed" ]; then echo "make signoff: FAIL ($$failed )"; exit 1; fi; \
+	echo "make signoff: PASS"
