@@ -823,8 +823,8 @@ Engine cycles at idle
 ~~~~~~~~~~~~~~~~~~~~~
 
 At full load the extractor (about 20,000 cells), the output unit (3,000) and
-the tables (800) are clocked for 3,840 cycles of each symbol:
-(20,000 + 3,000 + 800) x 3,840 = 91.4 M cell-cycles. Call this energy
+the tables (800) are clocked for about 5,500 cycles of each symbol at one
+lane: (20,000 + 3,000 + 800) x 5,500 = 131 M cell-cycles. Call this energy
 E_load. The decoder (about 18,000 cells) does the same work in both runs, D
 engine cycles a symbol, with energy E_dec. Leakage L, the clock root C and
 the always-on logic A (writer, configuration unit, bank select, ``u_clk``) are
@@ -837,10 +837,9 @@ and the target idle <= 0.15 x full gives::
 
     E_dec <= 0.15 / 0.85 x E_load - (L + C + A) = 0.176 x E_load - (L + C + A)
 
-In cell-cycles, with L, C and A taken as zero, D <= 0.176 x 91.4 M / 18,000 =
-896. About 900 engine cycles a symbol is therefore the ceiling, and the true
-limit is lower by (L + C + A) / 18,000. At D = 5,000, the pointer budget, idle
-would be about 50% of full load.
+In cell-cycles, with L, C and A taken as zero, D <= 0.176 x 131 M / 18,000 =
+1,280. That ceiling is far above the measured limit below, because the cell
+count overstates what the extractor clocks at full load.
 
 The limit is set from the idle-power script at SS, which measures L, C and A
 on the idle run and the decoder's energy per engine cycle. The status beats
@@ -861,16 +860,57 @@ failing case, which the idle workload does not contain. Configuration
 registers are clocked only on configuration writes, so they add nothing to A.
 
 The first measurement (run 14, ``make idle-power`` on the final netlist)
-departs from this budget: idle is 88.9% of full load at SS. The decoder
-engine takes 0.3 mW in both runs, so D is not what decides the ratio. A is
-far larger than planned, because the RTL clocks the PLC gather's storage
-(4,103 flip-flops, 4.6 mW), the pointer queue, the buffer banks' write
-registers, the writer, the bank select and the 340 configuration registers
-from the always-on branch of ``clk_rx`` in every cycle. E_load, on the other
-hand, is about 1.8 mW, smaller than the cell-cycle estimate above, since the
-extractor's 3,840 cycles are gated tightly. With that E_load the target
-needs the whole idle power, L + C + A + E_dec, below 0.176 x 1.8 = 0.32 mW at
-SS, against 0.35 mW of standard-cell leakage alone.
+departed from this budget: idle was 88.9% of full load at SS. The RTL clocked
+the PLC gather's storage (4,103 flip-flops, 4.6 mW), the pointer queue, the
+buffer banks' input registers, the writer, the bank select and the
+configuration registers from the always-on branch of ``clk_rx`` in every
+cycle, and E_load was only 1.78 mW (16.01 against 14.23 mW of standard
+cells), because the extractor's cycles are gated tightly. The budget below
+is therefore built from run 14's figures and the Liberty at SS.
+
+Idle power budget
+~~~~~~~~~~~~~~~~~
+
+With E_load of about 1.8 mW the target needs the whole idle power,
+L + C + A + E_dec, below 0.176 x 1.8 = 0.32 mW at SS. It is split as follows.
+
+====================================================  ========  ==============================================================
+Share of idle power at SS                             Budget    Derivation
+====================================================  ========  ==============================================================
+Standard-cell leakage                                 0.12 mW   about 12,000 storage flip-flops in the SRAM-threshold
+                                                                flavour at 0.8 nW (0.01 mW), 12,000 RVT flip-flops at
+                                                                3.7 nW (0.045 mW) and about 67,000 RVT gates at about
+                                                                1 nW (0.07 mW)
+Clock root, source gates, OR, trunk, always-on        0.07 mW   about 10 always-on flip-flops at 1.1 uW each, the clock pins
+registers                                                       of the first-level gates at about 1.2 uW each, and about
+                                                                240 um of trunk
+Decoder bursts (engine, demapper, gather, queue       0.08 mW   the engine's energy per cycle times D, below
+writes)
+Input register, writer, bank select, release and      0.05 mW   one subcarrier every six cycles into the writer, one
+buffer ports at the sample rate                                 buffer word every 24 cycles
+Total                                                 0.32 mW
+====================================================  ========  ==============================================================
+
+The figures per cell come from the Liberty at SS (0.63 V, 100 C). An
+``SDFHx1`` leaks 3.7 nW in RVT, 25.3 nW in LVT, 162 nW in SLVT and 0.8 nW in
+the SRAM flavour, and a ``BUFx2`` 1.9, 12.9, 82 and 0.4 nW. An always-clocked
+flip-flop takes about 1.1 uW, from run 14's PLC gather (4.6 mW for 4,103
+flip-flops). Run 14 had 0.365 mW of standard-cell leakage, 0.18 mW of it in
+LVT cells, mostly the repair buffers. The leakage row therefore leaves
+almost nothing for LVT and SLVT, and it sets their real allowance, not the
+28% SLVT cap. The tree's leaf buffers are LVT or RVT, never SLVT.
+
+Decoder cycle limit
+~~~~~~~~~~~~~~~~~~~
+
+The decoder row sets the limit on engine cycles a symbol. With P_dec the
+decoder's dynamic power while the engine runs, measured on the idle run as
+its average power times 50,304 / D, the row gives
+D_max = 0.08 mW x 50,304 / P_dec. The limit is re-derived from each
+idle-power measurement and recorded with it (runs 15 onwards), and the
+bench checks every symbol's engine cycles against the limit of the last
+measurement: ``DECODER_CYCLE_LIMIT`` in the testbench, with a symbol's cycles
+counted as 62 a decoder iteration and 4 a codeword from its status beat.
 
 Power and workloads
 -------------------
@@ -894,15 +934,33 @@ idle        the same input with the subscription mask at 0
 throughput  a subcarrier every cycle, for ``extract_cycles`` only
 ==========  ===================================================================
 
-At the real rate the extractor works 3,840 of 50,304 cycles (7.6%) at two
-lanes, so the decoder's energy per symbol and leakage decide the ratio. Power
+At the real rate the extractor works about 5,500 of 50,304 cycles (11%) at
+one lane, so the decoder's energy per symbol and leakage decide the ratio. Power
 is reported at SS and TT. Leakage at SS is several times that at TT, so only
 the SS result is held to the target.
 
 Root gates are enabled by work present, not by the subscription: a symbol
 being stored, a pointer queue, lane, return queue or output FIFO that is not
-empty, a table being written. At idle the extractor, packer, output FIFO,
-tables and the buffer's write path are therefore off between bursts.
+empty, a table being written. At idle the extractor, packer, output FIFO and
+tables are therefore off between bursts. The writer's path into the buffer
+runs at the sample rate in both runs, because the profiles of a symbol's
+codewords are known only after its NCP is decoded, so every symbol is stored.
+
+Every register group that holds state is clocked only in the cycles in which
+its next state can change, through a gate of its own: the PLC gather, the
+job and pointer queues, the configuration registers, the writer's port,
+state, data and word registers, the release pointer, the bank select's read
+return, the buffer banks' input registers, the tables' write assembly and,
+inside the engine, each posterior column, the check-message memory, the
+minimum search and the posterior update. A gate's enable covers a word or
+beat offered to the group, a valid flag or pulse that must clear, and every
+reset. The always-on branch keeps the clock switch, the reset synchronizers,
+the root gates' request registers and the soft-reset pulse, which must clear
+in the cycle after it is set. The input port registers are clocked while
+``in_valid`` is high or a word leaves them, and the release pointer only
+while a candidate changes and for three cycles after, in which it settles.
+Gates whose enable is a register of a gated branch hang on the free clock
+with the branch's enable in theirs, so that no gate stands behind another.
 
 Timing budgets
 --------------
