@@ -82,10 +82,22 @@ module tb_mux;
   always @(posedge clk_cnv)
     cnv_rise_at = $realtime;
 
+  // narrowest pulses and longest pause of clk_rx while a switch is under way
+  int window = -1;
+  realtime window_high [SWITCHES];
+  realtime window_low [SWITCHES];
+  realtime window_pause [SWITCHES];
+
   always @(posedge clk_rx) begin
     rx_rise_at = $realtime;
     if (measuring && rx_fall_at >= 0.0 && rx_rise_at - rx_fall_at < min_low)
       min_low = rx_rise_at - rx_fall_at;
+    if (window >= 0 && rx_fall_at >= 0.0) begin
+      if (rx_rise_at - rx_fall_at < window_low[window])
+        window_low[window] = rx_rise_at - rx_fall_at;
+      if (rx_rise_at - rx_fall_at > window_pause[window])
+        window_pause[window] = rx_rise_at - rx_fall_at;
+    end
     #0.001;
     if (pll_rise_at == rx_rise_at)
       last_rise_from[0] = rx_rise_at;
@@ -101,6 +113,8 @@ module tb_mux;
     rx_fall_at = $realtime;
     if (measuring && rx_rise_at >= 0.0 && rx_fall_at - rx_rise_at < min_high)
       min_high = rx_fall_at - rx_rise_at;
+    if (window >= 0 && rx_rise_at >= 0.0 && rx_fall_at - rx_rise_at < window_high[window])
+      window_high[window] = rx_fall_at - rx_rise_at;
   end
 
   // first rise of each source at clk_rx after a mark
@@ -183,6 +197,10 @@ module tb_mux;
     #(real'(next_random(2000)) + 0.37);
 
     first_change[n] = $realtime;
+    window_high[n] = 1.0e9;
+    window_low[n] = 1.0e9;
+    window_pause[n] = 0.0;
+    window = n;
     for (int b = 0; b < bounce_count[n]; b++) begin
       clk_sel = target;
       #(50.0 + real'(next_random(600)));
@@ -207,6 +225,7 @@ module tb_mux;
       end
     join_any
     disable fork;
+    window = -1;
 
     new_edge[n] = first_rise_from[target];
     old_after[n] = last_rise_from[~target] > new_edge[n];
@@ -235,7 +254,7 @@ module tb_mux;
     traffic = 1'b0;
     rx_cycles(10);
 
-    $display("switch  to       bounces  from first (ps)  from final (ps)  result");
+    $display("switch  to       bounces  from first (ps)  from final (ps)  high (ps)  low (ps)  pause (ps)  result");
     for (int n = 0; n < SWITCHES; n++) begin
       string result;
       realtime from_final;
@@ -251,8 +270,9 @@ module tb_mux;
         result = "FAIL slow";
       if (result != "pass")
         failures++;
-      $display("%6d  %s  %7d  %15.1f  %15.1f  %s", n, switch_to[n] ? "clk_cnv" : "clk_pll", bounce_count[n],
-               new_edge[n] - first_change[n], from_final, result);
+      $display("%6d  %s  %7d  %15.1f  %15.1f  %9.1f  %8.1f  %10.1f  %s", n, switch_to[n] ? "clk_cnv" : "clk_pll",
+               bounce_count[n], new_edge[n] - first_change[n], from_final, window_high[n], window_low[n],
+               window_pause[n], result);
     end
     $display("switch limit %0.1f ps from the final change of clk_sel", SWITCH_LIMIT);
     $display("minimum clk_rx pulse: high %0.1f ps, low %0.1f ps, limit %0.1f ps", min_high, min_low, MIN_PULSE);
