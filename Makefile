@@ -470,3 +470,51 @@ $(VIEWS)/$(TOP)_$(1)_$(2).lib: $(VIEWS)/sdc/$(1).sdc $(VIEWS)/sdc/common.sdc $(R
 	@grep -q 'cell *( *"*$(TOP)"* *)' $$@ || { echo "no cell $(TOP) in $$@"; exit 1; }
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_model,$(mode),$(corner)))))
+
+# the views against each other, and each timing view against the timing of the hand-off netlist
+# in its mode and corner, one session each; VIEW_TIMER=opensta times them in OpenSTA instead
+VIEW_TIMER := router
+VIEW_CHECKS = $(VIEWS)/check_$(VIEW_TIMER)
+view_timer = $(if $(filter opensta,$(VIEW_TIMER)),sta -no_splash -exit -threads 4,$(layout_script))
+VIEW_REPORTS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECKS)/$(mode)_$(corner).txt))
+check_views = python3 flow/check_views.py --top $(TOP) --lef $(1)/$(TOP).lef --def $(FINAL)/$(TOP).def \
+  --netlist $(VIEWS)/$(TOP).v $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+  --view $(mode) $(corner) $(1)/$(TOP)_$(mode)_$(corner).lib $(VIEW_CHECKS)/$(mode)_$(corner).txt))
+
+$(VIEW_CHECKS)/%.txt: private THREADS := 4
+define view_report
+$(VIEW_CHECKS)/$(1)_$(2).txt: $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).spef $(VIEWS)/sdc/$(1).sdc $(VIEWS)/sdc/common.sdc flow/check_views.tcl
+	@mkdir -p $$(@D)
+	@echo "timing of the hand-off netlist, $(1) at $(2)"
+	@CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_LIBS="$$(call CORNER_LIBS,$(2))" CHECK_TOP=$(TOP) CHECK_NETLIST=$(VIEWS)/$(TOP).v \
+	  CHECK_SPEF=$(VIEWS)/$(TOP).spef CHECK_SDC=$(VIEWS)/sdc/$(1).sdc CHECK_REPORT=$$@.new \
+	  $$(view_timer) flow/check_views.tcl > $$@.log 2>&1 || { tail -5 $$@.log; exit 1; }
+	@mv $$@.new $$@
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_report,$(mode),$(corner)))))
+
+.PHONY: check-views check-views-test
+check-views: $(VIEW_FILES) $(FINAL)/$(TOP).def $(VIEW_REPORTS) flow/check_views.py
+	@$(call check_views,$(VIEWS))
+
+# a LEF without the pin in_valid, and a full-rate SS view with its first setup figure 5 ps later, must each fail
+check-views-test: $(VIEW_FILES) $(FINAL)/$(TOP).def $(VIEW_REPORTS) flow/check_views.py
+	@for fault in lef liberty; do \
+	  rm -rf $(VIEW_CHECKS)/$$fault && mkdir -p $(VIEW_CHECKS)/$$fault && \
+	  cp $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_*.lib $(VIEW_CHECKS)/$$fault/ || exit 1; \
+	done
+	@sed -i '/^  PIN in_valid$$/,/^  END in_valid$$/d' $(VIEW_CHECKS)/lef/$(TOP).lef
+	@awk '/timing_type : setup_rising/ && !done { armed = 1 } \
+	  armed && match($$0, /values\("-?[0-9.]+/) { value = substr($$0, RSTART + 8, RLENGTH - 8); \
+	    sub(/values\("-?[0-9.]+/, "values(\"" value + 5); armed = 0; done = 1 } 1' \
+	  $(VIEWS)/$(TOP)_full_SS.lib > $(VIEW_CHECKS)/liberty/$(TOP)_full_SS.lib
+	@for fault in lef liberty; do \
+	  cmp -s $(VIEWS)/$(TOP).lef $(VIEW_CHECKS)/$$fault/$(TOP).lef && cmp -s $(VIEWS)/$(TOP)_full_SS.lib \
+	    $(VIEW_CHECKS)/$$fault/$(TOP)_full_SS.lib && { echo "fault $$fault not planted"; exit 1; }; \
+	  if $(call check_views,$(VIEW_CHECKS)/$$fault) > $(VIEW_CHECKS)/$$fault/check.log 2>&1; then \
+	    echo "check-views passed with the $$fault fault"; exit 1; fi; \
+	  grep -B1 "^FAIL" $(VIEW_CHECKS)/$$fault/check.log | grep -v "^--"; \
+	done
+	@grep -q "^FAIL  LEF pins" $(VIEW_CHECKS)/lef/check.log
+	@grep -q "^FAIL  full SS input setup" $(VIEW_CHECKS)/liberty/check.log
+	@echo "check-views fails on a LEF pin removed and on a setup figure moved, as it must"
