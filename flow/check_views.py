@@ -335,6 +335,7 @@ def main():
     verdict(f"LEF SIZE {size[0]} x {size[1]} against the final DEF's die {die[0]} x {die[1]} um",
             difference < 0.0005, f"{difference:.3f} um")
 
+    views = {}
     for mode, corner, lib_path, report_path in args.view:
         label = f"{mode} {corner}"
         try:
@@ -346,6 +347,7 @@ def main():
             if library.attributes.get("time_unit") != "1ps":
                 raise ParseError(f"{lib_path}: time unit {library.attributes.get('time_unit')}, not 1ps")
             view = view_figures(library, cell)
+            views[(mode, corner)] = view
             report, where = read_report(report_path, mode, corner)
         except (OSError, ParseError, ValueError, IndexError, KeyError) as error:
             print(f"FAIL  {label}: {error}")
@@ -355,6 +357,15 @@ def main():
         lib_ports = {name: pin.attributes.get("direction", "?") for name, pin in liberty_pins(cell).items()}
         compare_sets(f"{label} Liberty pins against the netlist's ports", "the Liberty", lib_ports,
                      "the netlist", netlist)
+
+        extremes = []
+        for role, pick, words in (("setup", max, "setup up to"), ("hold", max, "hold up to"),
+                                  ("max", max, "clock to output up to"), ("min", min, "early clock to output from")):
+            keys = [key for key in view if key[3] == role]
+            if keys:
+                key = pick(keys, key=lambda key: view[key])
+                extremes.append(f"{words} {view[key]:.2f} ps ({key[0]} {key[4]})")
+        print(f"      {label} view: {', '.join(extremes)}")
 
         for group, roles in (("input setup", ("setup",)), ("input hold", ("hold",)),
                              ("clock to output", ("max", "min"))):
@@ -383,6 +394,18 @@ def main():
             ok = not missing and not extra and gap <= TOLERANCE_PS
             verdict(f"{label} {group} ({len(common)} figures{note}, tolerance {TOLERANCE_PS} ps)", ok,
                     f"{gap:.2f} ps at {' '.join(worst)} (view {view[worst]:.2f}, report {report[worst]:.2f})")
+
+    # how far the corners lie apart, against which the tolerance is small
+    for mode in dict.fromkeys(mode for mode, _ in views):
+        corners = [corner for view_mode, corner in views if view_mode == mode]
+        spans = []
+        for first, second in zip(corners, corners[1:]):
+            one, other = views[(mode, first)], views[(mode, second)]
+            gaps = sorted(abs(one[key] - other[key]) for key in set(one) & set(other))
+            if gaps:
+                spans.append(f"{first} and {second} by a median of {gaps[len(gaps) // 2]:.2f} ps")
+        if spans:
+            print(f"      {mode} views of neighbouring corners differ {', '.join(spans)}")
 
     print(f"check-views: {'FAIL' if failures else 'PASS'}"
           f"{' (' + str(len(failures)) + ' comparisons failed)' if failures else ''}")
