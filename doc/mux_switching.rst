@@ -72,15 +72,13 @@ Switch  To        Bounces  From final    From first    Narrowest  Narrowest  Pau
 
 By direction:
 
-=================  ==========================  =================  ============  ====================
-Direction          Switch time from the final  Narrowest pulse    Pause (ns)    Limit
-                   change (ns)                 (ps)
-=================  ==========================  =================  ============  ====================
-``clk_pll`` to     8.9 to 12.6                 406.9              7.4 to 9.1    14.6 ns, 406.9 ps
-``clk_cnv``
-``clk_cnv`` to     9.8 to 12.4                 406.9              1.5           14.6 ns, 406.9 ps
-``clk_pll``
-=================  ==========================  =================  ============  ====================
+===============  ==========================  =================  ============  ====================
+Direction        Switch time from the final  Narrowest pulse    Pause (ns)    Limit
+                 change (ns)                 (ps)
+===============  ==========================  =================  ============  ====================
+to ``clk_cnv``   8.9 to 12.6                 406.9              7.4 to 9.1    14.6 ns, 406.9 ps
+to ``clk_pll``   9.8 to 12.4                 406.9              1.5           14.6 ns, 406.9 ps
+===============  ==========================  =================  ============  ====================
 
 The slowest switch took 12.6 ns from the final change of ``clk_sel``, within
 the 13.0 ns that the specification derives for either direction and within the
