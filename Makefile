@@ -493,6 +493,11 @@ $(VIEW_CHECKS)/$(1)_$(2).txt: $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).spef $(VIEWS)/sd
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_report,$(mode),$(corner)))))
 
+# the pin map and the supply straps of the integration manual, from the LEF abstract
+.PHONY: pin-map
+pin-map: $(VIEWS)/$(TOP).lef flow/pin_map.py
+	@python3 flow/pin_map.py --lef $< --top $(TOP) --doc doc/integration.rst
+
 .PHONY: check-views check-views-test
 check-views: $(VIEW_FILES) $(FINAL)/$(TOP).def $(VIEW_REPORTS) flow/check_views.py
 	@$(call check_views,$(VIEWS))
