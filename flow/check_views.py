@@ -407,8 +407,8 @@ def main():
         if spans:
             print(f"      {mode} views of neighbouring corners differ {', '.join(spans)}")
 
-    print(f"check-views: {'FAIL' if failures else 'PASS'}"
-          f"{' (' + str(len(failures)) + ' comparisons failed)' if failures else ''}")
+    count = len(failures)
+    print(f"check-views: FAIL ({count} comparison{'s' * (count != 1)} failed)" if failures else "check-views: PASS")
     return 1 if failures else 0
 
 
