@@ -424,6 +424,7 @@ $(POWER)/%.saif: $(POWER)/sim/obj_dir/power_sim tests/cases/%/stim.hex
 	  $(remember); fi
 
 IDLE_POWER = python3 tests/power/idle_power.py --netlist $(FINAL)/$(TOP).v --spef $(FINAL)/$(TOP).spef \
+  --idle-log $(POWER)/idle.log \
   --sdc constraints/full.sdc --scope power_top/u_tb/dut \
   --corner SS=$(subst $(space),$(comma),$(strip $(call CORNER_LIBS,SS))) \
   --corner TT=$(subst $(space),$(comma),$(strip $(call CORNER_LIBS,TT)))

@@ -906,11 +906,13 @@ Decoder cycle limit
 The decoder row sets the limit on engine cycles a symbol. With P_dec the
 decoder's dynamic power while the engine runs, measured on the idle run as
 its average power times 50,304 / D, the row gives
-D_max = 0.08 mW x 50,304 / P_dec. The limit is re-derived from each
-idle-power measurement and recorded with it (runs 15 onwards), and the
-bench checks every symbol's engine cycles against the limit of the last
-measurement: ``DECODER_CYCLE_LIMIT`` in the testbench, with a symbol's cycles
-counted as 62 a decoder iteration and 4 a codeword from its status beat.
+D_max = 0.08 mW x 50,304 / P_dec. The bench counts each symbol's engine
+cycles from its status beat, at most 66 an iteration (62, and 4 a codeword
+of at least one iteration), and prints the worst symbol as ``FIGURE
+decoder_cycles``. The idle-power check derives D_max from its own
+measurement of the decoder row at SS and fails when the idle run's worst
+symbol exceeds it. The limit and the cycles are recorded with each
+measurement (runs 15 onwards).
 
 Power and workloads
 -------------------

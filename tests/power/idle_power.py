@@ -30,12 +30,15 @@ parser.add_argument("--judge", default="SS", help="the corner that the limit is 
 parser.add_argument("--limit", type=float, default=0.15)
 parser.add_argument("--min-annotated", type=float, default=0.95,
                     help="least share of pins that the activity files must reach")
+parser.add_argument("--idle-log", required=True,
+                    help="log of the idle run, with the worst symbol's engine cycles")
+parser.add_argument("--symbol-cycles", type=int, default=50304, help="clk_pll cycles of a symbol at the real rate")
 parser.add_argument("--sta", default="sta")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
 script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "report_power.tcl")
-for path in (args.netlist, args.spef, args.sdc, args.workload, args.idle, script):
+for path in (args.netlist, args.spef, args.sdc, args.workload, args.idle, args.idle_log, script):
     if not os.path.isfile(path) or os.path.getsize(path) == 0:
         sys.exit(f"idle_power: FAIL missing or empty input {path}")
 os.makedirs(args.out, exist_ok=True)
@@ -206,6 +209,21 @@ for corner in dict.fromkeys(c for c, _ in results):
         failed.append(f"{corner}: idle is {ratio:.1%} of full load, over {args.limit:.0%}")
 if args.judge not in {c for c, _ in results}:
     failed.append(f"no results at the judging corner {args.judge}")
+
+# decoder cycle limit: the decoder row's budget over the decoder's power while its engine runs
+found = re.findall(r"^FIGURE decoder_cycles (\d+)$", open(args.idle_log).read(), re.M)
+if not found or int(found[-1]) <= 0:
+    failed.append(f"no decoder cycles in {args.idle_log}")
+elif (args.judge, "idle") in units:
+    cycles = int(found[-1])
+    row, budget = BUDGET[2]
+    power = units[(args.judge, "idle")][1].get(row, 0.0)
+    running = power * args.symbol_cycles / cycles
+    limit = int(budget * args.symbol_cycles / running) if running > 0 else 0
+    lines.append(f"decoder cycles a symbol at idle: {cycles} (worst symbol), limit {limit} "
+                 f"from the decoder row ({budget} mW) at {running:.2f} mW while the engine runs")
+    if cycles > limit:
+        failed.append(f"decoder cycles {cycles} over the limit {limit}")
 
 table = []
 for corner in dict.fromkeys(c for c, _ in results):
