@@ -26,10 +26,12 @@ SYNTH_LIBS := $(foreach vt,RVT LVT,\
 SYNTH_LIBS_LIST := $(foreach lib,$(SYNTH_LIBS),--lib $(lib))
 CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SRAM_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 
-# DFFHQx4 has no scan twin, and SLVT waits for timing repair
-DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *_SL
+# DFFHQx4 has no scan twin, SLVT waits for timing repair, and the SRAM flavour
+# comes only from the threshold stage after routing
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *_SL *_SRAM
 
 .PHONY: all synth floorplan place check-placed check-placed-test lanes clean-flow
 all: place
@@ -290,7 +292,7 @@ $(FINAL)/$(TOP).gds: $(RESULTS)/6_1_fill.odb
 # CLOCK_FROM=final reads the routed database with its extracted parasitics
 CLOCK_FROM := cts
 CHECK_CLOCK_DB = $(if $(filter final,$(CLOCK_FROM)),$(RESULTS)/6_final.odb,$(RESULTS)/4_cts.odb)
-CHECK_CLOCK = CHECK_LIBS="$(SYNTH_LIBS)" CHECK_DB=$(CHECK_CLOCK_DB) CHECK_PARASITICS=placement \
+CHECK_CLOCK = CHECK_LIBS="$(call CORNER_LIBS,SS)" CHECK_DB=$(CHECK_CLOCK_DB) CHECK_PARASITICS=placement \
   $(if $(filter final,$(CLOCK_FROM)),CHECK_SPEF=$(FINAL)/$(TOP).spef) \
   $(layout_script) flow/check_clock.tcl
 
@@ -375,8 +377,8 @@ comma := ,
 SIMULATOR_BUILD = verilator --binary --timing --trace-saif --trace-underscore --x-initial unique \
   -Wno-fatal -Wno-lint -Wno-style --top-module power_top -j $(THREADS) --build-jobs $(THREADS) \
   --timescale 1ps/1fs -MAKEFLAGS "OPT_SLOW=-O0" -o power_sim
-# standard cells of every Vt at one corner, and the SRAM's only view
-CORNER_LIBS = $(foreach vt,RVT LVT SLVT,\
+# standard cells of every flavour at one corner, and the SRAM macro's only view
+CORNER_LIBS = $(foreach vt,RVT LVT SLVT SRAM,\
   $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \

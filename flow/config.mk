@@ -13,9 +13,15 @@ export ASAP7_USE_VT = RVT LVT
 export CORNER = WC
 export CORNERS = WC BC
 export SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
-export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB)
-export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB)
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+
+# the kit's SRAM flavour, which the threshold stage gives the storage flip-flops after routing;
+# it is kept out of ASAP7_USE_VT, which would also add its fill cells
+export STORAGE_VT_WC_LIBS = $(subst PLACEHOLDERVT,SRAM,$(WC_NLDM_LIB_FILES_T))
+export STORAGE_VT_BC_LIBS = $(subst PLACEHOLDERVT,SRAM,$(BC_NLDM_LIB_FILES_T))
+export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(STORAGE_VT_WC_LIBS) $(SRAM_LIB)
+export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(STORAGE_VT_BC_LIBS) $(SRAM_LIB)
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SRAM_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SRAM_220121a.gds
 export ADDITIONAL_LIBS = $(SRAM_LIB)
 
 # floorplan

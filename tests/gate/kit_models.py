@@ -3,8 +3,9 @@ import glob
 import os
 import re
 
-# the kit has RVT models only, and the LVT and SLVT cells differ from them in
-# name alone, so their modules are renamed copies; the primitives stay single
+# the kit has RVT models only, and the LVT, SLVT and SRAM-flavour cells differ
+# from them in name alone, so their modules are renamed copies; the primitives
+# stay single
 parser = argparse.ArgumentParser()
 parser.add_argument("--kit", required=True, help="folder of the kit's RVT cell models")
 parser.add_argument("--out", required=True)
@@ -20,8 +21,8 @@ modules = re.findall(r"^module\s.*?^endmodule", text, re.M | re.S)
 
 with open(args.out, "w") as out:
     out.write(text)
-    for vt in ("L", "SL"):
+    for vt in ("L", "SL", "SRAM"):
         for module in modules:
             out.write(re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{vt}", module) + "\n\n")
 
-print(f"{len(modules)} cell models, each also as LVT and SLVT, in {args.out}")
+print(f"{len(modules)} cell models, each also as LVT, SLVT and SRAM, in {args.out}")

@@ -19,9 +19,10 @@ for master in cells:
     vt = master.rsplit("_", 1)[1]
     counts[vt] = counts.get(vt, 0) + 1
 
-for vt, name in (("R", "RVT"), ("L", "LVT"), ("SL", "SLVT")):
+flavours = (("R", "RVT"), ("L", "LVT"), ("SL", "SLVT"), ("SRAM", "SRAM"))
+for vt, name in flavours:
     print(f"{name:5s} {counts.get(vt, 0):8d}  {100.0 * counts.get(vt, 0) / len(cells):5.1f}%")
-other = len(cells) - sum(counts.get(vt, 0) for vt in ("R", "L", "SL"))
+other = len(cells) - sum(counts.get(vt, 0) for vt, _ in flavours)
 if other:
     print(f"other {other:8d}")
 
