@@ -5,7 +5,8 @@ netlist with its extracted parasitics, once with the activity of the bench's
 workload run and once with that of its idle run (the same input with no
 profile subscribed, over the same time), and compares the standard-cell power
 (the total less the SRAMs' own power) of the two. The target holds when idle
-is at most the limit's share of full load at the judging corner (SS).
+is at most the limit's share of full load at the judging corner (SS). The
+leakage of each threshold flavour and of each unit goes into leakage.txt.
 
 Fails, with a non-zero exit, on a missing input, a timer error, a report that
 cannot be read, activity that reaches under the given share of the pins, or a
@@ -70,31 +71,60 @@ def parse(report):
     return rows, a / max(1, a + u)
 
 
-def by_unit(path):
-    """Power of each unit in mW: instances summed by their first two levels
-    of hierarchy; cells at the top (the clock tree, repair buffers) as one."""
-    units = {}
+def unit_of(name):
+    levels = name.split(".")
+    unit = ".".join(levels[:2]) if len(levels) > 2 else levels[0] if len(levels) == 2 else "(top level)"
+    return re.sub(r"\[\d+\]", "[*]", unit)
+
+
+def flavour_of(cell):
+    m = re.search(r"_ASAP7_75t_([A-Z]+)$", cell)
+    if not m:
+        return "macro"
+    return {"R": "RVT", "L": "LVT", "SL": "SLVT", "SRAM": "SRAM"}.get(m.group(1), m.group(1))
+
+
+def by_unit(report):
+    """Power and leakage in mW: each instance's total summed by unit (its
+    first two levels of hierarchy; cells at the top, the clock tree and repair
+    buffers, as one), and its leakage by unit and by flavour."""
+    path = report + ".instances"
+    if not os.path.isfile(report + ".cells"):
+        sys.exit(f"idle_power: FAIL no cell list {report}.cells")
+    cells = {}
+    for line in open(report + ".cells"):
+        parts = line.split()
+        if len(parts) != 2:
+            sys.exit(f"idle_power: FAIL unreadable line in {report}.cells: {line.strip()}")
+        cells[parts[0].replace("\\", "")] = parts[1]
+    units, leakage_units, leakage_flavours = {}, {}, {}
     count = 0
     for line in open(path):
         parts = line.split()
         if len(parts) != 5:
             continue
         try:
-            total = float(parts[3])
+            leakage, total = float(parts[2]), float(parts[3])
         except ValueError:
             continue
         count += 1
-        levels = re.sub(r"\\", "", parts[4]).split(".")
-        unit = ".".join(levels[:2]) if len(levels) > 2 else levels[0] if len(levels) == 2 else "(top level)"
-        unit = re.sub(r"\[\d+\]", "[*]", unit)
+        name = parts[4].replace("\\", "")
+        if name not in cells:
+            sys.exit(f"idle_power: FAIL no cell for the instance {name} in {report}.cells")
+        unit = unit_of(name)
         units[unit] = units.get(unit, 0.0) + total * 1e3
+        flavour = flavour_of(cells[name])
+        if flavour != "macro":
+            leakage_units[unit] = leakage_units.get(unit, 0.0) + leakage * 1e3
+        leakage_flavours[flavour] = leakage_flavours.get(flavour, 0.0) + leakage * 1e3
     if count == 0:
         sys.exit(f"idle_power: FAIL no instance rows in {path}")
-    return units
+    return units, leakage_units, leakage_flavours
 
 
 results = {}
 units = {}
+leakages = {}
 failed = []
 jobs = []
 for entry in args.corner:
@@ -126,7 +156,7 @@ for corner, run, report, log, f, process in jobs:
         failed.append(f"{corner} {run}: activity reaches {share:.1%} of the pins, under {args.min_annotated:.0%}")
     total, macro = rows["Total"][3], rows["Macro"][3]
     results[(corner, run)] = (total, macro, total - macro, share)
-    units[(corner, run)] = by_unit(report + ".instances")
+    units[(corner, run)], *leakages[(corner, run)] = by_unit(report)
 
 lines = ["corner  run       total mW  SRAM mW  standard cells mW  annotated"]
 for (corner, run), (total, macro, cells, share) in results.items():
@@ -153,6 +183,22 @@ for corner in dict.fromkeys(c for c, _ in results):
     for unit in sorted(full, key=lambda u: -full[u]):
         table.append(f"{unit:<32} {full[unit]:9.3f} {idle.get(unit, 0.0):9.3f}")
 with open(os.path.join(args.out, "units.txt"), "w") as f:
+    f.write("\n".join(table) + "\n")
+
+table = []
+for corner in dict.fromkeys(c for c, _ in results):
+    (full_units, full_flavours), (idle_units, idle_flavours) = leakages[(corner, "workload")], leakages[(corner, "idle")]
+    table.append(f"leakage by flavour at {corner}, uW (macro: the SRAM macros)")
+    table.append(f"{'flavour':<32} {'workload':>9} {'idle':>9}")
+    for flavour in sorted(full_flavours, key=lambda f: -full_flavours[f]):
+        table.append(f"{flavour:<32} {full_flavours[flavour] * 1e3:9.2f} {idle_flavours.get(flavour, 0.0) * 1e3:9.2f}")
+    standard = sum(v for f, v in idle_flavours.items() if f != "macro")
+    lines.append(f"standard-cell leakage at {corner}, idle run: {standard * 1e3:.2f} uW")
+    table.append(f"leakage by unit at {corner}, uW (standard cells)")
+    table.append(f"{'unit':<32} {'workload':>9} {'idle':>9}")
+    for unit in sorted(full_units, key=lambda u: -full_units[u]):
+        table.append(f"{unit:<32} {full_units[unit] * 1e3:9.2f} {idle_units.get(unit, 0.0) * 1e3:9.2f}")
+with open(os.path.join(args.out, "leakage.txt"), "w") as f:
     f.write("\n".join(table) + "\n")
 
 summary = "\n".join(lines)

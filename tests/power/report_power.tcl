@@ -7,7 +7,8 @@
 #   POWER_SAIF     switching activity of the run
 #   POWER_SCOPE    the design's instance path in the activity file
 #   POWER_REPORT   where the report goes; each instance's power goes
-#                  beside it, into POWER_REPORT.instances
+#                  beside it, into POWER_REPORT.instances, and each
+#                  instance's cell into POWER_REPORT.cells
 # Any error stops the script with a non-zero exit.
 
 foreach name {POWER_LIBS POWER_NETLIST POWER_SPEF POWER_SDC POWER_SAIF POWER_SCOPE POWER_REPORT} {
@@ -32,7 +33,12 @@ puts $out "saif $::env(POWER_SAIF)"
 close $out
 report_activity_annotation >> $::env(POWER_REPORT)
 report_power -digits 6 >> $::env(POWER_REPORT)
-# each instance, for the table by unit
+# each instance, for the tables by unit and by flavour
 report_power -instances [get_cells *] -digits 6 > $::env(POWER_REPORT).instances
+set out [open $::env(POWER_REPORT).cells w]
+foreach cell [get_cells *] {
+  puts $out "[get_full_name $cell] [get_property $cell ref_name]"
+}
+close $out
 puts "power report written to $::env(POWER_REPORT)"
 exit 0
