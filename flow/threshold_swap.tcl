@@ -128,13 +128,15 @@ proc undo {inst} {
   odb::dbProperty_destroy $property
 }
 
-# guard on top of each measured loss, equal to the router's hold margin
-set guard 5.0
+# guards on top of each measured loss: the router's hold margin, and for setup the most that
+# sign-off read below this session on a path of raised cells (24 ps, run 15)
+set setup_guard 30.0
+set hold_guard 5.0
 
 # a trial swap of every candidate left measures what the swap costs, and rounds repeat while some pass.
 # Setup slack only falls as more cells are swapped, so a cell whose own slack in the trial stays above
 # the guard is safe in any choice. Hold at a swapped flip-flop's input falls further where its driver
-# keeps the faster cell, so there the largest hold loss of the trial plus the guard is the margin.
+# keeps the faster cell, so there the largest hold loss of the trial plus the hold guard is the margin.
 proc choose {kind all_candidates} {
   set candidates {}
   foreach {inst master} $all_candidates {
@@ -173,14 +175,14 @@ proc choose {kind all_candidates} {
   puts [format "threshold %s: %d candidates, setup loss in the trial median %.1f ps, largest %.1f ps, largest hold loss %.1f ps" \
     $kind [expr {[llength $candidates] / 2}] [lindex $setup_losses [expr {[llength $setup_losses] / 2}]] \
     [lindex $setup_losses end] $hold_loss]
-  set hold_margin [expr {$hold_loss > 0.0 ? $hold_loss + $::guard : -1e9}]
-  puts [format "threshold %s: setup margin each cell's own loss plus %.1f ps, hold margin %s" $kind $::guard \
+  set hold_margin [expr {$hold_loss > 0.0 ? $hold_loss + $::hold_guard : -1e9}]
+  puts [format "threshold %s: setup margin each cell's own loss plus %.1f ps, hold margin %s" $kind $::setup_guard \
     [expr {$hold_loss > 0.0 ? [format "%.1f ps" $hold_margin] : "none"}]]
 
   set chosen 0
   foreach {inst master} $candidates {
     set hold [lindex [dict get $before $inst] 1]
-    if {[dict get $trial $inst] > $::guard && $hold > $hold_margin} {
+    if {[dict get $trial $inst] > $::setup_guard && $hold > $hold_margin} {
       swap $inst $master
       incr chosen
     }
@@ -221,8 +223,8 @@ proc settle {setup_floor hold_floor} {
 
 report_leakage before
 report_slack before
-set setup_floor $guard
-set hold_floor $guard
+set setup_floor $setup_guard
+set hold_floor $hold_guard
 foreach corner $corners {
   set scene [sta::find_scene $corner]
   set setup_floor [expr {min($setup_floor, [sta::worst_slack_scene $scene max] * 1e12)}]
@@ -302,9 +304,9 @@ if {[info exists ::env(THRESHOLD_RAISE)] && $::env(THRESHOLD_RAISE)} {
   set raised 0
   foreach entry [lsort -real -decreasing -index 0 $ranked] {
     lassign $entry setup inst twin
-    if {$setup <= $guard} break
+    if {$setup <= $setup_guard} break
     swap $inst $twin
-    if {[lindex [cell_slack $inst] 0] > $guard} {
+    if {[lindex [cell_slack $inst] 0] > $setup_guard} {
       incr raised
     } else {
       undo $inst
