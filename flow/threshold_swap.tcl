@@ -128,7 +128,7 @@ proc undo {inst} {
   odb::dbProperty_destroy $property
 }
 
-# guards on top of each measured loss: the router's hold margin, and for setup the most that
+# guards on top of each measured loss, the router's hold margin for hold, and for setup the most that
 # sign-off read below this session on a path of raised cells (24 ps, run 15)
 set setup_guard 30.0
 set hold_guard 5.0
