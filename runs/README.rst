@@ -22,6 +22,7 @@ Run   Stage reached      Commit     WNS (ps)  TNS (ns)   Hold      Overflow  DRC
 12    sign-off (part)    9cb2c82    +42.3     0          +6.9      --        0    89,716   `12_signoff.rst`
 13    final database     3ce1bb9    +32.7     0          --        --        0    91,477   `13_rebuild.rst`
 14    whole sign-off     43baffd    +37.2     0          +8.2      224       0    91,477   `14_whole_signoff.rst`
+15    threshold trial    1c40438    +8.5      0          +6.7      --        --   91,477   `15_threshold_trial.rst`
 ====  =================  =========  ========  =========  ========  ========  ===  =======  ==============================
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run

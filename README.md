@@ -39,7 +39,11 @@ the project's idle-power check measures standard-cell idle power at 88.9% of ful
 SS, against at most 15% (run 14). Registers that the RTL clocks in every cycle
 (the PLC gather's 4,103 flip-flops alone take 4.6 mW of 14.2 mW) make up
 nearly all of it. This is the one row of `signoff/pending`, a row of the
-project's own.
+project's own. On a copy of run 14's layout, the threshold stage
+(`flow/threshold_swap.tcl`), which gives the storage flip-flops the kit's SRAM
+flavour and raises repair cells to RVT, took standard-cell leakage at SS from
+365 to 241 uW, against a budget row of 120 uW (runs/15). It is not yet part
+of the flow.
 
 **RTL freeze** is declared at commit `3ce1bb9`, the RTL of runs 13 and 14.
 From here an RTL change needs a reason from a report, a review or a failing
@@ -130,7 +134,7 @@ step it runs.
 | `make check-design` | unconstrained endpoints, unmatched constraints, illegal macros and open supplies |
 | `make cts`, `make grt`, `make final` | clock tree, global route, detailed route, fill and the final DEF, GDS, netlist and SPEF |
 | `make check-clock` | insertion delay and skew after the tree, in full rate and economy; `CLOCK_FROM=final` on the routed layout with its extracted parasitics |
-| `make idle-power` | standard-cell idle power against full load at SS and TT, from the workload and idle runs on the final netlist (about half an hour) |
+| `make idle-power` | standard-cell idle power against full load at SS and TT, from the workload and idle runs on the final netlist, with leakage by threshold flavour and by unit (about half an hour) |
 | `make congestion` | the congestion picture of the global route |
 | `make views` | the hand-off views in `build/views`: LEF abstract, timing views of full rate and economy at SS, TT and FF, each mode's constraints, and the final GDS, netlist and SPEF |
 | `signoff run signoff/ncp_rx.toml` | the whole sign-off on the final layout |
