@@ -29,9 +29,8 @@ CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SRAM_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 
-# DFFHQx4 has no scan twin, SLVT waits for timing repair, and the SRAM flavour
-# comes only from the threshold stage after routing
-DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *_SL *_SRAM
+# DFFHQx4 has no scan twin, and SLVT waits for timing repair
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *_SL
 
 .PHONY: all synth floorplan place check-placed check-placed-test lanes clean-flow
 all: place

@@ -14,10 +14,12 @@ export CORNER = WC
 export CORNERS = WC BC
 export SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
-# the kit's SRAM flavour, which the threshold stage gives the storage flip-flops after routing;
-# it is kept out of ASAP7_USE_VT, which would also add its fill cells
-export STORAGE_VT_WC_LIBS = $(subst PLACEHOLDERVT,SRAM,$(WC_NLDM_LIB_FILES_T))
-export STORAGE_VT_BC_LIBS = $(subst PLACEHOLDERVT,SRAM,$(BC_NLDM_LIB_FILES_T))
+# the kit's SRAM flavour, which the threshold stage gives the storage flip-flops after routing.
+# Its Liberty joins only the sessions after that stage (FLOW_STORAGE_VT), because the floorplan's
+# repair swaps thresholds without the dont-use list and took 80,000 cells to it. It stays out of
+# ASAP7_USE_VT, which would also add its fill cells.
+export STORAGE_VT_WC_LIBS = $(if $(FLOW_STORAGE_VT),$(subst PLACEHOLDERVT,SRAM,$(WC_NLDM_LIB_FILES_T)))
+export STORAGE_VT_BC_LIBS = $(if $(FLOW_STORAGE_VT),$(subst PLACEHOLDERVT,SRAM,$(BC_NLDM_LIB_FILES_T)))
 export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(STORAGE_VT_WC_LIBS) $(SRAM_LIB)
 export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(STORAGE_VT_BC_LIBS) $(SRAM_LIB)
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SRAM_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
