@@ -9,13 +9,13 @@ GDS is written again. ``flow/threshold_swap.tcl`` does this for the storage
 flip-flops and raises LVT repair cells back to RVT, both where slack allows.
 
 This run tried the stage on a copy of run 14's databases in
-``build/flow``, through the make rule that is not yet in the chain (it reads
+``build/flow``, through a make rule that is not yet in the chain (it reads
 ``5_3_fillcell.odb`` and writes ``5_route.odb``). Four sessions ran on four
 threads: full rate chose the swaps and extracted the parasitics with the
 platform's rules, economy, shift and full rate again only checked. The layout
-outputs were then written from ``5_route.odb`` rather than through the final
-report, the GDS merged with the SRAM flavour's GDS, and parts of sign-off run
-on them.
+outputs were first written from ``5_route.odb``, the GDS merged with the SRAM
+flavour's GDS, and parts of sign-off run on them. The whole chain with the
+rule in it was then run from synthesis.
 
 The flavour
 -----------
@@ -176,7 +176,29 @@ netlist with SRAM-flavour flip-flops equal to the synthesized one, and lvs
 held each SRAM-flavour cell to its layout. Its hold was +6.7 ps, in economy
 at FF, from the extractor's front into a swapped bit-loading register.
 
-Not run: the whole sign-off (drc, gatesim, power and ir among its checks), the
-hand-off views, the routed clock check and the gate-level runs of the idle
-bench on the swapped netlist. The layout outputs were not written by the final
-report. The stage is not in the make chain.
+The whole chain
+---------------
+
+A first try of the chain put the flavour's Liberty into the flow's lists for
+every step. The floorplan step's repair, which runs without the dont-use
+list, then resized 81,849 cells, 80,259 of them by threshold, and 72,157 cells
+were in the SRAM flavour before placement. The stage found 1,212 storage
+candidates instead of 17,588 and stopped:
+
+::
+
+    threshold: round 2, 1 paths under the floor, 0 cells back
+    [ERROR FLW-0960] paths under the floor hold no swapped cell
+
+The flavour's Liberty now joins only the sessions after the stage, the final
+report among them. With that, ``make final views check-clock-final`` on four
+threads rebuilt everything from synthesis, whose netlist equals run 14's. The
+stage's sessions read the slack above, and the final DEF equals the one that
+sign-off judged, past its header. The final report reads +30.0 ps of setup
+(run 14: +32.7 ps). The hand-off views were written with the flavour's
+Liberty at each corner, and the routed clock check is clean, with 307.6 ps of
+insertion and 43.6 ps of skew in full rate (run 14: 308.0 and 44.1).
+
+Not run: the whole sign-off (drc, gatesim, power and ir among its checks), and
+the idle bench's simulations on the swapped netlist, for which run 14's
+activity stood in. The stage is not in the make chain of the repository.
