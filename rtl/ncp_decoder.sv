@@ -214,6 +214,7 @@ module ncp_decoder (
 
   ncp_engine u_engine (
     .clk        (gclk_ncp),
+    .test_enable(test_enable),
     .rst        (dp_rst),
     .load_valid (load_valid),
     .load_col   (load_col),

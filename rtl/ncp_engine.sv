@@ -1,5 +1,6 @@
 module ncp_engine (
   input  logic             clk,
+  input  logic             test_enable,
   input  logic             rst,
   input  logic             load_valid,
   input  logic [3:0]       load_col,
@@ -365,6 +366,18 @@ module ncp_engine (
     end else if (b_shift) begin
       rm_written <= {1'b1, rm_written[3:1]};
     end
+  end
+
+  logic message_clk;
+
+  cell_clock_gate u_message_gate (
+    .clk        (clk),
+    .enable     (b_shift | b_sgn_write),
+    .test_enable(test_enable),
+    .gclk       (message_clk)
+  );
+
+  always_ff @(posedge message_clk) begin
     if (b_shift) begin
       for (int k = 0; k < 3; k++) begin
         rm_fm1[k] <= rm_fm1[k+1];
@@ -382,7 +395,16 @@ module ncp_engine (
   end
 
   // stage c, minimum search in the first pass and posterior update in the second
-  always_ff @(posedge clk) begin
+  logic work_clk;
+
+  cell_clock_gate u_work_gate (
+    .clk        (clk),
+    .enable     (c_valid & ~c_pass2),
+    .test_enable(test_enable),
+    .gclk       (work_clk)
+  );
+
+  always_ff @(posedge work_clk) begin
     if (c_valid && !c_pass2) begin
       for (int j = 0; j < 48; j++) begin
         logic [5:0] below;
@@ -425,6 +447,18 @@ module ncp_engine (
       end
     end
     d_iter_end <= c_iter_end;
+  end
+
+  logic update_clk;
+
+  cell_clock_gate u_update_gate (
+    .clk        (clk),
+    .enable     (c_valid & c_pass2),
+    .test_enable(test_enable),
+    .gclk       (update_clk)
+  );
+
+  always_ff @(posedge update_clk) begin
     for (int j = 0; j < 48; j++) begin
       logic [3:0]        mag;
       logic              neg;
@@ -440,9 +474,18 @@ module ncp_engine (
     end
   end
 
-  // stage d, posterior writes, with channel loads from stage b
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < 10; c++) begin
+  // stage d, posterior writes, with channel loads from stage b, each column clocked only when written
+  for (genvar c = 0; c < 10; c++) begin : g_post
+    logic column_clk;
+
+    cell_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (d_col[c] | b_load_col[c]),
+      .test_enable(test_enable),
+      .gclk       (column_clk)
+    );
+
+    always_ff @(posedge column_clk) begin
       if (d_col[c]) begin
         post[c] <= d_post;
       end else if (b_load_col[c]) begin
