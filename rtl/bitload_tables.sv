@@ -106,14 +106,13 @@ module bitload_tables (
     assign select_read = read_1 & (profile_1 == 2'(p));
     assign select_write = write_now & (pending_profile == 2'(p));
 
-    sram_256x128 u_tab (
+    sram_256x128 #(.GATE_REGISTERS(1'b0)) u_tab (
       .clk(gclk_tab),
       .ce(select_read | select_write),
       .we(~read_1),
       .addr(read_1 ? row_1 : pending_row),
       .wd(pending_data),
-      .rd(table_data[p]),
-      .test_enable(test_enable)
+      .rd(table_data[p])
     );
   end
 

@@ -214,6 +214,8 @@ module ncp_decoder (
 
   ncp_engine u_engine (
     .clk        (gclk_ncp),
+    .free_clk   (clk_rx),
+    .on         (on_ncp),
     .test_enable(test_enable),
     .rst        (dp_rst),
     .load_valid (load_valid),

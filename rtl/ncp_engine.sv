@@ -1,5 +1,7 @@
 module ncp_engine (
   input  logic             clk,
+  input  logic             free_clk,
+  input  logic             on,
   input  logic             test_enable,
   input  logic             rst,
   input  logic             load_valid,
@@ -371,8 +373,8 @@ module ncp_engine (
   logic message_clk;
 
   cell_clock_gate u_message_gate (
-    .clk        (clk),
-    .enable     (b_shift | b_sgn_write),
+    .clk        (free_clk),
+    .enable     (on & (b_shift | b_sgn_write)),
     .test_enable(test_enable),
     .gclk       (message_clk)
   );
@@ -398,8 +400,8 @@ module ncp_engine (
   logic work_clk;
 
   cell_clock_gate u_work_gate (
-    .clk        (clk),
-    .enable     (c_valid & ~c_pass2),
+    .clk        (free_clk),
+    .enable     (on & c_valid & ~c_pass2),
     .test_enable(test_enable),
     .gclk       (work_clk)
   );
@@ -452,8 +454,8 @@ module ncp_engine (
   logic update_clk;
 
   cell_clock_gate u_update_gate (
-    .clk        (clk),
-    .enable     (c_valid & c_pass2),
+    .clk        (free_clk),
+    .enable     (on & c_valid & c_pass2),
     .test_enable(test_enable),
     .gclk       (update_clk)
   );
@@ -475,12 +477,14 @@ module ncp_engine (
   end
 
   // stage d, posterior writes, with channel loads from stage b, each column clocked only when written
+  // the storage gates hang on the free clock with the branch's enable in theirs, so that no gate
+  // stands behind another and the tree keeps its depth
   for (genvar c = 0; c < 10; c++) begin : g_post
     logic column_clk;
 
     cell_clock_gate u_gate (
-      .clk        (clk),
-      .enable     (d_col[c] | b_load_col[c]),
+      .clk        (free_clk),
+      .enable     (on & (d_col[c] | b_load_col[c])),
       .test_enable(test_enable),
       .gclk       (column_clk)
     );

@@ -1,4 +1,8 @@
-module sram_256x128 (
+module sram_256x128 #(
+  // a wrapper behind a gated branch leaves its input registers on that branch, so that no gate
+  // stands behind another
+  parameter bit GATE_REGISTERS = 1'b1
+) (
   input  logic         clk,
   input  logic         ce,
   input  logic         we,
@@ -18,12 +22,16 @@ module sram_256x128 (
   // input registers, clocked only for an access and the cycle after it
   logic register_clk;
 
-  cell_clock_gate u_register_gate (
-    .clk        (clk),
-    .enable     (ce | ce_q),
-    .test_enable(test_enable),
-    .gclk       (register_clk)
-  );
+  if (GATE_REGISTERS) begin : g_register_gate
+    cell_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (ce | ce_q),
+      .test_enable(test_enable),
+      .gclk       (register_clk)
+    );
+  end else begin : g_register_clock
+    assign register_clk = clk;
+  end
 
   always_ff @(posedge register_clk) begin
     ce_q <= ce;
