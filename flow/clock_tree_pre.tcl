@@ -61,6 +61,45 @@ foreach {name column row} $root_places {
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
 }
+
+# group gates on clk_rx stand in rows beside the root, so that the always-on branch stays a few
+# micrometres long and each gated branch starts at the root like the unit branches; the SRAM
+# gates are hung on the tree later
+set root_names {}
+foreach {name column row} $root_places {
+  lappend root_names $name
+}
+set group_gates {}
+foreach iterm [[[[$block findInst u_clk.u_rx_or.u_cell] findITerm Y] getNet] getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set inst [$iterm getInst]
+  if {![regexp {^ICG} [[$inst getMaster] getName]] || [lsearch -exact $root_names [$inst getName]] >= 0} continue
+  set drives_sram 0
+  foreach sink [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[[[$sink getInst] getMaster] isBlock]} {
+      set drives_sram 1
+    }
+  }
+  if {!$drives_sram} {
+    lappend group_gates [$inst getName]
+  }
+}
+set slot 0
+foreach name [lsort $group_gates] {
+  set row [lindex {2 -2 3 -3 4 -4} [expr {$slot / 10}]]
+  set x [expr {$center_x + round((($slot % 10) * 1.62 - 7.29) * $dbu)}]
+  set y [expr {$center_y + $row * $row_height}]
+  set inst [$block findInst $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  lappend root_places $name 0 0
+  incr slot
+}
+puts "group gates beside the root: $slot"
+if {$slot > 60} {
+  utl::error FLW 942 "$slot group gates do not fit beside the root"
+}
+
 detailed_placement
 foreach {name column row} $root_places {
   [$block findInst $name] setPlacementStatus FIRM
