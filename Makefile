@@ -253,10 +253,32 @@ cts: $(RESULTS)/4_1_cts.odb
 grt: $(RESULTS)/5_1_grt.odb
 	@sed -n "/Final congestion report/,/^Total/p" $(LOGS)/5_1_grt.log
 
-# detailed route, fill cells and the final report, each from the database before
+# detailed route, fill cells, the threshold stage and the final report, each from the database before
 $(eval $(call step,5_2_route,$(RESULTS)/5_1_grt.odb flow/port_shapes.tcl))
-$(eval $(call step,5_3_fillcell,$(RESULTS)/5_2_route.odb,5_route 5_route.sdc))
-$(eval $(call step,6_1_fill,$(RESULTS)/5_3_fillcell.odb flow/layer_rc.tcl,6_1_fill.sdc 6_final.sdc 6_report))
+$(eval $(call step,5_3_fillcell,$(RESULTS)/5_2_route.odb,5_route.sdc))
+$(eval $(call step,6_1_fill,$(RESULTS)/5_route.odb flow/layer_rc.tcl,6_1_fill.sdc 6_final.sdc 6_report))
+
+# the final report times the SRAM flavour's cells
+$(RESULTS)/6_1_fill.odb: private ORFS += FLOW_STORAGE_VT=1
+
+# threshold stage: storage flip-flops to the SRAM flavour and repair cells back to RVT, in place of
+# the stock copy of 5_3_fillcell.odb to 5_route.odb; the full-rate session chooses and extracts, and
+# sessions in the other modes and a last one in full rate only take back swaps that miss there
+THRESHOLD_STEPS := full economy shift full
+THRESHOLD = THRESHOLD_CORNERS="SS FF" THRESHOLD_LIBS_SS="$(call CORNER_LIBS,SS)" \
+  THRESHOLD_LIBS_FF="$(call CORNER_LIBS,FF)" THRESHOLD_LEF=$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SRAM_1x_220121a.lef \
+  THRESHOLD_RULES=$(PLATFORM_DIR)/rcx_patterns.rules $(layout_script) flow/threshold_swap.tcl
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb flow/threshold_swap.tcl $(SDC_FILES)
+	@if $(unchanged); then echo "threshold: inputs unchanged"; touch $@; else \
+	  from=$<; step=0; for mode in $(THRESHOLD_STEPS); do \
+	    step=$$((step + 1)); out=$(RESULTS)/5_4_threshold_$$step.odb; log=$(LOGS)/5_4_threshold_$$step.log; \
+	    if test $$step = 1; then choice="THRESHOLD_SWAP=1 THRESHOLD_RAISE=1"; \
+	    else choice=THRESHOLD_SPEF=$(RESULTS)/5_4_threshold_1.spef; fi; \
+	    env $$choice THRESHOLD_DB=$$from THRESHOLD_OUT=$$out THRESHOLD_SDC=constraints/$$mode.sdc \
+	      $(THRESHOLD) > $$log 2>&1 || { tail -5 $$log; exit 1; }; \
+	    grep -E "^(threshold|slack)" $$log; from=$$out; \
+	  done; cp $$from $@ && $(remember); fi
 
 .PHONY: route final
 route: $(RESULTS)/5_3_fillcell.odb
