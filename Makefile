@@ -150,7 +150,8 @@ early: $(FLOW_BUILD)/placed.def
 
 # the test command of continuous integration; the routed layout and its checks are make signoff's
 ci: model-test function place check-design check-design-test check-placed check-placed-test check-equivalence check-equivalence-test \
-  check-mux check-mux-test check-xreset check-xreset-test check-scan check-scan-test check-slvt check-slvt-test early
+  check-mux check-mux-test check-xreset check-xreset-test check-intent check-intent-test check-scan check-scan-test \
+  check-slvt check-slvt-test early
 
 # the small picture of the README, from the placed layout, or the routed one with LAYOUT=final
 PICTURE_FROM := $(if $(filter final,$(LAYOUT)),$(FLOW_BUILD)/final/$(TOP).def,$(FLOW_BUILD)/placed.def)
@@ -242,6 +243,75 @@ check-xreset-test:
 	  echo "check-xreset passed with an output register out of reset"; exit 1; fi
 	@grep "unknown control output" $(CHECKS)/xreset_fault/run.log
 	@echo "check-xreset fails on an output register out of reset, as it must"
+
+# the top-level bench inside tests/intent/tb_intent.sv, every run of design.json, in Verilator as sign-off
+# builds it and in the four-state simulator: checks of registers whose wrong load no port shows, and of the internal
+# conditions that the directed parts of the cases are there to reach (runs/15); sign-off's bench may not
+# reach inside the design, so these stand beside it
+INTENT := $(CHECKS)/intent
+INTENT_BENCH := tb/ncp_rx_port_check.sv tb/ncp_rx_tb.sv tests/intent/tb_intent.sv
+INTENT_RUNS = python3 -c "import json; [print(run) for run in json.load(open('design.json'))['bench']['plusargs']]"
+intent_files = printf '%s\n' +incdir+$(1) +incdir+tb $(BENCH_MODELS) $(addprefix $(1)/,$(notdir $(RTL_FILES))) $(INTENT_BENCH)
+# a run passes with the bench's own verdict and no intent failure
+intent_result = grep -q "^BENCH PASS" $(1) && grep -q "^intent: 0 failures" $(1) && ! grep -q "INTENT FAIL" $(1)
+
+.PHONY: check-intent check-intent-test
+check-intent:
+	@rm -rf $(INTENT) && mkdir -p $(INTENT)
+	@$(call intent_files,rtl) > $(INTENT)/files.f
+	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+	  --x-initial unique --x-assign unique -j $(THREADS) --build-jobs $(THREADS) --top-module tb_intent \
+	  -Mdir $(INTENT)/obj -o intent -f $(INTENT)/files.f > $(INTENT)/build.log 2>&1 || { tail -20 $(INTENT)/build.log; exit 1; }
+	@$(INTENT_RUNS) > $(INTENT)/runs.txt
+	@failed=; n=0; while read -r run; do n=$$((n + 1)); \
+	  $(INTENT)/obj/intent +verilator+seed+1 $$run +period_ns=0.8138 > $(INTENT)/verilator$$n.log 2>&1; \
+	  $(call simulate_4state,$(INTENT)/files.f,tb_intent,1) $$run +period_ns=0.8138 > $(INTENT)/fourstate$$n.log 2>&1; \
+	  for sim in verilator fourstate; do log=$(INTENT)/$$sim$$n.log; \
+	    if $(call intent_result,$$log); then result=pass; else result=FAIL; failed=1; fi; \
+	    printf '%-8s %-28s %s  %s\n' $$result "$$run" $$sim "$$(grep -h '^intent:' $$log | cut -c9-)"; \
+	    grep -h "INTENT FAIL\|BENCH FAIL" $$log | head -3; \
+	  done; \
+	done < $(INTENT)/runs.txt; test -z "$$failed"
+
+# each fault is one of the mutants of runs/15 that the ports cannot show, planted in a copy of the RTL,
+# and must fail its intent check in the run that reaches it
+INTENT_FAULTS := engine control reader packer queue
+intent_fault_engine = sed -i '0,/if (rst || stop) begin/s//if (rst) begin/' $(1)/ncp_engine.sv
+intent_fault_control = sed -i '0,/^        IDLE: begin$$/s//        IDLE: begin\n          sym_mask <= job_mask;/' $(1)/ncp_control.sv
+intent_fault_reader = sed -i "0,/^        2'd0: begin$$/s//        2'd0: begin\n          bits <= (sym_bits == 2'd0) ? 2'd1 : sym_bits;/" $(1)/ncp_reader.sv
+intent_fault_queue = sed -i "s/assign full = (count + 5'(stage_valid) >= 5'd16);/assign full = (count + 5'd1 >= 5'd16);/" $(1)/ncp_ptr_queue.sv
+intent_fault_packer = perl -0pi -e 's/        symbol <= g_symbol;\n      end\n    end\n/      end\n    end\n    if (g_valid && g_start)\n      symbol <= g_symbol;\n/' $(1)/extract_pack.sv
+intent_run_engine := +test=workload
+intent_run_control := +test=workload
+intent_run_reader := +test=cross_16qam
+intent_run_packer := +test=backpressure +seed=3
+intent_run_queue := +test=fft4k
+intent_says_engine := engine: a_valid or a_load set after a stop
+intent_says_control := control: sym_base or sym_mask changed without a symbol start
+intent_says_reader := reader: bits changed without a symbol start
+intent_says_packer := packer: profile or symbol changed while the pipeline stood
+intent_says_queue := pointer queue: full with fewer than 16 entries
+
+check-intent-test:
+	@for fault in $(INTENT_FAULTS); do \
+	  dir=$(CHECKS)/intent_fault/$$fault; rm -rf $$dir && mkdir -p $$dir; \
+	  cp $(RTL_FILES) $(RTL_HEADERS) $$dir/; \
+	  case $$fault in \
+	    engine) $(call intent_fault_engine,$$dir); run="$(intent_run_engine)"; says="$(intent_says_engine)";; \
+	    control) $(call intent_fault_control,$$dir); run="$(intent_run_control)"; says="$(intent_says_control)";; \
+	    reader) $(call intent_fault_reader,$$dir); run="$(intent_run_reader)"; says="$(intent_says_reader)";; \
+	    packer) $(call intent_fault_packer,$$dir); run="$(intent_run_packer)"; says="$(intent_says_packer)";; \
+	    queue) $(call intent_fault_queue,$$dir); run="$(intent_run_queue)"; says="$(intent_says_queue)";; \
+	  esac; \
+	  if diff -q rtl $$dir > /dev/null; then echo "fault $$fault not planted"; exit 1; fi; \
+	  $(call intent_files,$$dir) > $$dir/files.f; \
+	  if $(call simulate_4state,$$dir/files.f,tb_intent,1) $$run +period_ns=0.8138 > $$dir/run.log 2>&1 \
+	     && $(call intent_result,$$dir/run.log); then \
+	    echo "check-intent passed with the $$fault fault"; exit 1; fi; \
+	  grep -q "INTENT FAIL $$says" $$dir/run.log || { echo "the $$fault fault failed, but not its intent check"; exit 1; }; \
+	  grep -q "^BENCH PASS" $$dir/run.log || { echo "the $$fault fault failed the bench too"; exit 1; }; \
+	  echo "check-intent fails on the $$fault fault ($$run), as it must: $$says"; \
+	done
 
 # clock tree with the repair after it, and global route
 LOGS := $(FLOW_BUILD)/orfs/logs/asap7/$(TOP)/base

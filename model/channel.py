@@ -249,7 +249,7 @@ class Channel:
         values = np.zeros((n, 2), dtype=np.int64)
         written = np.zeros(n, dtype=bool)
         record = dict(number=number, plan=plan, field_start=field_start, codewords=[], starts=starts,
-                      mask=self.mask, continued=None)
+                      mask=self.mask, continued=None, carriers=n)
 
         def fill(profile, start, end, codeword):
             for index in range(start, end):
@@ -351,6 +351,9 @@ class Channel:
             reliability = int(self.rng.integers(low, high + 1))
             self.words.append((0, 0, subcarrier_word(int(i), int(q), reliability, int(sc_class))))
         self.words.append((idle_after, 1, 0))
+
+    def reserved(self, data, idle=0):
+        self.words.append((idle, 3, data))
 
     def next_plc_point(self):
         if not self.plc_queue:

@@ -21,6 +21,11 @@ FULL_RATE_4K = (4096 + 192) * 6
 ECONOMY_8K = 16768
 SIZES = (16200, 16200, 16200, 12000, 8000, 5000, 3000)
 PLC_SIGMA = (1, 80)
+# cycles by which symbol 8 of cross_16qam starts late; 31 and 32 of 0 to 39 give the refused read (runs/15)
+CROSS_GAP = 31
+# a reserved input word (taken and dropped by the block) that makes the bench take output beats slowly
+# for the cycles in its low 24 bits
+SLOW_WORD = 0xA5 << 24
 
 
 def register0(mask, ncp_mod=0, iterations=8, plc=1, soft_reset=0):
@@ -170,6 +175,17 @@ def case_fft4k():
         plan = choose_plan(channel, rng, blocks=(2, 5), sizes=(3000, 5000, 8000, 16200),
                            cross=number not in (5, 11), max_need=6000)
         channel.symbol(plan)
+
+    # pointers queued behind a slow output: a reserved word makes the bench take one beat in 64 cycles, and
+    # six short symbols of 640 subcarriers at one a cycle bring 6 + 5 x 7 entries of a few beats each,
+    # more than the extractor holds (5) and the pointer queue (16)
+    channel.reserved(SLOW_WORD | 40000, idle=6000)
+    channel.cycles_per_symbol = 0
+    channel.carriers, channel.plc_carriers = 640, 0
+    for _ in range(6):
+        channel.symbol([(3, 320), (2, 320), (3, 320), (2, 320), (3, 320), (2, None)], first_start=0)
+    channel.carriers, channel.plc_carriers = 3840, 8
+    channel.symbol([(3, 8000), (2, None)], first_start=0)
     channel.status_request()
     return channel, [
         "12 symbols of 4K FFT (3,840 subcarriers), full rate at the channel rate: one symbol every 25,728 clk_pll cycles.",
@@ -180,6 +196,11 @@ def case_fft4k():
         "PLC of 8 subcarriers per symbol (one PLC message after the twelfth symbol), Gaussian noise of 1.5 LSB.",
         "The NCP field has noise of 70 LSB at 16-QAM and 35 LSB at 64-QAM, with reliabilities of 0 to 15,",
         "so some of its codewords need a second or third iteration.",
+        "After 6,000 idle cycles a reserved word makes the bench take one output beat in 64 cycles for 40,000 cycles,",
+        "and six short symbols of 640 subcarriers follow at one a cycle, each with six codewords of profiles C and D",
+        "from index 0 (the codeword left open by the one before ends at once). Their 41 pointers come faster than",
+        "the extractor takes them, so the pointer queue fills to its 16 entries and the decoder waits. A last 4K",
+        "symbol ends the codeword that the sixth leaves open at once (first start index 0).",
     ]
 
 
@@ -277,6 +298,22 @@ def case_cross_16qam():
     channel.symbol([(3, 8000), (2, 8000), (1, 8000), (0, None)], last_bits=2000)
     channel.symbol([(2, 16200), (1, 16200), (3, 16200), (2, None)], first_start=0, last_bits=5000)
     channel.symbol(choose_plan(channel, rng, blocks=(4, 6), profiles=(1, 2, 3), cross=False, pad=300), pad=300)
+
+    # two symbols with no idle cycles: the short codewords at the start of the first are read while the
+    # second is written, and the second starts CROSS_GAP cycles late, so that a buffer write meets the
+    # extractor's first read of a short codeword in the same bank while its queue has room
+    channel.cycles_per_symbol = 0
+    channel.symbol([(0, 40), (2, 120), (0, 40), (2, 400), (2, 16200), (0, None)])
+    first = len(channel.words)
+    channel.symbol(choose_plan(channel, rng, blocks=(4, 6), profiles=(0, 2), cross=False))
+    channel.words[first] = (CROSS_GAP,) + tuple(channel.words[first][1:])
+
+    # once the extractor is idle, a short symbol of PLC subcarriers alone completes a PLC codeword, and a
+    # register write that changes the NCP modulation follows it, taken while that codeword is decoded
+    first = len(channel.words)
+    channel.short_symbol([1] * 96)
+    channel.words[first] = (10000,) + tuple(channel.words[first][1:])
+    channel.register(0, register0(0x5, ncp_mod=2))
     channel.status_request()
     return channel, [
         "4 symbols of 8K FFT at the channel rate in full rate, NCP at QPSK, profiles A and C subscribed.",
@@ -286,6 +323,11 @@ def case_cross_16qam():
         "Symbol 3 ends with a profile C codeword of exactly 16,200 bits at the NCP field, which does not continue.",
         "Symbol 4 ends with a profile A codeword of 2,000 bits that symbol 5 ends at once: its first start index is 0.",
         "Symbol 5 ends with a profile C codeword that reaches 16,200 bits 300 subcarriers before symbol 6's first start.",
+        "Symbols 7 and 8 follow with no idle cycles. Symbol 7 starts with codewords of 40, 120, 40 and 400 bits, each read",
+        "from an empty return queue while symbol 8 is written; symbol 8 starts 31 cycles late, so that a buffer write takes",
+        "the bank of one such first read, which must wait while the queue has room for more.",
+        "After 10,000 idle cycles a short symbol of 96 PLC subcarriers alone (discarded) completes a PLC codeword, and a",
+        "register write that sets the NCP modulation to 64-QAM is taken while the decoder works on that codeword.",
     ]
 
 
