@@ -246,7 +246,7 @@ check-xreset-test:
 
 # the top-level bench inside tests/intent/tb_intent.sv, every run of design.json, in Verilator as sign-off
 # builds it and in the four-state simulator: checks of registers whose wrong load no port shows, and of the internal
-# conditions that the directed parts of the cases are there to reach (runs/15); sign-off's bench may not
+# conditions that the directed parts of the cases are there to reach (runs/21); sign-off's bench may not
 # reach inside the design, so these stand beside it
 INTENT := $(CHECKS)/intent
 INTENT_BENCH := tb/ncp_rx_port_check.sv tb/ncp_rx_tb.sv tests/intent/tb_intent.sv
@@ -273,7 +273,7 @@ check-intent:
 	  done; \
 	done < $(INTENT)/runs.txt; test -z "$$failed"
 
-# each fault is one of the mutants of runs/15 that the ports cannot show, planted in a copy of the RTL,
+# each fault is one of the mutants of runs/21 that the ports cannot show, planted in a copy of the RTL,
 # and must fail its intent check in the run that reaches it
 INTENT_FAULTS := engine control reader packer queue
 intent_fault_engine = sed -i '0,/if (rst || stop) begin/s//if (rst) begin/' $(1)/ncp_engine.sv

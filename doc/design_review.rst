@@ -4,7 +4,9 @@ NCP/PLC receiver and codeword extractor: design review
 The plan was reviewed twice by reviewers who had no part in it and worked
 concrete cases through it. Rows R1 to R13 are the findings
 of the first review and rows N1 to N5 the cases of the second, each fixed in
-the specification. Bench runs are named by their test name. The scripts are
+the specification. After the first idle-power measurement (run 14) the
+specification's power section was revised and reviewed once more, against
+the budgets and at limits, errors and mode changes: rows P1 to P7. Bench runs are named by their test name. The scripts are
 the project's own checks of the targets that sign-off does not measure.
 
 .. list-table::
@@ -173,3 +175,72 @@ the project's own checks of the targets that sign-off does not measure.
        reaches only the gates after the OR.
      - scan shift simulation with ``clk_pll`` and ``clk_cnv`` toggling
      - passes: the scan shift check on the placed netlist, with clk_pll and clk_cnv toggling, gives every pattern back intact through the 16 chains (commit 0d1e700)
+   * - P1
+     - high
+     - The plan aimed at 15% SLVT (about 13,700 cells), and a small SLVT gate
+       leaks 15 to 31 nW at SS, 100 C, so SLVT alone would exceed the
+       leakage row.
+     - Synthesis maps to RVT, LVT and SLVT come only from repair, and the
+       leakage row (0.12 mW) sets their allowance. Clock leaf buffers are LVT
+       or RVT.
+     - idle-power script (leakage by threshold and by unit at SS), SLVT check
+     - partly met (run 20): synthesis keeps RVT and LVT (an RVT-only trial missed hold, run 19); the threshold stage takes leakage at SS to 0.277 mW (RVT 0.136, LVT 0.128, SRAM flavour 0.014) against the 0.12 mW row; SLVT 0.0% of cells
+   * - P2
+     - high
+     - The always-on row cannot hold its own list: about 10 flip-flops, the
+       clock pins of idle first-level gates and 240 um of trunk, with the
+       release pointer and the input register on the ungated clock as well.
+     - The input register has a gate enabled by ``in_valid``, the release
+       pointer is clocked only while it moves, first-level gates are few, and
+       the rows are re-derived (0.12, 0.07, 0.08 and 0.05 mW).
+     - idle-power script by budget row, the clock root and always-on
+       registers as their own row
+     - missed (run 20): the clock row is 0.530 mW against 0.07 mW with the group gates beside the root (run 18), the sample-rate row 0.110 against 0.05; the input register and the release pointer have their gates
+   * - P3
+     - high
+     - A group gate enabled only by its write strobe gets no edge in reset, so
+       queues and configuration registers keep power-up values, and a
+       self-clearing soft-reset bit on a gated clock never clears.
+     - Every gate's enable includes the whole of every reset, held for at
+       least four edges with every gate on, and the soft-reset pulse stays on
+       the always-on branch.
+     - four-state reset check, resets (hard reset mid-traffic with a word
+       offered in the first cycle after it), ncp_errors (soft reset
+       mid-traffic)
+     - passes on the RTL: four-state reset check, resets (a word offered in the first cycle after the hard reset) and ncp_errors (soft reset mid-traffic), runs 15 and 20; on the netlists in the release run's gate-level check
+   * - P4
+     - high
+     - A gate enabled by "not empty" misses the first write into an empty
+       group, and a gate that shuts before a valid flag clears repeats a
+       beat.
+     - A gate's enable covers a write or beat offered, a handshake that must
+       clear a valid flag, and reset.
+     - idle (every PLC message and status beat compared), backpressure on
+       the RTL and, in sign-off's gate-level runs, on the synthesized and
+       final netlists
+     - passes on the RTL: idle compares every PLC and status beat and first failed on a bank-select gate that shut before its valid flag cleared (fixed before run 15), backpressure passes; on the netlists in the release run's gate-level check
+   * - P5
+     - medium
+     - With ``scan_en`` on every test enable, the source gates would pass
+       ``clk_pll`` and ``clk_cnv`` onto ``clk_rx`` in shift mode.
+     - The source gates' test enables stay tied low (N5). The new group gates
+       take ``scan_en`` on their test enables like the root gates.
+     - scan shift check with ``clk_pll`` and ``clk_cnv`` running, sign-off
+       timing in shift mode
+     - passes: the scan shift check on the placed netlist of run 20, with clk_pll and clk_cnv toggling, returns every pattern through the 16 chains; shift-mode timing passes in sign-off (run 20)
+   * - P6
+     - low
+     - The power section used the two-lane extraction figure (3,840 cycles)
+       although ``LANES`` is 1.
+     - Restated as about 5,500 cycles a symbol at one lane.
+     - bench ``extract_cycles``
+     - corrected in the specification's power section
+   * - P7
+     - low
+     - The power section had the writer's SRAM path off at idle, but every
+       symbol must be stored, because profiles are known only after its NCP
+       is decoded.
+     - The writer's buffer path runs at the sample rate in both runs.
+     - idle
+     - corrected in the specification's power section; the idle run stores
+       every symbol and passes

@@ -191,12 +191,13 @@ proc choose {kind all_candidates} {
   return $chosen
 }
 
-# a swapped cell on a path under the floor goes back, until no such path is left
+# a swapped cell on a path under the floor goes back, until no such path is left; a floor set by
+# the layout's own worst path leaves that path, at the floor, alone
 proc settle {setup_floor hold_floor} {
   for {set round 1} {$round <= 10} {incr round} {
     set ends [concat \
-      [find_timing_paths -path_delay max -slack_max $setup_floor -group_path_count 100000 -endpoint_path_count 1] \
-      [find_timing_paths -path_delay min -slack_max $hold_floor -group_path_count 100000 -endpoint_path_count 1]]
+      [find_timing_paths -path_delay max -slack_max [expr {$setup_floor - 0.05}] -group_path_count 100000 -endpoint_path_count 1] \
+      [find_timing_paths -path_delay min -slack_max [expr {$hold_floor - 0.05}] -group_path_count 100000 -endpoint_path_count 1]]
     if {![llength $ends]} {
       return
     }

@@ -21,7 +21,7 @@ FULL_RATE_4K = (4096 + 192) * 6
 ECONOMY_8K = 16768
 SIZES = (16200, 16200, 16200, 12000, 8000, 5000, 3000)
 PLC_SIGMA = (1, 80)
-# cycles by which symbol 8 of cross_16qam starts late; 31 and 32 of 0 to 39 give the refused read (runs/15)
+# cycles by which symbol 8 of cross_16qam starts late; 31 and 32 of 0 to 39 give the refused read (runs/21)
 CROSS_GAP = 31
 # a reserved input word (taken and dropped by the block) that makes the bench take output beats slowly
 # for the cycles in its low 24 bits

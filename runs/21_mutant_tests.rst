@@ -1,4 +1,4 @@
-Run 15: tests against the survivors of run 14
+Run 21: tests against the survivors of run 14
 =============================================
 
 Each of the eight survivors of run 14 was applied by hand to a scratch copy of
@@ -109,12 +109,12 @@ bench) and on the new bench; the draw is the same:
 Mutant run                  General draw    Control logic    Time
 ==========================  ==============  ===============  ==========
 run 14 (c2f2a96, again)     26 of 30 (87%)  16 of 20 (80%)   1,095 s
-run 15                      28 of 30 (93%)  16 of 20 (80%)   914 s
+run 21                      28 of 30 (93%)  16 of 20 (80%)   914 s
 ==========================  ==============  ===============  ==========
 
 The two port mutants fail as by hand: cross_16qam at LLR beat 4151 and
 backpressure at LLR beat 601. Three other mutants are now caught first by
-another run (ncp_errors, fft4k). The survivors of run 15 are the six above
+another run (ncp_errors, fft4k). The survivors of run 21 are the six above
 that no port shows, 20 and 22 of the general draw and 95, 104, 108 and 109 of
 the control draw: they stay in sign-off's count, each with its check or its
 proof here. ``--only design,bench`` passes: the twelve runs take 22.3 s

@@ -22,7 +22,13 @@ Run   Stage reached      Commit     WNS (ps)  TNS (ns)   Hold      Overflow  DRC
 12    sign-off (part)    9cb2c82    +42.3     0          +6.9      --        0    89,716   `12_signoff.rst`
 13    final database     3ce1bb9    +32.7     0          --        --        0    91,477   `13_rebuild.rst`
 14    whole sign-off     43baffd    +37.2     0          +8.2      224       0    91,477   `14_whole_signoff.rst`
-15    threshold trial    1c40438    +8.5      0          +6.7      --        --   91,477   `15_threshold_trial.rst`
+15    final database     adcf17a+   +30.0     0          --        92        0    90,213   `15_clock_gating.rst`
+16    final database     b7a9146    +31.0     0          --        87        0    90,853   `16_engine_gates.rst`
+17    threshold trial    1c40438    +8.5      0          +6.7      --        --   91,477   `17_threshold_trial.rst`
+18    final database     3931451    +23.8     0          --        83        0    90,853   `18_gate_rows.rst`
+19    final database     (trial)    +19.6     --         -1.5      --        --   --       `19_rvt_synthesis.rst`
+20    final database     0efc834+   +20.8     0          +1.5      --        0    90,853   `20_threshold_stage.rst`
+21    mutants            e9082be    --        --         --        --        --   --       `21_mutant_tests.rst`
 ====  =================  =========  ========  =========  ========  ========  ===  =======  ==============================
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run

@@ -4,7 +4,7 @@
 # on enable, handed and running for every sequence of want, other_on and clear_n from a start of zeros,
 # for both values of MIN_ON. A side's gate turns off only through leaving, which sets handed, and handed
 # clears only in a cycle after other_sync has been seen high, which sets seen_other in both versions;
-# the first cycle with other_sync low then starts the side in both (runs/15).
+# the first cycle with other_sync low then starts the side in both (runs/21).
 # Run from the project's root: tests/clock/seen_other_proof.sh [build folder]
 set -euo pipefail
 out=${1:-build/checks/seen_other}

@@ -1,6 +1,6 @@
 // Wraps the top-level bench, which runs unchanged, and checks what the ports cannot show: registers
 // whose wrong load no output reveals, and that the directed parts of the cases still reach the
-// internal condition that they were written for (runs/15). Sign-off's bench may not reach inside the
+// internal condition that they were written for (runs/21). Sign-off's bench may not reach inside the
 // design, so these checks stand beside it. A check prints "INTENT FAIL"; the end prints "intent:".
 module tb_intent;
   ncp_rx_tb u_tb ();

@@ -83,7 +83,7 @@ macro or open supply). The sign-off command's gate simulation passed every
 bench run on the synthesized and the final netlist, and its mutant check
 catches 28 of 30 and 16 of 20 (run 15, 26 of 30 in run 14); the six survivors
 change no port but the timing of one, and `make check-intent` or a proof
-answers each (runs/15).
+answers each (runs/21).
 
 Known weaknesses, beside the idle-power miss:
 
@@ -132,7 +132,7 @@ step it runs.
 | `make results` | every result from the committed files: the routed layout, its views, the clock check on it, the congestion picture and the idle-power check (which fails today, run 14) |
 | `make place` | synthesis through detailed placement, each stage redone only when its inputs' content changes |
 | `make check-placed` | the placed design against the floorplan and scan targets |
-| `make check-intent` | the top-level bench inside `tests/intent/tb_intent.sv`, every run in Verilator and in the four-state simulator, with checks of registers whose wrong load no port shows and of the internal conditions that the directed parts of the cases reach; `make check-intent-test` plants five mutants of runs/15 and must fail each |
+| `make check-intent` | the top-level bench inside `tests/intent/tb_intent.sv`, every run in Verilator and in the four-state simulator, with checks of registers whose wrong load no port shows and of the internal conditions that the directed parts of the cases reach; `make check-intent-test` plants five mutants of runs/21 and must fail each |
 | `make check-design` | unconstrained endpoints, unmatched constraints, illegal macros and open supplies |
 | `make cts`, `make grt`, `make final` | clock tree, global route, detailed route, fill and the final DEF, GDS, netlist and SPEF |
 | `make check-clock` | insertion delay and skew after the tree, in full rate and economy; `CLOCK_FROM=final` on the routed layout with its extracted parasitics |
