@@ -1,0 +1,112 @@
+Idle power: results
+===================
+
+Standard-cell power of ``ncp_rx`` at idle must be at most 15% of that at full
+load, judged at SS (0.63 V, 100 C). Both runs feed back-to-back 8K symbols at
+the channel's real rate (one every 50,304 ``clk_pll`` cycles). Full load
+subscribes all four profiles, and idle subscribes none, so only the NCP and
+PLC are decoded. The figures below come from ``make idle-power`` on the final
+netlist of run 20 (commit 0efc834 and its floor fix in c24d8af): the bench's
+``workload`` and ``idle`` runs on cell models written from Liberty give the
+activity as SAIF, and the static timer reports power with the extracted
+parasitics at SS and TT. SRAM power is reported but is not part of the ratio.
+
+Result
+------
+
+=======  =========  ==========  ========  ==================
+Corner   Run        Total (mW)  SRAM      Standard cells
+=======  =========  ==========  ========  ==================
+SS       workload   5.009       1.758     3.251
+SS       idle       2.916       1.659     1.258
+TT       workload   5.554       1.758     3.796
+TT       idle       2.912       1.659     1.253
+=======  =========  ==========  ========  ==================
+
+Idle is **38.7%** of full load at SS and 33.0% at TT. The target is missed.
+
+By budget row
+-------------
+
+The specification's idle budget at SS splits the 0.32 mW that the target
+allows (0.176 x the full-load increment) into four rows. Leakage is its own
+row, the other rows are the dynamic power of the cells that each names.
+
+=====================================================  ========  ========  ========  ========  ========
+Row (mW)                                               SS full   SS idle   Budget    TT full   TT idle
+=====================================================  ========  ========  ========  ========  ========
+Standard-cell leakage                                  0.263     0.277     0.12      0.022     0.023
+Clock root, gates, trunk and always-on registers       0.950     0.530     0.07      1.193     0.660
+Decoder bursts                                         0.133     0.135     0.08      0.168     0.171
+Input, writer, bank select, release and buffer ports   0.209     0.110     0.05      0.265     0.139
+Other units and repair buffers                         1.696     0.206     --        2.146     0.259
+Total                                                  3.251     1.258     0.32      3.795     1.252
+=====================================================  ========  ========  ========  ========  ========
+
+Leakage by threshold, idle run:
+
+=============  ========  ========
+Flavour (mW)   SS        TT
+=============  ========  ========
+RVT            0.136     0.010
+LVT            0.128     0.012
+SRAM flavour   0.014     0.001
+=============  ========  ========
+
+Of the leakage at SS, 0.228 mW is in the cells at the top level of the
+netlist, the clock tree and the repair buffers, most of them LVT. The engine
+has 0.013 mW and the PLC gather 0.004 mW, after the threshold stage gave
+their flip-flops the SRAM flavour.
+
+By unit at SS, in mW, the SRAMs inside their units:
+
+===============================  ========  ========
+Unit                             Workload  Idle
+===============================  ========  ========
+top level (clock tree, repair)   1.822     0.880
+buffer banks with their SRAMs    1.254     1.158
+tables with their SRAMs          0.623     0.527
+output unit                      0.202     0.005
+extractor lanes                  0.199     0.003
+extractor select                 0.186     0.001
+extractor packer                 0.183     0.004
+writer                           0.102     0.092
+decoder engine                   0.097     0.098
+bank select                      0.090     0.010
+===============================  ========  ========
+
+Decoder cycles
+--------------
+
+The decoder row gives the limit on engine cycles a symbol. The engine takes
+14.7 mW while it runs, so the 0.08 mW row allows 274 cycles a symbol. The
+idle run's worst symbol takes 462 (seven iterations of 66 cycles at most),
+so this limit is missed as well.
+
+Attempts
+--------
+
+=====  ============================================================  ===========  ===========
+Run    Change                                                        Idle, SS     Ratio, SS
+=====  ============================================================  ===========  ===========
+14     first routed layout                                           14.230 mW    88.9%
+15     clock gates on every register group, where work is            1.467 mW     44.8%
+16     engine gates on the free clock                                1.505 mW     42.8%
+18     group gates beside the clock root                             1.390 mW     40.9%
+20     threshold stage: storage in the SRAM flavour, repair in RVT   1.258 mW     38.7%
+=====  ============================================================  ===========  ===========
+
+What limits the ratio is the power that does not scale with traffic.
+Run 20's full load adds 1.99 mW to idle, so the target allows
+0.15 / 0.85 x 1.99 = 0.35 mW of idle power. The clock row alone (0.530 mW)
+exceeds that, and leakage (0.277 mW) takes most of it. The clock row holds
+the always-on tree from the root to the group and unit gates, the gates' own
+clock pins, the always-on registers of ``u_clk``, and the gated branches
+while their groups work.
+
+Not measured
+------------
+
+Power of the SRAMs beyond their Liberty, which has a typical view only.
+Glitch power is counted only as far as the zero-delay simulation shows it.
+The economy mode's power was not measured.
