@@ -10,9 +10,9 @@ block's own limits in the specification. This manual gives what the chip team
 needs to place, connect, time and test the block.
 
 The figures here are those of run 14, the routed layout built at commit
-43baffd from the RTL of commit 3ce1bb9. Budgets come from the mode
-constraints, and each measured figure names the make target and commit that
-gave it. A new layout changes them.
+43baffd from the RTL of commit 3ce1bb9, unless they name a later run. Budgets
+come from the mode constraints, and each measured figure names the make
+target and commit that gave it. A new layout changes them.
 
 Hand-off files
 --------------
@@ -298,23 +298,27 @@ run 14 took the workload's power at SS in full rate and 3 mW for each SRAM
 The 3 mW is the specification's assumption for the SRAM, whose view gives
 about 0.14 mW a macro in the runs below.
 
-The standard-cell power of run 14, from ``make idle-power`` on the final
+The standard-cell power of run 20, from ``make idle-power`` on the final
 netlist with the activity of the workload (every profile subscribed) and idle
-(none subscribed) runs at the channel's real rate:
+(none subscribed) runs at the channel's real rate, is given below. The idle
+power results document breaks it down by unit, by budget row and by
+threshold.
 
 ======  ========  =========  ===========  ===================
 Corner  Run       Total mW   SRAMs mW     Standard cells mW
 ======  ========  =========  ===========  ===================
-SS      workload  17.764     1.758        16.005
-SS      idle      15.889     1.659        14.230
-TT      workload  21.593     1.758        19.835
-TT      idle      19.223     1.659        17.564
+SS      workload  5.009      1.758        3.251
+SS      idle      2.916      1.659        1.258
+TT      workload  5.554      1.758        3.796
+TT      idle      2.912      1.659        1.253
 ======  ========  =========  ===========  ===================
 
-Idle is 88.9% of full load at SS, against a target of at most 15%, because
-most registers are clocked in every cycle. Run 14's report calls for clock
-gates on them, which the RTL of run 14 does not have, so these figures will
-change with the next layout.
+Idle is 38.7% of full load at SS, against a target of at most 15%. The
+block's register groups are clocked only where work is, and storage
+flip-flops use the SRAM threshold flavour, but leakage (0.277 mW) and the
+always-on clock tree with its gates (0.530 mW) do not scale with traffic.
+Leakage at SS is about twelve times that at TT. The IR figures above are of
+run 14, whose power was several times higher.
 
 Views
 -----
