@@ -4,6 +4,7 @@ FLOW_BUILD := $(CURDIR)/build/flow
 FLOORPLAN_DIR := $(FLOW_BUILD)/floorplan
 SETTINGS := $(FLOW_BUILD)/settings
 RESULTS := $(FLOW_BUILD)/orfs/results/asap7/$(TOP)/base
+FINAL := $(FLOW_BUILD)/final
 REPORTS := $(FLOW_BUILD)/orfs/reports/asap7/$(TOP)/base
 NETLIST := $(FLOW_BUILD)/synth/$(TOP).v
 
@@ -355,7 +356,6 @@ route: $(RESULTS)/5_3_fillcell.odb
 	@grep -E "DRT-0199|DRT-0267" $(LOGS)/5_2_route.log | tail -3
 
 # the layout for sign-off: DEF, GDS and netlist of the final database
-FINAL := $(FLOW_BUILD)/final
 final: $(FINAL)/$(TOP).def $(FINAL)/$(TOP).gds $(FINAL)/$(TOP).v $(FINAL)/$(TOP).spef
 
 # each output is made again only when the final database's content changes,
