@@ -207,7 +207,7 @@ the project's own checks of the targets that sign-off does not measure.
      - four-state reset check, resets (hard reset mid-traffic with a word
        offered in the first cycle after it), ncp_errors (soft reset
        mid-traffic)
-     - passes on the RTL: four-state reset check, resets (a word offered in the first cycle after the hard reset) and ncp_errors (soft reset mid-traffic), runs 15 and 20; on the netlists in the release run's gate-level check
+     - passes on the RTL: four-state reset check, resets (a word offered in the first cycle after the hard reset) and ncp_errors (soft reset mid-traffic), runs 15 and 20; sign-off's gate-level runs pass all 24 on the synthesized and final netlists of the release run (run 22)
    * - P4
      - high
      - A gate enabled by "not empty" misses the first write into an empty
@@ -218,7 +218,7 @@ the project's own checks of the targets that sign-off does not measure.
      - idle (every PLC message and status beat compared), backpressure on
        the RTL and, in sign-off's gate-level runs, on the synthesized and
        final netlists
-     - passes on the RTL: idle compares every PLC and status beat and first failed on a bank-select gate that shut before its valid flag cleared (fixed before run 15), backpressure passes; on the netlists in the release run's gate-level check
+     - passes on the RTL: idle compares every PLC and status beat and first failed on a bank-select gate that shut before its valid flag cleared (fixed before run 15), backpressure passes; sign-off's gate-level runs pass all 24 on the synthesized and final netlists of the release run (run 22)
    * - P5
      - medium
      - With ``scan_en`` on every test enable, the source gates would pass
@@ -227,7 +227,7 @@ the project's own checks of the targets that sign-off does not measure.
        take ``scan_en`` on their test enables like the root gates.
      - scan shift check with ``clk_pll`` and ``clk_cnv`` running, sign-off
        timing in shift mode
-     - passes: the scan shift check on the placed netlist of run 20, with clk_pll and clk_cnv toggling, returns every pattern through the 16 chains; shift-mode timing passes in sign-off (run 20)
+     - passes: the scan shift check on the routed netlist of the release run, with clk_pll and clk_cnv toggling, returns every pattern through the 16 chains; shift-mode timing passes in its sign-off (run 22)
    * - P6
      - low
      - The power section used the two-lane extraction figure (3,840 cycles)

@@ -137,26 +137,29 @@ because its view is typical only.
 
 The timing views turn these budgets into figures at the block's pins. Their
 extremes at the first entry of each table (zero transition, no external
-load) are below, as ``make check-views`` at commit 18d5ab2 printed them for
-run 14's views. The clock-to-output delays are without derates (see Views).
+load) are below, as ``make check-views`` printed them for the views of the
+release run (run 22, commit 7406a45). The clock-to-output delays are without
+derates (see Views).
 
 =============  ==============  =============  ===============  ===============
 View           Input setup,    Input hold,    Clock to         Clock to
                largest (ps)    largest (ps)   output, late     output, early
                                               (ps)             (ps)
 =============  ==============  =============  ===============  ===============
-full, SS       -19.18          289.94         611.14           422.67
-full, TT       -30.92          220.90         441.16           311.80
-full, FF       -31.53          181.65         343.26           248.12
-economy, SS    -18.49          288.75         610.90           421.94
-economy, TT    -30.59          220.23         451.70           311.45
-economy, FF    -31.49          181.35         359.95           248.08
+full, SS       62.00           313.85         656.08           443.17
+full, TT       24.13           235.34         475.89           325.30
+full, FF       8.19            192.04         374.09           256.96
+economy, SS    57.66           318.30         660.72           447.73
+economy, TT    20.38           239.21         481.38           329.25
+economy, FF    4.73            195.66         378.45           260.60
 =============  ==============  =============  ===============  ===============
 
-Setup is negative and hold is large because the block's clock reaches its
-registers 309 to 362 ps after the ``clk_pll`` pin at SS (the clock-tree
-delays of the full-rate SS view). An input must therefore stay stable until
-up to 290 ps after the clock edge at the pin, so the chip's clock tree must
+Setup is small and hold is large because the block's clock reaches its
+registers 229 to 332 ps after the source gate's clock pin at SS
+(``make check-clock-final`` on run 22), and the largest hold belongs to
+``scan_in[15]``, whose first chain flip-flop is clocked late. An input must
+therefore stay stable until up to 318 ps after the clock edge at the pin, so
+the chip's clock tree must
 bring the neighbours' launching clocks to about the block's own insertion, or
 pad the inputs. The views leave out the exceptions that
 name ``-through`` or ``-to`` points, which are the 800 ps bound and the hold
@@ -253,16 +256,16 @@ operation, and both pins are 0 in functional use. ``scan_in[i]`` feeds chain
 ``i`` and ``scan_out[i]`` ends it. The flip-flops of the clock switch and the
 reset synchronizers are not in the chains.
 
-The chains were traced through the placed netlist of run 14 by ``make
-check-scan`` at commit 5995bd6, which also shifted a pattern through every
-chain in four-state simulation and found each intact.
+The chains were traced through the routed netlist of the release run (run 22,
+commit 7406a45) by ``make check-scan CHECK_FROM=final``, which also shifted a
+pattern through every chain in four-state simulation and found each intact.
 
 =====================================  ===========  ========================
 Chains                                 Flip-flops   scan_out against scan_in
 =====================================  ===========  ========================
-0, 2, 5, 8, 10, 13                     1,491 each   inverted
-1, 3, 4, 6, 7, 9, 11, 12, 14, 15       1,492 each   not inverted
-all 16                                 23,866
+0, 4, 8, 12                            1,491 each   inverted
+1 to 3, 5 to 7, 9 to 11, 13 to 15      1,492 each   not inverted
+all 16                                 23,868
 =====================================  ===========  ========================
 
 Every scan flip-flop drives the next one from its inverting output, so a

@@ -1,105 +1,118 @@
 # ncp_rx: DOCSIS 3.1 NCP/PLC receiver and codeword extractor
 
-`ncp_rx` is the downstream NCP and PLC receiver with codeword extractor of one
-OFDM channel of a DOCSIS 3.1 cable modem chip, in ASAP7 at 1228.8 MHz. It
-stores equalized subcarriers in eight SRAM banks, decodes each symbol's next
-codeword pointers and the PHY link channel with a layered min-sum LDPC engine,
-and reads every subscribed codeword back out as 5-bit max-log LLRs for the LDPC
-decoder. It runs in full rate (`clk_pll`), economy (`clk_cnv`) and scan shift
-(`scan_clk`) on one netlist and one layout, with twelve `fakeram_256x128`
-macros.
+`ncp_rx` is the downstream NCP and PLC receiver with codeword extractor of
+one OFDM channel of a DOCSIS 3.1 cable modem chip, in ASAP7 at 1228.8 MHz.
+It stores equalized subcarriers in eight SRAM banks, decodes each symbol's
+next codeword pointers and the PHY link channel with a layered min-sum LDPC
+engine, and reads every subscribed codeword back out as 5-bit max-log LLRs
+for the LDPC decoder. It runs in full rate (`clk_pll`), economy (`clk_cnv`)
+and scan shift (`scan_clk`) on one netlist and one layout, with twelve
+`fakeram_256x128` macros, and is handed to chip integration as GDS, LEF,
+Liberty, netlist, SPEF and SDC.
 
-<img src="doc/images/layout.png" width="300" alt="routed layout">
+<img src="doc/images/floorplan.png" width="640" alt="floorplan">
 
-The picture is the routed layout of run 14 (`make picture LAYOUT=final`):
-buffer banks 0 to 5 along the north edge, banks 6 and 7 and the four
-bit-loading tables along the south edge, logic and the clock trunk in the
-corridor between them.
+The floorplan of the routed layout of run 20 (`make floorplan-picture`):
+buffer banks 0 to 5 along the north edge, banks 6 and 7 and the bit-loading
+tables A to D along the south edge, the standard cells coloured by unit in
+the corridor between them, the clock trunk spreading from its root in the
+middle, and the port groups on the west (input stream), east (output
+stream) and south (clocks, reset, scan) edges. Cells that synthesis left
+without a unit name take the colour of the unit they connect to.
+`doc/images/layout.png` shows the same layout with every wire
+(`make picture LAYOUT=final`).
 
-<img src="doc/images/congestion.png" width="300" alt="global-route congestion">
+## Release
 
-The congestion picture is the global route of run 14 (`make congestion`):
-router guide demand over the nominal tracks of M2 to M7 (blue low, red at
-capacity), SRAM outlines in white, and in magenta the gcells that the router
-reported over capacity. They sit at the west edge of bank 1, where the buffer
-read select gathers the banks' words; the red column below them is the read
-data of bank 7 climbing from the south row. Detailed routing cleared them.
+**Release 1.0 is commit `7406a45`.** `make signoff` ran on a clean checkout
+of it (runs/22, 7,049 s) and ended with **FAIL**, so the release is **not
+signed off**:
 
-## Status
+- The sign-off command gave `SIGNOFF FAIL ncp_rx (not signed off): 27
+  passed; failed: rtl`. Every check of timing, power, IR, routing, drawing,
+  LVS, equivalence, gate-level simulation, mutants and goals passed on the
+  routed layout in every mode. The rtl check could not read the RTL, because
+  the engine's posterior array had a write port on each of its ten gated
+  column clocks and its reader maps memories with one clock only.
+- The project's idle-power check missed its target: idle is 38.7% of full
+  load at SS against at most 15% (a row of `signoff/pending`), and the
+  decoder's engine cycles a symbol exceed the limit that its budget row sets.
+- Every other project check of `make signoff` passed on the release layout.
 
-The sign-off command passes: `signoff run signoff/ncp_rx.toml` on the routed
-layout of run 14 ended with **SIGNOFF PASS** (28 checks passed, the rest not
-applicable), with its figures recorded in `runs/signoff.csv`. One layout,
-routed at the specification's clock with scan, carries all three modes, and
-every mode passed at SS, TT and FF.
+After the release, a change of the engine's posterior storage that lets the
+rtl check read the RTL was tried and taken back, because its layout stopped
+in the threshold stage (runs/23). The sources of the later commits are those
+of the release; only documents changed.
 
-The design does not yet meet every target of the specification. The
-idle-power target, which the sign-off command does not judge, is **missed**:
-the project's idle-power check measures standard-cell idle power at 88.9% of full load at
-SS, against at most 15% (run 14). Registers that the RTL clocks in every cycle
-(the PLC gather's 4,103 flip-flops alone take 4.6 mW of 14.2 mW) make up
-nearly all of it. This is the one row of `signoff/pending`, a row of the
-project's own. On a copy of run 14's layout, the threshold stage
-(`flow/threshold_swap.tcl`), which gives the storage flip-flops the kit's SRAM
-flavour and raises repair cells to RVT, took standard-cell leakage at SS from
-365 to 241 uW, against a budget row of 120 uW (runs/15). It is not yet part
-of the flow.
+## Targets and results
 
-**RTL freeze** is declared at commit `3ce1bb9`, the RTL of runs 13 and 14.
-From here an RTL change needs a reason from a report, a review or a failing
-test, and names it in its commit and in `runs/`. The idle-power report of run
-14 is such a reason for the clock gating that it calls for (runs/14), which
-is not made yet. At freeze the netlist has 91,465 standard cells and twelve
-SRAMs; the 53% utilization and the 1.3:1 outline give a core of 218.16 um x
-284.04 um inside a die of 220.32 um x 286.20 um (63,056 um2), derived in the
-specification's section on the floorplan.
+Each figure names the run that made it; the run records are in `runs/`.
 
 | Target (specification) | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Setup, full rate, SS | slack >= 0 | +37.2 ps (whole sign-off run) | runs/14 | met |
-| Setup, economy, SS | slack >= 0 | +430.7 ps | runs/14 | met |
-| Setup, shift, SS | slack >= 0 | +281.4 ps | runs/14 | met |
-| Hold, all modes, SS, TT and FF | slack >= 0 | +8.2 ps at FF, +16.6 ps at TT, +26.2 ps at SS | runs/14 | met |
-| Clock skew, full and economy | <= 80 ps | 44.1 ps spread of the late arrivals, 35.9 ps of the early ones, on the routed layout (`make check-clock CLOCK_FROM=final`); sign-off's skew 36.9 ps | runs/14 | met |
-| Insertion delay from the mux inputs | <= 350 ps | 308.0 ps on the routed layout with extracted parasitics (`make check-clock CLOCK_FROM=final`) | runs/14 | met |
-| SLVT share of cells | <= 28% | 0.0% of 101,208 placed cells (`make check-slvt`, clean-clone CI at b16fa94) | runs/14 | met |
-| Standard-cell idle power against full load | <= 15% at SS | 88.9% at SS, 88.6% at TT (`make idle-power`) | runs/14 | **missed** |
-| Static IR drop per rail | <= 3% | 1.1% (7.0 mV), sign-off's ir check | runs/14 | met |
-| Narrowest clk_rx pulse over 20 switches | >= 406.9 ps | 406.9 ps on the RTL and the placed netlist (`make check-mux`, clean-clone CI at b16fa94) | runs/14 | met |
-| Switch time | <= 14.6 ns | 12.6 ns from the final change of `clk_sel`, on the RTL and the placed netlist (`make check-mux`, clean-clone CI at b16fa94) | runs/14 | met |
-| Pointers of a symbol after its last subcarrier | <= 5,000 cycles | 1,357 (bench, workload; sign-off's goals) | runs/14 | met |
-| Extraction of an 8K symbol x lanes | <= 7,680 | 5,467 x 1 (bench, throughput; sign-off's goals) | runs/14 | met |
-| Synthesized cells | <= 150,000 (1.5 x 100,000) | 91,477 at one lane, SRAMs included | runs/14 | met |
-| Planned size | about 50,000 | 91,477 (first seen in runs/01) | runs/14 | missed: the decoder's storage |
+| Setup, full rate, SS | slack >= 0 | +20.8 ps (whole sign-off) | runs/22 | met |
+| Setup, economy, SS | slack >= 0 | +430.7 ps | runs/22 | met |
+| Setup, shift, SS | slack >= 0 | +205.6 ps | runs/22 | met |
+| Hold, all modes, SS, TT and FF | slack >= 0 | +1.5 ps at FF (economy, `scan_in[15]`), +10.8 ps at TT, +19.5 ps at SS | runs/22 | met, thin at FF (runs/20) |
+| Clock skew, full and economy | <= 80 ps | 64.2 ps spread of the late arrivals on the routed layout (`make check-clock-final`) | runs/22 | met |
+| Insertion delay from the mux inputs | <= 350 ps | 332.0 ps on the routed layout with extracted parasitics (`make check-clock-final`) | runs/22 | met |
+| Port registers from the mean arrival | <= 30 ps | 27.4 ps | runs/22 | met |
+| SLVT share of cells | <= 28% | 0.0% of 109,687 cells of the routed netlist (`make check-slvt CHECK_FROM=final`) | runs/22 | met |
+| Standard-cell idle power against full load | <= 15% at SS | 38.7% at SS, 33.0% at TT (`make idle-power`) | runs/22 | **missed** |
+| Decoder engine cycles a symbol at idle | <= the decoder row's limit | 462 against 274 (`make idle-power`) | runs/22 | **missed** |
+| Static IR drop per rail | <= 3% | 1.06% (6.7 mV) on VDD, 0.85% on VSS, sign-off's ir check with 3 mW a SRAM | runs/22 | met |
+| Narrowest clk_rx pulse over 20 switches | >= 406.9 ps | 406.9 ps on the RTL and the routed netlist (`make check-mux`) | runs/22 | met |
+| Switch time | <= 14.6 ns | 12.6 ns from the final change of `clk_sel`, on the RTL and the routed netlist (`make check-mux`) | runs/22 | met |
+| Pointers of a symbol after its last subcarrier | <= 5,000 cycles | 1,357 (bench, workload) | runs/22 | met |
+| Extraction of an 8K symbol x lanes | <= 7,680 | 5,467 x 1 (bench, throughput) | runs/22 | met |
+| Die area at freeze | <= 63,056 um2 | 220.32 x 286.20 um = 63,056 um2 | runs/22 | met |
+| Synthesized cells | <= 150,000 (1.5 x 100,000) | 90,853 at one lane, SRAMs included | runs/22 | met |
+| Planned size | about 50,000 | 90,853 (first seen in runs/01) | runs/22 | missed: the decoder's storage |
 
-Also run on the RTL, the placed or the final netlist, each seen to fail on a
-planted fault: the four-state reset check (no unknown control output after
-reset, full rate and economy), the scan shift check (16 chains of 1,492 or
-1,493 flip-flops, each pattern intact), the equivalence check of the placed
-netlist against the RTL, the clock check, the idle-power check (which fails
-when the workload's activity stands in for the idle run's) and the gate of the
-flow (no unconstrained endpoint, constraint that matches nothing, illegal
-macro or open supply). The sign-off command's gate simulation passed every
-bench run on the synthesized and the final netlist, and its mutant check
-catches 28 of 30 and 16 of 20 (run 15, 26 of 30 in run 14); the six survivors
-change no port but the timing of one, and `make check-intent` or a proof
-answers each (runs/21).
+## What is closed and what is open
 
-Known weaknesses, beside the idle-power miss:
+Closed on the release layout (run 22): every check of the sign-off command
+but rtl, and every project check of `make signoff` but idle power. The hand-off
+views agree with each other and with a timing session of the netlist
+(`make check-views`, 1 ps tolerance). The scan shift check gives every pattern
+back through the 16 chains of 1,491 or 1,492 flip-flops of the routed
+netlist, the four-state reset check shows no unknown control output after
+reset, and the placed design meets its floorplan and scan targets. The
+mutant check catches 28 of 30 and 14 of 20 in the release run (runs/22); four
+of its eight survivors are those that `make check-intent` or a proof answers
+(runs/21). A clean-clone CI run at commit 7406a45 passed in 967 s.
 
-- The chip has 91,477 cells against the planned 50,000, since the decoder's
-  storage is 11,700 flip-flops (runs/01); the scan chains are therefore
-  1,492 flip-flops long, not about 650.
-- Signal routing uses M2 to M7; M1 is left to the cell rails and pin access.
-- The power feed points in `signoff/ncp_rx.toml` are a copy of what the grid
-  step writes to `build/flow/sources.toml` (equal at run 14); a floorplan
-  that moves the M9 straps makes them stale, and the ir check then fails.
-- The global route leaves 224 gcell edges over the adjusted capacity, all
-  within the 25% reserve, at the buffer read select beside bank 1; detailed
-  routing clears them.
-- The drawing check ran on 134 of the die's 667 windows, as sign-off draws
-  them; the other windows are not checked.
-- The testbenches each repeat the port hookup of `ncp_rx`.
+Open:
+
+- **Idle power is missed, and the design is not signed off on it.** After
+  the three attempts of runs 15 to 20 (clock gates where work is, the engine's
+  gates, the gates beside the root, and leakage by threshold) idle is 38.7%
+  of full load at SS, from 88.9% in run 14. The clock root with its gates and
+  always-on registers (0.530 mW) and the standard-cell leakage (0.277 mW)
+  each take most of or more than the 0.35 mW that the target allows at the
+  measured full-load increment (`doc/idle_power.rst`). The decoder's 462
+  engine cycles a symbol exceed the 274 that its budget row allows. This is
+  the first row of `signoff/pending`.
+- **The sign-off's rtl check cannot read the RTL** (runs/22). The fix is
+  known, one register for each posterior column, but its layout stopped in
+  the threshold stage (runs/23). This is the second row of `signoff/pending`.
+- Hold at FF has +1.5 ps on `scan_in[15]`, whose first chain flip-flop is
+  clocked 29 ps after the port budget's reference register (runs/20).
+- Synthesis maps to RVT and LVT, not RVT alone as the power plan asks: the
+  RVT-only trial missed hold at FF before the threshold stage (runs/19).
+- The views check times the netlist in the router's engine; OpenSTA reads
+  11 input arcs up to 19 ps more pessimistic (`tools/README.rst`). The views
+  leave out the exceptions with `-through` or `-to` (`doc/integration.rst`).
+- The block has 90,853 cells against the planned 50,000, since the
+  decoder's storage is 11,700 flip-flops (runs/01), so the scan chains are
+  1,492 flip-flops long.
+- Eight mutant survivors in the release run, four of them new in the clock
+  gates' enables and the configuration parser's reset, without a test yet
+  (runs/22).
+- The drawing check runs on the windows that sign-off draws (134 of 667),
+  not on the whole die. Signal routing uses M2 to M7.
+- The power feed points in `signoff/ncp_rx.toml` are a copy of what the
+  grid step writes to `build/flow/sources.toml` (equal in run 22).
 
 ## Layout of the repository
 
@@ -108,38 +121,42 @@ Known weaknesses, beside the idle-power miss:
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | self-checking top-level testbench |
 | `model/` | reference model and the generator of `tests/cases/` |
-| `tests/` | cases of the testbench, unit benches of the RTL units |
+| `tests/` | cases of the testbench, unit benches, and the project's own checks (clock switch, four-state reset, scan, intent, power, gate models) |
 | `constraints/` | SDC by mode (`full`, `economy`, `shift`) and the flow's SDC |
-| `flow/` | floorplan, power grid, scan, placement scripts and the flow's checks |
-| `signoff/` | sign-off configuration and the specification's limits |
+| `flow/` | floorplan, power grid, scan, clock tree, threshold stage, views and the flow's checks |
+| `signoff/` | sign-off configuration, the specification's limits and the pending row |
 | `runs/` | table and records of the runs |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, integration manual, design review, clock-switching and idle-power results |
 | `tools/` | synthesis script, make include and notes on the tools |
 
 ## Tools
 
-The project needs the installed sign-off command `signoff`, OpenROAD-flow-scripts
-with the ASAP7 platform, OpenROAD, Verilator and Python 3 with NumPy and
-pytest. Synthesis, placement and routing, simulation and equivalence checking
-run on the tools that `tools/README.rst` lists, with the version of each and the
-step it runs.
+The project needs the installed sign-off command `signoff`, whose verdict is
+the project's sign-off, OpenROAD-flow-scripts with the ASAP7 platform,
+OpenROAD and OpenSTA, KLayout's Python module, Verilator, Yosys and Python 3
+with NumPy and pytest. Synthesis, placement and routing, simulation and
+equivalence checking run on the tools that `tools/README.rst` lists, with the
+version of each and the step it runs. The block has a single level of
+hierarchy in its layout, so no flat timing across partitions is needed.
 
 ## Commands
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, sign-off function checks (lock, design, bench, coverage, mutants), synthesis, floorplan, scan and placement with their gates, the placed-design check, equivalence of the placed netlist, the mux-switching, four-state reset, internal intent, scan shift and SLVT checks, the early sign-off run, then the routed layout, the clock check on it and the hand-off views |
-| `make results` | every result from the committed files: the routed layout, its views, the clock check on it, the congestion picture and the idle-power check (which fails today, run 14) |
+| `make ci` | the test command: model tests, sign-off's function checks (lock, design, bench, coverage, mutants), synthesis, floorplan, scan and placement with their gates, the placed-design check, equivalence of the placed netlist, the mux-switching, four-state reset, internal intent, scan shift and SLVT checks, and the early sign-off run |
+| `make signoff` | the release: the routed layout to GDS, the hand-off views, the whole sign-off with `--record`, and beside it every project check on that layout (views, scan shift, four-state reset, mux switching, insertion and skew, SLVT share, placed design, idle power); prints each verdict and figure and fails if any step fails |
 | `make place` | synthesis through detailed placement, each stage redone only when its inputs' content changes |
-| `make check-placed` | the placed design against the floorplan and scan targets |
-| `make check-intent` | the top-level bench inside `tests/intent/tb_intent.sv`, every run in Verilator and in the four-state simulator, with checks of registers whose wrong load no port shows and of the internal conditions that the directed parts of the cases reach; `make check-intent-test` plants five mutants of runs/21 and must fail each |
-| `make check-design` | unconstrained endpoints, unmatched constraints, illegal macros and open supplies |
-| `make cts`, `make grt`, `make final` | clock tree, global route, detailed route, fill and the final DEF, GDS, netlist and SPEF |
-| `make check-clock` | insertion delay and skew after the tree, in full rate and economy; `CLOCK_FROM=final` on the routed layout with its extracted parasitics |
-| `make idle-power` | standard-cell idle power against full load at SS and TT, from the workload and idle runs on the final netlist, with leakage by threshold flavour and by unit (about half an hour) |
-| `make congestion` | the congestion picture of the global route |
+| `make cts`, `make grt`, `make final` | clock tree, global route, detailed route, fill, the threshold stage and the final DEF, GDS, netlist and SPEF |
 | `make views` | the hand-off views in `build/views`: LEF abstract, timing views of full rate and economy at SS, TT and FF, each mode's constraints, and the final GDS, netlist and SPEF |
-| `signoff run signoff/ncp_rx.toml` | the whole sign-off on the final layout |
-| `make picture LAYOUT=final` | the picture above |
+| `make check-views` | the views agree: pins of LEF, Liberty and netlist, the LEF's size, and each view's port timing against a timing session of the netlist |
+| `make check-placed`, `make check-design` | the placed design against the floorplan and scan targets; unconstrained endpoints, unmatched constraints, illegal macros and open supplies |
+| `make check-equivalence` | the synthesized and placed netlists against the RTL |
+| `make check-clock` | insertion delay and skew after the tree, in full rate and economy; `CLOCK_FROM=final` (or `make check-clock-final`) on the routed layout with its extracted parasitics |
+| `make check-mux`, `make check-xreset`, `make check-scan`, `make check-slvt` | clock switching, four-state reset, scan shift and SLVT share; `CHECK_FROM=final` reads the routed netlist |
+| `make check-intent` | the top-level bench with checks of internal registers whose wrong load no port shows |
+| `make idle-power` | standard-cell idle power against full load at SS and TT, by unit, by budget row and by threshold, with the decoder cycle limit (about half an hour) |
+| `make results` | every result from the committed files: the routed layout, its views, the clock check on it, the congestion picture and the idle-power check |
+| `make congestion`, `make floorplan-picture`, `make picture LAYOUT=final`, `make pin-map` | the congestion picture, the floorplan picture, the routed picture, and the pin map of the integration manual |
 
+Every project check has a `-test` target that plants a fault and must fail.
 `.ci/run` runs `make ci`. `build/` holds every result and is never committed.
