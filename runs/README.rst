@@ -29,7 +29,7 @@ Run   Stage reached      Commit     WNS (ps)  TNS (ns)   Hold      Overflow  DRC
 19    final database     (trial)    +19.6     --         -1.5      --        --   --       `19_rvt_synthesis.rst`
 20    final database     0efc834+   +20.8     0          +1.5      --        0    90,853   `20_threshold_stage.rst`
 21    mutants            e9082be    --        --         --        --        --   --       `21_mutant_tests.rst`
-22    release 1.0        7406a45    +20.8     0          +1.5      --        0    90,841   `22_release.rst`
+22    release 1.0        7406a45    +20.8     0          +1.5      --        0    90,853   `22_release.rst`
 23    threshold stage    c87bb1d    +28.0     --         +6.1      --        --   --       `23_rtl_form.rst`
 ====  =================  =========  ========  =========  ========  ========  ===  =======  ==============================
 
