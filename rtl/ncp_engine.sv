@@ -479,8 +479,10 @@ module ncp_engine (
   // stage d, posterior writes, with channel loads from stage b, each column clocked only when written
   // the storage gates hang on the free clock with the branch's enable in theirs, so that no gate
   // stands behind another and the tree keeps its depth
+  // each column is a register of its own, so that no array has writes on several clocks
   for (genvar c = 0; c < 10; c++) begin : g_post
-    logic column_clk;
+    logic             column_clk;
+    logic [47:0][6:0] column;
 
     cell_clock_gate u_gate (
       .clk        (free_clk),
@@ -491,11 +493,13 @@ module ncp_engine (
 
     always_ff @(posedge column_clk) begin
       if (d_col[c]) begin
-        post[c] <= d_post;
+        column <= d_post;
       end else if (b_load_col[c]) begin
-        post[c] <= b_rot;
+        column <= b_rot;
       end
     end
+
+    assign post[c] = column;
   end
 
   // parity checks of the hard decisions, wired for the rotation every column has after an iteration
