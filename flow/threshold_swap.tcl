@@ -191,8 +191,35 @@ proc choose {kind all_candidates} {
   return $chosen
 }
 
+# swapped cells that load a net: a flip-flop in the SRAM flavour has less clock pin and data pin
+# capacitance than its twin, so it moves the delay of the net's driver without being on the path
+proc swapped_loads {net} {
+  set found {}
+  if {$net eq "NULL"} {
+    return $found
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[odb::dbStringProperty_find $inst threshold_from] ne "NULL"} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# the net on a register's clock pin
+proc clock_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [get_property [sta::db_to_sta_pin $iterm] is_register_clock]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
 # a swapped cell on a path under the floor goes back, until no such path is left; a floor set by
-# the layout's own worst path leaves that path, at the floor, alone
+# the layout's own worst path leaves that path, at the floor, alone. A path that holds no swapped
+# cell takes back the swapped loads of its nets and of its registers' clock leaf nets.
 proc settle {setup_floor hold_floor} {
   for {set round 1} {$round <= 10} {incr round} {
     set ends [concat \
@@ -202,21 +229,43 @@ proc settle {setup_floor hold_floor} {
       return
     }
     set undone [dict create]
+    set by_load 0
     foreach end $ends {
+      set on_path {}
+      set nearby {}
       foreach point [get_property $end points] {
         set pin [get_property $point pin]
         if {[get_property $pin is_port]} continue
-        set inst [sta::sta_to_db_inst [get_property $pin instance]]
-        if {$inst eq "NULL" || [dict exists $undone [$inst getName]]} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        set inst [$iterm getInst]
         if {[odb::dbStringProperty_find $inst threshold_from] ne "NULL"} {
-          undo $inst
-          dict set undone [$inst getName] 1
+          lappend on_path $inst
+        }
+        lappend nearby {*}[swapped_loads [$iterm getNet]]
+      }
+      foreach pin [list [get_property $end startpoint] [get_property $end endpoint]] {
+        if {[get_property $pin is_port]} continue
+        lappend nearby {*}[swapped_loads [clock_net [[sta::sta_to_db_pin $pin] getInst]]]
+      }
+      set chosen [expr {[llength $on_path] ? $on_path : $nearby}]
+      if {![llength $on_path]} {
+        # the slack property is in the constraints' time unit, picoseconds
+        puts [format "threshold: path %s to %s at %.2f ps holds no swapped cell, %d swapped loads near it" \
+          [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]] \
+          [get_property $end slack] [llength $nearby]]
+      }
+      foreach inst $chosen {
+        if {[dict exists $undone [$inst getName]]} continue
+        undo $inst
+        dict set undone [$inst getName] 1
+        if {![llength $on_path]} {
+          incr by_load
         }
       }
     }
-    puts "threshold: round $round, [llength $ends] paths under the floor, [dict size $undone] cells back"
+    puts "threshold: round $round, [llength $ends] paths under the floor, [dict size $undone] cells back, $by_load of them loads"
     if {![dict size $undone]} {
-      utl::error FLW 960 "paths under the floor hold no swapped cell"
+      utl::error FLW 960 "paths under the floor hold no swapped cell, on them, on their nets or on their clock leaf nets"
     }
   }
   utl::error FLW 961 "paths still under the floor after ten rounds"
