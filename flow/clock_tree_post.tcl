@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)sram_clocks.tcl
+source $::env(FLOW_DIR)port_clocks.tcl
 write_db $::env(RESULTS_DIR)/4_1_tree.odb
 
 # port budgets follow the built tree, so the constraints are read again before repair
