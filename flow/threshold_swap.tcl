@@ -21,6 +21,19 @@ set ::clock_tree_built 1
 read_sdc $::env(THRESHOLD_SDC)
 set_propagated_clock [all_clocks]
 
+# the registers that the port budgets count from, chosen again as the constraints chose them,
+# before the parasitics are read; their clock arrival is every port's reference, so they keep
+# their flavour and their leaf nets count for port paths
+set references {}
+foreach clock [all_clocks] {
+  set words [at_mean_arrival [get_name $clock]]
+  set at [lsearch -exact $words -reference_pin]
+  if {$at >= 0} {
+    lappend references [[sta::sta_to_db_pin [lindex $words [expr {$at + 1}]]] getInst]
+  }
+}
+puts "threshold: [llength $references] port reference registers: [lmap inst $references {$inst getName}]"
+
 # the given parasitics, or those extracted here with the platform's rules
 # each corner reads the file itself, since one read for all corners leaves fast-corner hold off
 if {[info exists ::env(THRESHOLD_SPEF)] && $::env(THRESHOLD_SPEF) ne ""} {
@@ -244,7 +257,12 @@ proc settle {setup_floor hold_floor} {
         lappend nearby {*}[swapped_loads [$iterm getNet]]
       }
       foreach pin [list [get_property $end startpoint] [get_property $end endpoint]] {
-        if {[get_property $pin is_port]} continue
+        if {[get_property $pin is_port]} {
+          foreach reference $::references {
+            lappend nearby {*}[swapped_loads [clock_net $reference]]
+          }
+          continue
+        }
         lappend nearby {*}[swapped_loads [clock_net [[sta::sta_to_db_pin $pin] getInst]]]
       }
       set chosen [expr {[llength $on_path] ? $on_path : $nearby}]
@@ -293,7 +311,7 @@ if {[info exists ::env(THRESHOLD_SWAP)] && $::env(THRESHOLD_SWAP)} {
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![regexp {^((SDF|DFF)[HL]Q?N?x\d)_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> base]} continue
-    if {[string match *.u_cell $name]} continue
+    if {[string match *.u_cell $name] || $inst in $references} continue
     set inside 0
     foreach pattern $storage_units {
       if {[string match $pattern $name]} {
