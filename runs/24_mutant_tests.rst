@@ -117,7 +117,9 @@ Mutant runs
 
 The two runs of this record used ``signoff run signoff/ncp_rx.toml --only
 mutants -j 3``, each with its own ``--out``, and drew the same mutants. The
-release row is from the whole sign-off run of run 22:
+release row is from the whole sign-off run of run 22, where the check ended
+6,197 s into a run of every check side by side, so its time is not the
+check's own:
 
 ==========================  ==============  ===============  ==========
 Mutant run                  General draw    Control logic    Time
