@@ -24,7 +24,7 @@ for master, name, pins in instance_pattern.findall(text):
         scan_inputs.setdefault(connections.get("SI"), []).append((name, connections.get("QN")))
     elif re.match(r"(BUF|HB)\w*_ASAP7", master):
         drives.setdefault(connections.get("A"), []).append((connections.get("Y"), 0))
-    elif re.match(r"INV\w*_ASAP7", master):
+    elif re.match(r"(CK)?INV\w*_ASAP7", master):
         drives.setdefault(connections.get("A"), []).append((connections.get("Y"), 1))
 
 
