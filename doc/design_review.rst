@@ -184,7 +184,7 @@ the project's own checks of the targets that sign-off does not measure.
        leakage row (0.12 mW) sets their allowance. Clock leaf buffers are LVT
        or RVT.
      - idle-power script (leakage by threshold and by unit at SS), SLVT check
-     - partly met (run 20): synthesis keeps RVT and LVT (an RVT-only trial missed hold, run 19); the threshold stage takes leakage at SS to 0.277 mW (RVT 0.136, LVT 0.128, SRAM flavour 0.014) against the 0.12 mW row; SLVT 0.0% of cells
+     - partly met (runs 20 and 25): synthesis keeps RVT and LVT (an RVT-only trial missed hold, run 19); the threshold stage takes leakage at SS to 0.281 mW on the release 1.1 layout (RVT 0.137, LVT 0.131, SRAM flavour 0.014) against the 0.12 mW row; SLVT 0.0% of cells
    * - P2
      - high
      - The always-on row cannot hold its own list: about 10 flip-flops, the
@@ -195,7 +195,7 @@ the project's own checks of the targets that sign-off does not measure.
        the rows are re-derived (0.12, 0.07, 0.08 and 0.05 mW).
      - idle-power script by budget row, the clock root and always-on
        registers as their own row
-     - missed (run 20): the clock row is 0.530 mW against 0.07 mW with the group gates beside the root (run 18), the sample-rate row 0.110 against 0.05; the input register and the release pointer have their gates
+     - missed (runs 20 and 25): the clock row is 0.583 mW on the release 1.1 layout (0.530 mW in run 20) against 0.07 mW with the group gates beside the root (run 18), the sample-rate row 0.110 against 0.05; the input register and the release pointer have their gates
    * - P3
      - high
      - A group gate enabled only by its write strobe gets no edge in reset, so
@@ -207,7 +207,7 @@ the project's own checks of the targets that sign-off does not measure.
      - four-state reset check, resets (hard reset mid-traffic with a word
        offered in the first cycle after it), ncp_errors (soft reset
        mid-traffic)
-     - passes on the RTL: four-state reset check, resets (a word offered in the first cycle after the hard reset) and ncp_errors (soft reset mid-traffic), runs 15 and 20; sign-off's gate-level runs pass all 24 on the synthesized and final netlists of the release run (run 22)
+     - passes on the RTL: four-state reset check, resets (a word offered in the first cycle after the hard reset) and ncp_errors (soft reset mid-traffic), runs 15 and 20; sign-off's gate-level runs pass all 24 on the synthesized and final netlists of the release runs (runs 22 and 25)
    * - P4
      - high
      - A gate enabled by "not empty" misses the first write into an empty
@@ -218,7 +218,7 @@ the project's own checks of the targets that sign-off does not measure.
      - idle (every PLC message and status beat compared), backpressure on
        the RTL and, in sign-off's gate-level runs, on the synthesized and
        final netlists
-     - passes on the RTL: idle compares every PLC and status beat and first failed on a bank-select gate that shut before its valid flag cleared (fixed before run 15), backpressure passes; sign-off's gate-level runs pass all 24 on the synthesized and final netlists of the release run (run 22)
+     - passes on the RTL: idle compares every PLC and status beat and first failed on a bank-select gate that shut before its valid flag cleared (fixed before run 15), backpressure passes; sign-off's gate-level runs pass all 24 on the synthesized and final netlists of the release runs (runs 22 and 25)
    * - P5
      - medium
      - With ``scan_en`` on every test enable, the source gates would pass
@@ -227,7 +227,7 @@ the project's own checks of the targets that sign-off does not measure.
        take ``scan_en`` on their test enables like the root gates.
      - scan shift check with ``clk_pll`` and ``clk_cnv`` running, sign-off
        timing in shift mode
-     - passes: the scan shift check on the routed netlist of the release run, with clk_pll and clk_cnv toggling, returns every pattern through the 16 chains; shift-mode timing passes in its sign-off (run 22)
+     - passes: the scan shift check on the routed netlist of each release run, with clk_pll and clk_cnv toggling, returns every pattern through the 16 chains; shift-mode timing passes in their sign-off (runs 22 and 25)
    * - P6
      - low
      - The power section used the two-lane extraction figure (3,840 cycles)

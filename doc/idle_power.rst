@@ -6,7 +6,7 @@ load, judged at SS (0.63 V, 100 C). Both runs feed back-to-back 8K symbols at
 the channel's real rate (one every 50,304 ``clk_pll`` cycles). Full load
 subscribes all four profiles, and idle subscribes none, so only the NCP and
 PLC are decoded. The figures below come from ``make idle-power`` on the final
-netlist of run 20 (commit 0efc834 and its floor fix in c24d8af): the bench's
+netlist of the release 1.1 run (run 25, commit 8a9290f): the bench's
 ``workload`` and ``idle`` runs on cell models written from Liberty give the
 activity as SAIF, and the static timer reports power with the extracted
 parasitics at SS and TT. SRAM power is reported but is not part of the ratio.
@@ -17,13 +17,13 @@ Result
 =======  =========  ==========  ========  ==================
 Corner   Run        Total (mW)  SRAM      Standard cells
 =======  =========  ==========  ========  ==================
-SS       workload   5.009       1.758     3.251
-SS       idle       2.916       1.659     1.258
-TT       workload   5.554       1.758     3.796
-TT       idle       2.912       1.659     1.253
+SS       workload   5.084       1.758     3.326
+SS       idle       2.973       1.659     1.314
+TT       workload   5.639       1.758     3.881
+TT       idle       2.976       1.659     1.317
 =======  =========  ==========  ========  ==================
 
-Idle is **38.7%** of full load at SS and 33.0% at TT. The target is missed.
+Idle is **39.5%** of full load at SS and 34.0% at TT. The target is missed.
 
 By budget row
 -------------
@@ -35,12 +35,12 @@ row, the other rows are the dynamic power of the cells that each names.
 =====================================================  ========  ========  ========  ========  ========
 Row (mW)                                               SS full   SS idle   Budget    TT full   TT idle
 =====================================================  ========  ========  ========  ========  ========
-Standard-cell leakage                                  0.263     0.277     0.12      0.022     0.023
-Clock root, gates, trunk and always-on registers       0.950     0.530     0.07      1.193     0.660
+Standard-cell leakage                                  0.267     0.281     0.12      0.022     0.023
+Clock root, gates, trunk and always-on registers       1.024     0.583     0.07      1.282     0.725
 Decoder bursts                                         0.133     0.135     0.08      0.168     0.171
-Input, writer, bank select, release and buffer ports   0.209     0.110     0.05      0.265     0.139
-Other units and repair buffers                         1.696     0.206     --        2.146     0.259
-Total                                                  3.251     1.258     0.32      3.795     1.252
+Input, writer, bank select, release and buffer ports   0.211     0.110     0.05      0.267     0.140
+Other units and repair buffers                         1.691     0.204     --        2.140     0.257
+Total                                                  3.326     1.314     0.32      3.880     1.317
 =====================================================  ========  ========  ========  ========  ========
 
 Leakage by threshold, idle run:
@@ -48,14 +48,14 @@ Leakage by threshold, idle run:
 =============  ========  ========
 Flavour (mW)   SS        TT
 =============  ========  ========
-RVT            0.136     0.010
-LVT            0.128     0.012
+RVT            0.137     0.010
+LVT            0.131     0.012
 SRAM flavour   0.014     0.001
 =============  ========  ========
 
-Of the leakage at SS, 0.228 mW is in the cells at the top level of the
+Of the leakage at SS, 0.233 mW is in the cells at the top level of the
 netlist, the clock tree and the repair buffers, most of them LVT. The engine
-has 0.013 mW and the PLC gather 0.004 mW, after the threshold stage gave
+has 0.012 mW and the PLC gather 0.004 mW, after the threshold stage gave
 their flip-flops the SRAM flavour.
 
 By unit at SS, in mW, the SRAMs inside their units:
@@ -63,15 +63,15 @@ By unit at SS, in mW, the SRAMs inside their units:
 ===============================  ========  ========
 Unit                             Workload  Idle
 ===============================  ========  ========
-top level (clock tree, repair)   1.822     0.880
+top level (clock tree, repair)   1.898     0.936
 buffer banks with their SRAMs    1.254     1.158
 tables with their SRAMs          0.623     0.527
-output unit                      0.202     0.005
-extractor lanes                  0.199     0.003
+output unit                      0.201     0.005
+extractor lanes                  0.200     0.003
 extractor select                 0.186     0.001
 extractor packer                 0.183     0.004
-writer                           0.102     0.092
-decoder engine                   0.097     0.098
+writer                           0.102     0.093
+decoder engine                   0.096     0.097
 bank select                      0.090     0.010
 ===============================  ========  ========
 
@@ -94,12 +94,15 @@ Run    Change                                                        Idle, SS   
 16     engine gates on the free clock                                1.505 mW     42.8%
 18     group gates beside the clock root                             1.390 mW     40.9%
 20     threshold stage: storage in the SRAM flavour, repair in RVT   1.258 mW     38.7%
+25     release 1.1: per-column posterior, port clock stage           1.314 mW     39.5%
 =====  ============================================================  ===========  ===========
 
 What limits the ratio is the power that does not scale with traffic.
-Run 20's full load adds 1.99 mW to idle, so the target allows
-0.15 / 0.85 x 1.99 = 0.35 mW of idle power. The clock row alone (0.530 mW)
-exceeds that, and leakage (0.277 mW) takes most of it. The clock row holds
+Run 25's full load adds 2.01 mW to idle, so the target allows
+0.15 / 0.85 x 2.01 = 0.35 mW of idle power. The clock row alone (0.583 mW)
+exceeds that, and leakage (0.281 mW) takes most of it. The clock row rose
+by 0.053 mW from run 20, with the tree of the per-column posterior and the
+port clock stage; the cause was not analysed. The clock row holds
 the always-on tree from the root to the group and unit gates, the gates' own
 clock pins, the always-on registers of ``u_clk``, and the gated branches
 while their groups work.

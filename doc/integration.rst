@@ -138,7 +138,7 @@ because its view is typical only.
 The timing views turn these budgets into figures at the block's pins. Their
 extremes at the first entry of each table (zero transition, no external
 load) are below, as ``make check-views`` printed them for the views of the
-release run (run 22, commit 7406a45). The clock-to-output delays are without
+release 1.1 run (run 25, commit 8a9290f). The clock-to-output delays are without
 derates (see Views).
 
 =============  ==============  =============  ===============  ===============
@@ -146,19 +146,19 @@ View           Input setup,    Input hold,    Clock to         Clock to
                largest (ps)    largest (ps)   output, late     output, early
                                               (ps)             (ps)
 =============  ==============  =============  ===============  ===============
-full, SS       62.00           313.85         656.08           443.17
-full, TT       24.13           235.34         475.89           325.30
-full, FF       8.19            192.04         374.09           256.96
-economy, SS    57.66           318.30         660.72           447.73
-economy, TT    20.38           239.21         481.38           329.25
-economy, FF    4.73            195.66         378.45           260.60
+full, SS       59.49           303.60         675.79           448.59
+full, TT       23.71           227.89         479.76           330.97
+full, FF       7.94            189.38         375.26           262.50
+economy, SS    61.36           301.10         673.42           446.62
+economy, TT    24.81           226.35         491.06           329.81
+economy, FF    8.53            188.44         386.47           261.88
 =============  ==============  =============  ===============  ===============
 
 Setup is small and hold is large because the block's clock reaches its
-registers 229 to 332 ps after the source gate's clock pin at SS
-(``make check-clock-final`` on run 22), and the largest hold belongs to
-``scan_in[15]``, whose first chain flip-flop is clocked late. An input must
-therefore stay stable until up to 318 ps after the clock edge at the pin, so
+registers 234 to 328 ps after the source gate's clock pin at SS
+(``make check-clock-final`` on run 25), and the largest hold belongs to
+``scan_in[2]`` (303.6 ps at SS in full rate). An input must
+therefore stay stable until up to 304 ps after the clock edge at the pin, so
 the chip's clock tree must
 bring the neighbours' launching clocks to about the block's own insertion, or
 pad the inputs. The views leave out the exceptions that
@@ -256,8 +256,8 @@ operation, and both pins are 0 in functional use. ``scan_in[i]`` feeds chain
 ``i`` and ``scan_out[i]`` ends it. The flip-flops of the clock switch and the
 reset synchronizers are not in the chains.
 
-The chains were traced through the routed netlist of the release run (run 22,
-commit 7406a45) by ``make check-scan CHECK_FROM=final``, which also shifted a
+The chains were traced through the routed netlist of the release 1.1 run (run
+25, commit 8a9290f) by ``make check-scan CHECK_FROM=final``, which also shifted a
 pattern through every chain in four-state simulation and found each intact.
 
 =====================================  ===========  ========================
@@ -301,7 +301,7 @@ run 14 took the workload's power at SS in full rate and 3 mW for each SRAM
 The 3 mW is the specification's assumption for the SRAM, whose view gives
 about 0.14 mW a macro in the runs below.
 
-The standard-cell power of run 20, from ``make idle-power`` on the final
+The standard-cell power of run 25, from ``make idle-power`` on the final
 netlist with the activity of the workload (every profile subscribed) and idle
 (none subscribed) runs at the channel's real rate, is given below. The idle
 power results document breaks it down by unit, by budget row and by
@@ -310,16 +310,16 @@ threshold.
 ======  ========  =========  ===========  ===================
 Corner  Run       Total mW   SRAMs mW     Standard cells mW
 ======  ========  =========  ===========  ===================
-SS      workload  5.009      1.758        3.251
-SS      idle      2.916      1.659        1.258
-TT      workload  5.554      1.758        3.796
-TT      idle      2.912      1.659        1.253
+SS      workload  5.084      1.758        3.326
+SS      idle      2.973      1.659        1.314
+TT      workload  5.639      1.758        3.881
+TT      idle      2.976      1.659        1.317
 ======  ========  =========  ===========  ===================
 
-Idle is 38.7% of full load at SS, against a target of at most 15%. The
+Idle is 39.5% of full load at SS, against a target of at most 15%. The
 block's register groups are clocked only where work is, and storage
-flip-flops use the SRAM threshold flavour, but leakage (0.277 mW) and the
-always-on clock tree with its gates (0.530 mW) do not scale with traffic.
+flip-flops use the SRAM threshold flavour, but leakage (0.281 mW) and the
+always-on clock tree with its gates (0.583 mW) do not scale with traffic.
 Leakage at SS is about twelve times that at TT. The IR figures above are of
 run 14, whose power was several times higher.
 

@@ -31,11 +31,13 @@ Run   Stage reached      Commit     WNS (ps)  TNS (ns)   Hold      Overflow  DRC
 21    mutants            e9082be    --        --         --        --        --   --       `21_mutant_tests.rst`
 22    release 1.0        7406a45    +20.8     0          +1.5      --        0    90,853   `22_release.rst`
 23    threshold stage    c87bb1d    +28.0     --         +6.1      --        --   --       `23_rtl_form.rst`
+24    mutants            bb7bb96    --        --         --        --        --   --       `24_mutant_tests.rst`
+25    release 1.1        8a9290f    +26.2     0          +6.7      149       0    90,853   `25_release.rst`
 ====  =================  =========  ========  =========  ========  ========  ===  =======  ==============================
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run
-(run 22, the release run); the sign-off command writes it with ``--record``
-and compares later runs with it.
+(run 25, the release 1.1 run); the sign-off command writes it with
+``--record`` and compares later runs with it.
 
 Cells are those of the synthesized netlist, SRAMs included. A commit with a
 ``+`` carried RTL edits that were in progress. Runs 07 and 08 are before any

@@ -12,7 +12,7 @@ Liberty, netlist, SPEF and SDC.
 
 <img src="doc/images/floorplan.png" width="640" alt="floorplan">
 
-The floorplan of the routed layout of run 20 (`make floorplan-picture`):
+The floorplan of the routed layout of run 25 (`make floorplan-picture`):
 buffer banks 0 to 5 along the north edge, banks 6 and 7 and the bit-loading
 tables A to D along the south edge, the standard cells coloured by unit in
 the corridor between them, the clock trunk spreading from its root in the
@@ -24,25 +24,26 @@ without a unit name take the colour of the unit they connect to.
 
 ## Release
 
-**Release 1.0 is commit `7406a45`.** `make signoff` ran on a clean checkout
-of it (runs/22, 7,049 s) and ended with **FAIL**, so the release is **not
-signed off**:
+**Release 1.1 is commit `8a9290f`.** `make signoff` ran on a clean checkout
+of it (runs/25, 7,128 s):
 
-- The sign-off command gave `SIGNOFF FAIL ncp_rx (not signed off): 27
-  passed; failed: rtl`. Every check of timing, power, IR, routing, drawing,
-  LVS, equivalence, gate-level simulation, mutants and goals passed on the
-  routed layout in every mode. The rtl check could not read the RTL, because
-  the engine's posterior array had a write port on each of its ten gated
-  column clocks and its reader maps memories with one clock only.
-- The project's idle-power check missed its target: idle is 38.7% of full
-  load at SS against at most 15% (a row of `signoff/pending`), and the
-  decoder's engine cycles a symbol exceed the limit that its budget row sets.
+- The sign-off command gave **`SIGNOFF PASS ncp_rx: 28 passed`**, with
+  frozen, antenna, rebuilt, levels, faults and record not applicable. Every
+  check of RTL, timing, power, IR, routing, drawing, LVS, equivalence,
+  gate-level simulation, mutants and goals passed on the routed layout in
+  every mode.
+- The project's idle-power check missed its target: idle is 39.5% of full
+  load at SS against at most 15%, and the decoder's engine cycles a symbol
+  exceed the limit that its budget row sets. **The design is not signed off
+  on idle power**, which stays the one row of `signoff/pending`.
 - Every other project check of `make signoff` passed on the release layout.
 
-After the release, a change of the engine's posterior storage that lets the
-rtl check read the RTL was tried and taken back, because its layout stopped
-in the threshold stage (runs/23). The sources of the later commits are those
-of the release; only documents changed.
+`make ci` at the release commit fails in the scan check of the placed
+netlist, whose chain tracer did not know the clock inverter that repair put
+at the end of chain 12; the routed netlist's scan check of the release
+passed. Commit f676fa7 mends the tracer (runs/25). Release 1.0 (commit
+`7406a45`, runs/22) ended with SIGNOFF FAIL, because the rtl check could not
+read the engine's posterior.
 
 ## Targets and results
 
@@ -50,54 +51,53 @@ Each figure names the run that made it; the run records are in `runs/`.
 
 | Target (specification) | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Setup, full rate, SS | slack >= 0 | +20.8 ps (whole sign-off) | runs/22 | met |
-| Setup, economy, SS | slack >= 0 | +430.7 ps | runs/22 | met |
-| Setup, shift, SS | slack >= 0 | +205.6 ps | runs/22 | met |
-| Hold, all modes, SS, TT and FF | slack >= 0 | +1.5 ps at FF (economy, `scan_in[15]`), +10.8 ps at TT, +19.5 ps at SS | runs/22 | met, thin at FF (runs/20) |
-| Clock skew, full and economy | <= 80 ps | 64.2 ps spread of the late arrivals on the routed layout (`make check-clock-final`) | runs/22 | met |
-| Insertion delay from the mux inputs | <= 350 ps | 332.0 ps on the routed layout with extracted parasitics (`make check-clock-final`) | runs/22 | met |
-| Port registers from the mean arrival | <= 30 ps | 27.4 ps | runs/22 | met |
-| SLVT share of cells | <= 28% | 0.0% of 109,687 cells of the routed netlist (`make check-slvt CHECK_FROM=final`) | runs/22 | met |
-| Standard-cell idle power against full load | <= 15% at SS | 38.7% at SS, 33.0% at TT (`make idle-power`) | runs/22 | **missed** |
-| Decoder engine cycles a symbol at idle | <= the decoder row's limit | 462 against 274 (`make idle-power`) | runs/22 | **missed** |
-| Static IR drop per rail | <= 3% | 1.06% (6.7 mV) on VDD, 0.85% on VSS, sign-off's ir check with 3 mW a SRAM | runs/22 | met |
-| Narrowest clk_rx pulse over 20 switches | >= 406.9 ps | 406.9 ps on the RTL and the routed netlist (`make check-mux`) | runs/22 | met |
-| Switch time | <= 14.6 ns | 12.6 ns from the final change of `clk_sel`, on the RTL and the routed netlist (`make check-mux`) | runs/22 | met |
-| Pointers of a symbol after its last subcarrier | <= 5,000 cycles | 1,357 (bench, workload) | runs/22 | met |
-| Extraction of an 8K symbol x lanes | <= 7,680 | 5,467 x 1 (bench, throughput) | runs/22 | met |
-| Die area at freeze | <= 63,056 um2 | 220.32 x 286.20 um = 63,056 um2 | runs/22 | met |
-| Synthesized cells | <= 150,000 (1.5 x 100,000) | 90,853 at one lane, SRAMs included | runs/22 | met |
-| Planned size | about 50,000 | 90,853 (first seen in runs/01) | runs/22 | missed: the decoder's storage |
+| Setup, full rate, SS | slack >= 0 | +26.2 ps (whole sign-off) | runs/25 | met |
+| Setup, economy, SS | slack >= 0 | +425.6 ps | runs/25 | met |
+| Setup, shift, SS | slack >= 0 | +215.9 ps | runs/25 | met |
+| Hold, all modes, SS, TT and FF | slack >= 0 | +6.7 ps at FF (a scan hop in the extractor's front end), +16.0 ps at TT, +24.9 ps at SS | runs/25 | met |
+| Clock skew, full and economy | <= 80 ps | 52.2 ps spread of the late arrivals on the routed layout (`make check-clock-final`) | runs/25 | met |
+| Insertion delay from the mux inputs | <= 350 ps | 328.2 ps on the routed layout with extracted parasitics (`make check-clock-final`) | runs/25 | met |
+| Port registers from the mean arrival | <= 30 ps | 19.4 ps | runs/25 | met |
+| SLVT share of cells | <= 28% | 0.0% of 109,031 cells of the routed netlist (`make check-slvt CHECK_FROM=final`) | runs/25 | met |
+| Standard-cell idle power against full load | <= 15% at SS | 39.5% at SS, 34.0% at TT (`make idle-power`) | runs/25 | **missed** |
+| Decoder engine cycles a symbol at idle | <= the decoder row's limit | 462 against 274 (`make idle-power`) | runs/25 | **missed** |
+| Static IR drop per rail | <= 3% | 1.06% (6.7 mV) on VDD, 0.85% on VSS, sign-off's ir check with 3 mW a SRAM | runs/25 | met |
+| Narrowest clk_rx pulse over 20 switches | >= 406.9 ps | 406.9 ps on the RTL and the routed netlist (`make check-mux`) | runs/25 | met |
+| Switch time | <= 14.6 ns | 12.6 ns from the final change of `clk_sel`, on the RTL and the routed netlist (`make check-mux`) | runs/25 | met |
+| Pointers of a symbol after its last subcarrier | <= 5,000 cycles | 1,357 (bench, workload) | runs/25 | met |
+| Extraction of an 8K symbol x lanes | <= 7,680 | 5,467 x 1 (bench, throughput) | runs/25 | met |
+| Die area at freeze | <= 63,056 um2 | 220.32 x 286.20 um = 63,056 um2 | runs/25 | met |
+| Synthesized cells | <= 150,000 (1.5 x 100,000) | 90,853 at one lane, SRAMs included | runs/25 | met |
+| Planned size | about 50,000 | 90,853 (first seen in runs/01) | runs/25 | missed: the decoder's storage |
 
 ## What is closed and what is open
 
-Closed on the release layout (run 22): every check of the sign-off command
-but rtl, and every project check of `make signoff` but idle power. The hand-off
-views agree with each other and with a timing session of the netlist
-(`make check-views`, 1 ps tolerance). The scan shift check gives every pattern
-back through the 16 chains of 1,491 or 1,492 flip-flops of the routed
-netlist, the four-state reset check shows no unknown control output after
-reset, and the placed design meets its floorplan and scan targets. The
-mutant check catches 28 of 30 and 14 of 20 in the release run (runs/22); four
-of its eight survivors are those that `make check-intent` or a proof answers
-(runs/21). A clean-clone CI run at commit 7406a45 passed in 967 s.
+Closed on the release 1.1 layout (run 25): every check of the sign-off
+command, and every project check of `make signoff` but idle power. The
+hand-off views agree with each other and with a timing session of the
+netlist (`make check-views`, 1 ps tolerance). The scan shift check gives
+every pattern back through the 16 chains of 1,491 or 1,492 flip-flops of the
+routed netlist, the four-state reset check shows no unknown control output
+after reset, and the placed design meets its floorplan and scan targets. The
+mutant check catches 29 of 30 and 15 of 20. Its six survivors change no port
+in any cycle: two have proofs in `tests/clock`, and four are reached by
+`make check-intent` and argued in runs/24. A clean-clone CI run at commit
+f676fa7 passed in 1,062 s, with the release run beside it for part of that
+time.
 
 Open:
 
 - **Idle power is missed, and the design is not signed off on it.** After
   the three attempts of runs 15 to 20 (clock gates where work is, the engine's
-  gates, the gates beside the root, and leakage by threshold) idle is 38.7%
-  of full load at SS, from 88.9% in run 14. The clock root with its gates and
-  always-on registers (0.530 mW) and the standard-cell leakage (0.277 mW)
-  each take most of or more than the 0.35 mW that the target allows at the
-  measured full-load increment (`doc/idle_power.rst`). The decoder's 462
-  engine cycles a symbol exceed the 274 that its budget row allows. This is
-  the first row of `signoff/pending`.
-- **The sign-off's rtl check cannot read the RTL** (runs/22). The fix is
-  known, one register for each posterior column, but its layout stopped in
-  the threshold stage (runs/23). This is the second row of `signoff/pending`.
-- Hold at FF has +1.5 ps on `scan_in[15]`, whose first chain flip-flop is
-  clocked 29 ps after the port budget's reference register (runs/20).
+  gates, the gates beside the root, and leakage by threshold) idle is 39.5%
+  of full load at SS on the release 1.1 layout, from 88.9% in run 14. The
+  clock root with its gates and always-on registers (0.583 mW) and the
+  standard-cell leakage (0.281 mW) each take most of or more than the
+  0.35 mW that the target allows at the measured full-load increment
+  (`doc/idle_power.rst`). The clock row rose from 0.530 mW in run 22, and
+  that rise was not analysed. The decoder's 462 engine cycles a symbol
+  exceed the 274 that its budget row allows. This is the row of
+  `signoff/pending`.
 - Synthesis maps to RVT and LVT, not RVT alone as the power plan asks: the
   RVT-only trial missed hold at FF before the threshold stage (runs/19).
 - The views check times the netlist in the router's engine; OpenSTA reads
@@ -106,13 +106,13 @@ Open:
 - The block has 90,853 cells against the planned 50,000, since the
   decoder's storage is 11,700 flip-flops (runs/01), so the scan chains are
   1,492 flip-flops long.
-- Eight mutant survivors in the release run, four of them new in the clock
-  gates' enables and the configuration parser's reset, without a test yet
-  (runs/22).
+- Four of the six mutant survivors rest on written arguments with the
+  internal checks, not on proofs (runs/24).
 - The drawing check runs on the windows that sign-off draws (134 of 667),
-  not on the whole die. Signal routing uses M2 to M7.
+  not on the whole die. Signal routing uses M2 to M7. Economy power was not
+  measured.
 - The power feed points in `signoff/ncp_rx.toml` are a copy of what the
-  grid step writes to `build/flow/sources.toml` (equal in run 22).
+  grid step writes to `build/flow/sources.toml` (equal in run 25).
 
 ## Layout of the repository
 
