@@ -140,6 +140,55 @@ def flavour(master):
     return "macro" if master.startswith("fakeram") else "other"
 
 
+# clock branches: each clock cell's power goes to the gate, the OR or the port at the root of
+# its own tree, found by walking the netlist's buffers back from the cell's input
+INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\S+)\s*\((.*?)\);", re.M | re.S)
+PIN = re.compile(r"\.(\w+)\(\s*(\\\S+|[^()\s]*)\s*\)")
+
+
+def clock_roots(netlist):
+    """For every clock buffer, the name of the gate, OR or port that its tree starts from."""
+    drivers, inputs = {}, {}
+    for master, name, pins in INSTANCE.findall(open(netlist).read()):
+        name = name.lstrip("\\")
+        connections = {pin: net.strip().lstrip("\\") for pin, net in PIN.findall(pins)}
+        if master.startswith("ICG") and "GCLK" in connections:
+            drivers[connections["GCLK"]] = ("gate", re.sub(r"\.u_cell$", "", name))
+        elif master.startswith("OR") and name.startswith("u_clk."):
+            drivers[connections.get("Y")] = ("gate", re.sub(r"\.u_cell$", "", name))
+        elif re.match(r"(BUF|HB)\w*_ASAP7", master) and (name.startswith("clkbuf_") or name.startswith("sram_clock_delay")):
+            drivers[connections.get("Y")] = ("buffer", name)
+            inputs[name] = connections.get("A")
+    if not inputs:
+        sys.exit(f"idle_power: FAIL no clock buffers in {netlist}")
+    roots = {}
+    for name, net in inputs.items():
+        seen = set()
+        while net in drivers and drivers[net][0] == "buffer" and net not in seen:
+            seen.add(net)
+            net = inputs[drivers[net][1]]
+        roots[name] = drivers[net][1] if net in drivers else f"port {net}"
+    return roots
+
+
+def clock_branches(instances, masters, roots):
+    """Dynamic power of the clock row by the root of each cell's branch, in mW."""
+    branches, counts = {}, {}
+    for name, (internal, switching, leakage) in instances.items():
+        master = masters[name]
+        if budget_row(name, master) != BUDGET[1][0]:
+            continue
+        if master.startswith("ICG"):
+            key = "the gates' own cells"
+        elif name in roots:
+            key = f"tree below {roots[name]}"
+        else:
+            key = "clock and reset unit, other cells"
+        branches[key] = branches.get(key, 0.0) + internal + switching
+        counts[key] = counts.get(key, 0) + 1
+    return branches, counts
+
+
 def tables(instances, masters):
     units, rows, leakage_flavour, leakage_unit = {}, {}, {}, {}
     for name, (internal, switching, leakage) in instances.items():
@@ -159,6 +208,8 @@ def tables(instances, masters):
 
 results = {}
 units = {}
+branches = {}
+roots = clock_roots(args.netlist)
 failed = []
 jobs = []
 for entry in args.corner:
@@ -191,7 +242,10 @@ for corner, run, report, log, f, process in jobs:
     total, macro = rows["Total"][3], rows["Macro"][3]
     results[(corner, run)] = (total, macro, total - macro, share)
     instances = read_instances(report + ".instances")
-    units[(corner, run)] = tables(instances, read_masters(report + ".masters", instances))
+    masters = read_masters(report + ".masters", instances)
+    units[(corner, run)] = tables(instances, masters)
+    if corner == args.judge:
+        branches[run] = clock_branches(instances, masters, roots)
 
 lines = ["corner  run       total mW  SRAM mW  standard cells mW  annotated"]
 for (corner, run), (total, macro, cells, share) in results.items():
@@ -247,6 +301,15 @@ for corner in dict.fromkeys(c for c, _ in results):
     for unit in sorted(idle[3], key=lambda u: -idle[3][u]):
         table.append(f"{unit:<32} {idle[3][unit]:9.4f}")
     table.append("")
+if len(branches) == 2:
+    (full, full_counts), (idle, _) = branches["workload"], branches["idle"]
+    table.append(f"clock row at {args.judge} by branch, mW: the tree below each gate, the OR or a port, and the gates' cells")
+    table.append(f"{'branch':<54} {'cells':>6} {'workload':>9} {'idle':>9}")
+    for key in sorted(full, key=lambda k: -idle.get(k, 0.0)):
+        table.append(f"{key:<54} {full_counts[key]:6d} {full[key]:9.3f} {idle.get(key, 0.0):9.3f}")
+    table.append("")
+else:
+    failed.append(f"no clock row by branch at {args.judge}")
 with open(os.path.join(args.out, "units.txt"), "w") as f:
     f.write("\n".join(table) + "\n")
 
