@@ -102,7 +102,32 @@ Run 25's full load adds 2.01 mW to idle, so the target allows
 0.15 / 0.85 x 2.01 = 0.35 mW of idle power. The clock row alone (0.583 mW)
 exceeds that, and leakage (0.281 mW) takes most of it. The clock row rose
 by 0.053 mW from run 20, with the tree of the per-column posterior and the
-port clock stage; the cause was not analysed. The clock row holds
+port clock stage; the cause of the rise was not analysed.
+
+The clock row at idle, by the root of each buffer's tree, from ``make
+idle-power`` at commit e822f17 on run 25's layout (branches under 0.01 mW
+left out):
+
+=========================================  =====  ==========  ==========
+Branch                                     Cells  SS full     SS idle
+=========================================  =====  ==========  ==========
+free clock, from the OR to the gates and   50     0.277       0.277
+always-on registers
+``clk_pll`` trunk, port to source gate     16     0.079       0.079
+clock and reset unit, other cells          76     0.045       0.045
+NCP root gate's tree                       94     0.037       0.038
+``clk_cnv`` trunk, port to source gate     17     0.030       0.030
+the gates' own cells                       50     0.026       0.023
+writer data, port and state gates' trees   24     0.052       0.052
+=========================================  =====  ==========  ==========
+
+The free clock's buffers alone take 0.277 mW, about four times the 0.07 mW
+row. The row was derived for about ten always-on flip-flops, the clock pins
+of idle first-level gates and 240 um of trunk, but the free clock reaches
+44 gates spread over the die (the engine's column, message, work and
+update gates, the buffer banks' register gates beside their SRAMs and the
+writer's gates) and 15 registers, through 50 buffers. The extractor and
+output trees, 0.331 mW at full load, draw nothing at idle. The clock row holds
 the always-on tree from the root to the group and unit gates, the gates' own
 clock pins, the always-on registers of ``u_clk``, and the gated branches
 while their groups work.

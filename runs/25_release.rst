@@ -121,5 +121,8 @@ named ``INV``. The release's own scan check, on the routed netlist, passed.
 Commit f676fa7 counts the clock inverters too, and all 16 chains of the
 placed netlist then shift whole.
 
-Not run: the drawing check on the windows that sign-off did not draw, and
-economy power.
+After the release, ``signoff run signoff/ncp_rx.toml --only drc --seed 2``
+and ``--seed 3`` on the same layout each passed on another draw of 134
+windows (3 of 3 items). How far the three draws overlap was not counted.
+
+Not run: the drawing check on the whole die, and economy power.

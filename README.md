@@ -94,8 +94,9 @@ Open:
   clock root with its gates and always-on registers (0.583 mW) and the
   standard-cell leakage (0.281 mW) each take most of or more than the
   0.35 mW that the target allows at the measured full-load increment
-  (`doc/idle_power.rst`). The clock row rose from 0.530 mW in run 22, and
-  that rise was not analysed. The decoder's 462 engine cycles a symbol
+  (`doc/idle_power.rst`). Of the clock row, 0.277 mW is the free clock's
+  50 buffers from the OR to 44 gates and 15 always-on registers. The clock
+  row rose from 0.530 mW in run 22, and that rise was not analysed. The decoder's 462 engine cycles a symbol
   exceed the 274 that its budget row allows. This is the row of
   `signoff/pending`.
 - Synthesis maps to RVT and LVT, not RVT alone as the power plan asks: the
@@ -109,7 +110,9 @@ Open:
 - Four of the six mutant survivors rest on written arguments with the
   internal checks, not on proofs (runs/24).
 - The drawing check runs on the windows that sign-off draws (134 of 667),
-  not on the whole die. Signal routing uses M2 to M7. Economy power was not
+  not on the whole die. Two more draws on run 25's layout (`signoff run
+  --only drc --seed 2`, and `--seed 3`) passed as well, on 134 windows each;
+  how far the three draws overlap was not counted. Signal routing uses M2 to M7. Economy power was not
   measured.
 - The power feed points in `signoff/ncp_rx.toml` are a copy of what the
   grid step writes to `build/flow/sources.toml` (equal in run 25).
@@ -154,7 +157,7 @@ hierarchy in its layout, so no flat timing across partitions is needed.
 | `make check-clock` | insertion delay and skew after the tree, in full rate and economy; `CLOCK_FROM=final` (or `make check-clock-final`) on the routed layout with its extracted parasitics |
 | `make check-mux`, `make check-xreset`, `make check-scan`, `make check-slvt` | clock switching, four-state reset, scan shift and SLVT share; `CHECK_FROM=final` reads the routed netlist |
 | `make check-intent` | the top-level bench with checks of internal registers whose wrong load no port shows |
-| `make idle-power` | standard-cell idle power against full load at SS and TT, by unit, by budget row and by threshold, with the decoder cycle limit (about half an hour) |
+| `make idle-power` | standard-cell idle power against full load at SS and TT, by unit, by budget row and by threshold, the clock row by branch, and the decoder cycle limit (about half an hour) |
 | `make results` | every result from the committed files: the routed layout, its views, the clock check on it, the congestion picture and the idle-power check |
 | `make congestion`, `make floorplan-picture`, `make picture LAYOUT=final`, `make pin-map` | the congestion picture, the floorplan picture, the routed picture, and the pin map of the integration manual |
 
