@@ -82,8 +82,7 @@ after reset, and the placed design meets its floorplan and scan targets. The
 mutant check catches 29 of 30 and 15 of 20. Its six survivors change no port
 in any cycle: two have proofs in `tests/clock`, and four are reached by
 `make check-intent` and argued in runs/24. A clean-clone CI run at commit
-f676fa7 passed in 1,062 s, with the release run beside it for part of that
-time.
+65ab9d9 passed in 1,025 s.
 
 Open:
 
