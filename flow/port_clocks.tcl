@@ -7,16 +7,8 @@ set block [ord::get_db_block]
 set clock clk_pll
 set port_guard 15.0
 
-# late arrival at a pin, at the slow corner
-proc late_arrival {clock pin} {
-  with_output_to_variable text { report_arrival -scene $::env(CORNER) -digits 3 $pin }
-  set head "($clock ^) r "
-  set at [string first $head $text]
-  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
-    return ""
-  }
-  return $late
-}
+# rise_arrival, mean_arrival, sta_pin and net_driver come from sram_clocks.tcl, sourced
+# just before, whose last estimate of the parasitics this step starts from
 
 proc clock_pin_of {inst_name} {
   foreach pin [get_pins -of_objects [get_cells $inst_name]] {
@@ -25,15 +17,6 @@ proc clock_pin_of {inst_name} {
     }
   }
   return ""
-}
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
 }
 
 proc input_of {inst} {
@@ -56,17 +39,13 @@ proc loads_of {net} {
   return $loads
 }
 
-proc sta_pin {iterm} {
-  get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-}
-
 # delay-only stages above a clock pin: a buffer whose single load is another buffer
 proc delay_stages {clock_iterm} {
   set stages {}
   set net [$clock_iterm getNet]
   while {$net ne "NULL"} {
-    set driver [driver_of $net]
-    if {$driver eq "NULL"} break
+    set driver [net_driver $net]
+    if {$driver eq ""} break
     set inst [$driver getInst]
     if {![regexp {^BUF} [[$inst getMaster] getName]]} break
     set loads [loads_of $net]
@@ -78,21 +57,10 @@ proc delay_stages {clock_iterm} {
   return $stages
 }
 
-estimate_parasitics -placement
-
-set sum 0.0
-set count 0
-foreach pin [all_registers -clock_pins] {
-  if {[regexp {^(ICG|fakeram)} [get_property [get_property $pin instance] ref_name]]} continue
-  set late [late_arrival $clock $pin]
-  if {$late eq ""} continue
-  set sum [expr {$sum + $late}]
-  incr count
-}
+lassign [mean_arrival $clock] mean count
 if {!$count} {
   utl::error FLW 955 "no register clock pins reached by $clock"
 }
-set mean [expr {$sum / $count}]
 
 set port_registers [dict create]
 foreach pin [get_fanout -from [get_ports {in_valid in_type* in_data* out_ready}] -endpoints_only] {
@@ -107,7 +75,7 @@ set late_registers {}
 foreach name [dict keys $port_registers] {
   set pin [clock_pin_of $name]
   if {$pin eq ""} continue
-  set late [late_arrival $clock $pin]
+  set late [rise_arrival $clock $pin]
   if {$late ne "" && $late - $mean > $port_guard} {
     lappend late_registers [list $name $late]
   }
@@ -121,12 +89,12 @@ foreach entry [lsort -real -decreasing -index 1 $late_registers] {
   set pin [clock_pin_of $name]
   set clock_iterm [[$block findInst $name] findITerm [get_property $pin lib_pin_name]]
   foreach stage [delay_stages $clock_iterm] {
-    set offset [expr {[late_arrival $clock $pin] - $mean}]
+    set offset [expr {[rise_arrival $clock $pin] - $mean}]
     if {$offset <= $port_guard} break
     set input [input_of $stage]
     set output_net [[$stage findITerm Y] getNet]
     set load [lindex [loads_of $output_net] 0]
-    set stage_delay [expr {[late_arrival $clock [sta_pin $load]] - [late_arrival $clock [sta_pin $input]]}]
+    set stage_delay [expr {[rise_arrival $clock [sta_pin $load]] - [rise_arrival $clock [sta_pin $input]]}]
     if {$offset - $stage_delay < -$port_guard} continue
     set input_net [$input getNet]
     set stage_name [$stage getName]
@@ -138,7 +106,7 @@ foreach entry [lsort -real -decreasing -index 1 $late_registers] {
     estimate_parasitics -placement
     incr dropped
     puts [format "port clocks: %s dropped (%.1f ps) for %s, now %+.1f ps from the mean" $stage_name \
-      $stage_delay $name [expr {[late_arrival $clock $pin] - $mean}]]
+      $stage_delay $name [expr {[rise_arrival $clock $pin] - $mean}]]
   }
 }
 puts "port clocks: $dropped delay stages dropped"

@@ -53,21 +53,26 @@ proc net_driver {net} {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# the target: mean arrival at the register clock pins
-set sum 0.0
-set count 0
-foreach pin [all_registers -clock_pins] {
-  set inst [get_property $pin instance]
-  if {[regexp {^(ICG|fakeram)} [get_property $inst ref_name]]} continue
-  set late [rise_arrival $clock $pin]
-  if {$late eq ""} continue
-  set sum [expr {$sum + $late}]
-  incr count
+# mean late arrival at the register clock pins, and their count
+proc mean_arrival {clock} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins] {
+    set inst [get_property $pin instance]
+    if {[regexp {^(ICG|fakeram)} [get_property $inst ref_name]]} continue
+    set late [rise_arrival $clock $pin]
+    if {$late eq ""} continue
+    set sum [expr {$sum + $late}]
+    incr count
+  }
+  return [list [expr {$count ? $sum / $count : 0.0}] $count]
 }
+
+# the target: mean arrival at the register clock pins
+lassign [mean_arrival $clock] target count
 if {!$count} {
   utl::error FLW 950 "no register clock pins reached by $clock"
 }
-set target [expr {$sum / $count}]
 puts [format "SRAM gates: target arrival %.1f ps over %d registers" $target $count]
 
 # candidates of each gate: net, arrival at its driver, distance to its nearest pin
