@@ -43,7 +43,9 @@ netlist, whose chain tracer did not know the clock inverter that repair put
 at the end of chain 12; the routed netlist's scan check of the release
 passed. Commit f676fa7 mends the tracer (runs/25). Release 1.0 (commit
 `7406a45`, runs/22) ended with SIGNOFF FAIL, because the rtl check could not
-read the engine's posterior.
+read the engine's posterior. Later commits change the scan tracer, the
+idle-power report and the form of the port clock step; the final DEF built at
+commit 7864d9f has the same SHA-256 as the release's.
 
 ## Targets and results
 
