@@ -84,7 +84,7 @@ after reset, and the placed design meets its floorplan and scan targets. The
 mutant check catches 29 of 30 and 15 of 20. Its six survivors change no port
 in any cycle: two have proofs in `tests/clock`, and four are reached by
 `make check-intent` and argued in runs/24. A clean-clone CI run at commit
-65ab9d9 passed in 1,025 s.
+090a9c0 passed in 1,098 s.
 
 Open:
 
