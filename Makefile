@@ -344,7 +344,7 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb flow/threshold_swap.tcl $(SD
 	@if $(unchanged); then echo "threshold: inputs unchanged"; touch $@; else \
 	  from=$<; step=0; for mode in $(THRESHOLD_STEPS); do \
 	    step=$$((step + 1)); out=$(RESULTS)/5_4_threshold_$$step.odb; log=$(LOGS)/5_4_threshold_$$step.log; \
-	    if test $$step = 1; then choice="THRESHOLD_SWAP=1 THRESHOLD_RAISE=1"; \
+	    if test $$step = 1; then choice="THRESHOLD_SWAP=1 THRESHOLD_RAISE=1 THRESHOLD_HIGHEST=1"; \
 	    else choice=THRESHOLD_SPEF=$(RESULTS)/5_4_threshold_1.spef; fi; \
 	    env $$choice THRESHOLD_DB=$$from THRESHOLD_OUT=$$out THRESHOLD_SDC=constraints/$$mode.sdc \
 	      $(THRESHOLD) > $$log 2>&1 || { tail -5 $$log; exit 1; }; \

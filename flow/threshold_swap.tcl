@@ -64,11 +64,26 @@ proc unit {inst_name} {
   return [regsub -all {\[\d+\]} [join [lrange $levels 0 [expr {min(1, [llength $levels] - 2)}]] .] {[*]}]
 }
 
+# what a cell is there for, from the name that its step gave it
+proc cell_class {inst_name} {
+  if {[dict exists $::clock_cells $inst_name] || [string match clkbuf* $inst_name] || [string match sram_clock* $inst_name]} {
+    return "clock network"
+  }
+  foreach {pattern class} {hold* "hold repair" rebuffer* "setup repair" remap* "setup repair" load_slew* "slew repair"
+                           input* "port buffers" output* "port buffers"} {
+    if {[string match $pattern $inst_name]} {
+      return $class
+    }
+  }
+  return "synthesized logic"
+}
+
 # leakage at the slow corner by flavour and by unit, without fill, decap and tap cells, which have no Liberty
 proc report_leakage {title} {
   set scene [sta::find_scene $::slow]
   array set by_flavour {}
   array set by_unit {}
+  array set by_class {}
   set total 0.0
   set modelled [dict create]
   foreach inst [$::block getInsts] {
@@ -82,7 +97,9 @@ proc report_leakage {title} {
     }
     set leakage [expr {[lindex [sta::instance_power [sta::db_inst_to_sta $inst] $scene] 2] * 1e6}]
     set total [expr {$total + $leakage}]
-    foreach key [list by_flavour([flavour [[$inst getMaster] getName]]) by_unit([unit [$inst getName]])] {
+    set master_flavour [flavour [[$inst getMaster] getName]]
+    foreach key [list by_flavour($master_flavour) by_unit([unit [$inst getName]]) \
+                   by_class([cell_class [$inst getName]],$master_flavour)] {
       if {![info exists $key]} {
         set $key 0.0
       }
@@ -95,6 +112,10 @@ proc report_leakage {title} {
   }
   foreach {name value} [lsort -stride 2 -index 1 -real -decreasing [array get by_unit]] {
     puts [format "leakage %s unit %-28s %9.2f uW" $title $name $value]
+  }
+  foreach {name value} [lsort -stride 2 -index 0 [array get by_class]] {
+    lassign [split $name ,] class cell_flavour
+    puts [format "leakage %s class %-20s %-5s %9.2f uW" $title $class $cell_flavour $value]
   }
 }
 
@@ -180,6 +201,11 @@ proc choose {kind all_candidates} {
       set hold_loss [expr {max($hold_loss, $hold - $trial_hold)}]
     }
   }
+  # the leakage floor: every candidate of the first round in its new flavour
+  if {$kind eq "highest" && ![info exists ::floor_reported]} {
+    report_leakage "with every candidate swapped"
+    set ::floor_reported 1
+  }
   foreach {inst master} $originals {
     $inst swapMaster $master
   }
@@ -220,6 +246,15 @@ proc swapped_loads {net} {
   return $found
 }
 
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
 # the net on a register's clock pin
 proc clock_net {inst} {
   foreach iterm [$inst getITerms] {
@@ -230,9 +265,34 @@ proc clock_net {inst} {
   return NULL
 }
 
+# the nets of a register's clock path, from its leaf net up through buffers, inverters and gates
+# to a port or the clock mux; flip-flops hang on upper nets too, and their pin load moves every
+# leaf below
+proc clock_path_nets {inst} {
+  set nets {}
+  set net [clock_net $inst]
+  while {$net ne "NULL" && [llength $nets] < 40 && $net ni $nets} {
+    lappend nets $net
+    set next NULL
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set driver [$iterm getInst]
+      if {![regexp {^(BUF|INV|CKINV|HB|ICG)} [[$driver getMaster] getName]]} break
+      foreach input [$driver getITerms] {
+        if {[$input isInputSignal] && [[$input getMTerm] getName] in {A CLK}} {
+          set next [$input getNet]
+        }
+      }
+    }
+    set net $next
+  }
+  return $nets
+}
+
 # a swapped cell on a path under the floor goes back, until no such path is left; a floor set by
 # the layout's own worst path leaves that path, at the floor, alone. A path that holds no swapped
-# cell takes back the swapped loads of its nets and of its registers' clock leaf nets.
+# cell takes back the swapped loads of its nets and of its registers' clock path nets, and the
+# swapped drivers of its cells' side inputs.
 proc settle {setup_floor hold_floor} {
   for {set round 1} {$round <= 10} {incr round} {
     set ends [concat \
@@ -255,15 +315,28 @@ proc settle {setup_floor hold_floor} {
           lappend on_path $inst
         }
         lappend nearby {*}[swapped_loads [$iterm getNet]]
+        # a pin's slew is the worst over all of the cell's input arcs, so a slower driver on a
+        # side input slows the path too
+        foreach input [$inst getITerms] {
+          if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+          set driver [net_driver [$input getNet]]
+          if {$driver ne "" && [odb::dbStringProperty_find [$driver getInst] threshold_from] ne "NULL"} {
+            lappend nearby [$driver getInst]
+          }
+        }
       }
       foreach pin [list [get_property $end startpoint] [get_property $end endpoint]] {
         if {[get_property $pin is_port]} {
           foreach reference $::references {
-            lappend nearby {*}[swapped_loads [clock_net $reference]]
+            foreach net [clock_path_nets $reference] {
+              lappend nearby {*}[swapped_loads $net]
+            }
           }
           continue
         }
-        lappend nearby {*}[swapped_loads [clock_net [[sta::sta_to_db_pin $pin] getInst]]]
+        foreach net [clock_path_nets [[sta::sta_to_db_pin $pin] getInst]] {
+          lappend nearby {*}[swapped_loads $net]
+        }
       }
       set chosen [expr {[llength $on_path] ? $on_path : $nearby}]
       if {![llength $on_path]} {
@@ -283,11 +356,35 @@ proc settle {setup_floor hold_floor} {
     }
     puts "threshold: round $round, [llength $ends] paths under the floor, [dict size $undone] cells back, $by_load of them loads"
     if {![dict size $undone]} {
-      utl::error FLW 960 "paths under the floor hold no swapped cell, on them, on their nets or on their clock leaf nets"
+      utl::error FLW 960 "paths under the floor hold no swapped cell, on them, on their nets, side inputs or clock path nets"
     }
   }
   utl::error FLW 961 "paths still under the floor after ten rounds"
 }
+
+set clock_cells [dict create]
+set queue {}
+foreach port {clk_pll clk_cnv scan_clk} {
+  lappend queue [[$block findBTerm $port] getNet]
+}
+set seen [dict create]
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  if {[dict exists $seen [$net getName]]} continue
+  dict set seen [$net getName] 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] || [regexp {^(DFF|SDF|DHL|DLL)} [[$inst getMaster] getName]]} continue
+    dict set clock_cells [$inst getName] 1
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend queue [$output getNet]
+      }
+    }
+  }
+}
+puts "threshold: [dict size $clock_cells] cells on the clock network"
 
 report_leakage before
 report_slack before
@@ -330,30 +427,6 @@ if {[info exists ::env(THRESHOLD_SWAP)] && $::env(THRESHOLD_SWAP)} {
 # repair cells in LVT or SLVT go back to RVT, but not those of the clock network in any mode,
 # which is everything from the clock ports to the register clock pins
 if {[info exists ::env(THRESHOLD_RAISE)] && $::env(THRESHOLD_RAISE)} {
-  set clock_cells [dict create]
-  set queue {}
-  foreach port {clk_pll clk_cnv scan_clk} {
-    lappend queue [[$block findBTerm $port] getNet]
-  }
-  set seen [dict create]
-  while {[llength $queue]} {
-    set queue [lassign $queue net]
-    if {[dict exists $seen [$net getName]]} continue
-    dict set seen [$net getName] 1
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {[[$inst getMaster] isBlock] || [regexp {^(DFF|SDF|DHL|DLL)} [[$inst getMaster] getName]]} continue
-      dict set clock_cells [$inst getName] 1
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend queue [$output getNet]
-        }
-      }
-    }
-  }
-  puts "threshold: [dict size $clock_cells] cells on the clock network stay as they are"
-
   set candidates {}
   foreach inst [$block getInsts] {
     if {![regexp {^(\w+)_ASAP7_75t_(L|SL)$} [[$inst getMaster] getName] -> base]} continue
@@ -381,6 +454,50 @@ if {[info exists ::env(THRESHOLD_RAISE)] && $::env(THRESHOLD_RAISE)} {
     }
   }
   puts "threshold repair: $raised of [llength $ranked] cells raised to RVT"
+}
+
+# every other cell off the clock network to the SRAM flavour where slack allows: logic, repair
+# buffers and the remaining flip-flops, all of which leak about a fifth of RVT there
+if {[info exists ::env(THRESHOLD_HIGHEST)] && $::env(THRESHOLD_HIGHEST)} {
+  set candidates {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(\w+)_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> base]} continue
+    if {[regexp {^(ICG|TAPCELL|FILLER|DECAP|TIE)} $base]} continue
+    if {[dict exists $clock_cells [$inst getName]] || [$inst isDoNotTouch]} continue
+    if {[string match *.u_cell [$inst getName]] || $inst in $references} continue
+    set twin [$db findMaster ${base}_ASAP7_75t_SRAM]
+    if {$twin ne "NULL"} {
+      lappend candidates $inst $twin
+    }
+  }
+  for {set round 1} {$round <= 3 && [choose highest $candidates]} {incr round} {}
+
+  # the trial swaps every cell left at once, which no path near the guard passes; the rest go one at
+  # a time from the most slack down, each kept while the paths through it keep both guards
+  set ranked {}
+  foreach {inst twin} $candidates {
+    if {[$inst getMaster] ne $twin} {
+      lappend ranked [list [lindex [cell_slack $inst] 0] $inst $twin]
+    }
+  }
+  set started [clock seconds]
+  set kept 0
+  foreach entry [lsort -real -decreasing -index 0 $ranked] {
+    lassign $entry setup inst twin
+    if {$setup <= $setup_guard} break
+    set prior [$inst getMaster]
+    set raised [expr {[odb::dbStringProperty_find $inst threshold_from] ne "NULL"}]
+    swap $inst $twin
+    lassign [cell_slack $inst] setup hold
+    if {$setup > $setup_guard && $hold > $hold_guard} {
+      incr kept
+    } elseif {$raised} {
+      $inst swapMaster $prior
+    } else {
+      undo $inst
+    }
+  }
+  puts "threshold highest: $kept of [llength $ranked] cells kept one at a time in [expr {[clock seconds] - $started}] s"
 }
 
 puts [format "threshold: floors setup %.1f ps, hold %.1f ps" $setup_floor $hold_floor]
