@@ -583,33 +583,42 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view
 # the views against each other, and each timing view against the timing of the hand-off netlist
 # in its mode and corner, one session each; VIEW_TIMER=opensta times them in OpenSTA instead
 VIEW_TIMER := router
+VIEW_TIMERS := router opensta
+view_timer = $(if $(filter opensta,$(1)),sta -no_splash -exit -threads 4,$(layout_script))
+view_reports = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/check_$(1)/$(mode)_$(corner).txt))
 VIEW_CHECKS = $(VIEWS)/check_$(VIEW_TIMER)
-view_timer = $(if $(filter opensta,$(VIEW_TIMER)),sta -no_splash -exit -threads 4,$(layout_script))
-VIEW_REPORTS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECKS)/$(mode)_$(corner).txt))
+VIEW_REPORTS = $(call view_reports,$(VIEW_TIMER))
+# the sign-off times the chip in OpenSTA, so against OpenSTA a view may be pessimistic but
+# never optimistic; the router wrote the views and must agree with them both ways
 check_views = python3 flow/check_views.py --top $(TOP) --lef $(1)/$(TOP).lef --def $(FINAL)/$(TOP).def \
-  --netlist $(VIEWS)/$(TOP).v $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
-  --view $(mode) $(corner) $(1)/$(TOP)_$(mode)_$(corner).lib $(VIEW_CHECKS)/$(mode)_$(corner).txt))
+  --netlist $(VIEWS)/$(TOP).v $(if $(filter opensta,$(2)),--one-sided) \
+  $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+  --view $(mode) $(corner) $(1)/$(TOP)_$(mode)_$(corner).lib $(VIEWS)/check_$(2)/$(mode)_$(corner).txt))
 
-$(VIEW_CHECKS)/%.txt: private THREADS := 4
+$(foreach timer,$(VIEW_TIMERS),$(VIEWS)/check_$(timer)/%.txt): private THREADS := 4
 define view_report
-$(VIEW_CHECKS)/$(1)_$(2).txt: $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).spef $(VIEWS)/sdc/$(1).sdc $(VIEWS)/sdc/common.sdc flow/check_views.tcl
+$(VIEWS)/check_$(3)/$(1)_$(2).txt: $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).spef $(VIEWS)/sdc/$(1).sdc $(VIEWS)/sdc/common.sdc flow/check_views.tcl
 	@mkdir -p $$(@D)
-	@echo "timing of the hand-off netlist, $(1) at $(2)"
+	@echo "timing of the hand-off netlist, $(1) at $(2), $(3) timer"
 	@CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_LIBS="$$(call CORNER_LIBS,$(2))" CHECK_TOP=$(TOP) CHECK_NETLIST=$(VIEWS)/$(TOP).v \
 	  CHECK_SPEF=$(VIEWS)/$(TOP).spef CHECK_SDC=$(VIEWS)/sdc/$(1).sdc CHECK_REPORT=$$@.new \
-	  $$(view_timer) flow/check_views.tcl > $$@.log 2>&1 || { tail -5 $$@.log; exit 1; }
+	  $$(call view_timer,$(3)) flow/check_views.tcl > $$@.log 2>&1 || { tail -5 $$@.log; exit 1; }
 	@mv $$@.new $$@
 endef
-$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_report,$(mode),$(corner)))))
+$(foreach timer,$(VIEW_TIMERS),$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+  $(eval $(call view_report,$(mode),$(corner),$(timer))))))
 
 # the pin map and the supply straps of the integration manual, from the LEF abstract
 .PHONY: pin-map
 pin-map: $(VIEWS)/$(TOP).lef flow/pin_map.py
 	@python3 flow/pin_map.py --lef $< --top $(TOP) --doc doc/integration.rst
 
-.PHONY: check-views check-views-test
+.PHONY: check-views check-views-test check-views-signoff-timer check-views-signoff-timer-test
 check-views: $(VIEW_FILES) $(FINAL)/$(TOP).def $(VIEW_REPORTS) flow/check_views.py
-	@$(call check_views,$(VIEWS))
+	@$(call check_views,$(VIEWS),$(VIEW_TIMER))
+
+check-views-signoff-timer: $(VIEW_FILES) $(FINAL)/$(TOP).def $(call view_reports,opensta) flow/check_views.py
+	@$(call check_views,$(VIEWS),opensta)
 
 # a LEF without the pin in_valid, and a full-rate SS view with its first setup figure 5 ps later, must each fail
 check-views-test: $(VIEW_FILES) $(FINAL)/$(TOP).def $(VIEW_REPORTS) flow/check_views.py
@@ -625,18 +634,45 @@ check-views-test: $(VIEW_FILES) $(FINAL)/$(TOP).def $(VIEW_REPORTS) flow/check_v
 	@for fault in lef liberty; do \
 	  cmp -s $(VIEWS)/$(TOP).lef $(VIEW_CHECKS)/$$fault/$(TOP).lef && cmp -s $(VIEWS)/$(TOP)_full_SS.lib \
 	    $(VIEW_CHECKS)/$$fault/$(TOP)_full_SS.lib && { echo "fault $$fault not planted"; exit 1; }; \
-	  if $(call check_views,$(VIEW_CHECKS)/$$fault) > $(VIEW_CHECKS)/$$fault/check.log 2>&1; then \
+	  if $(call check_views,$(VIEW_CHECKS)/$$fault,$(VIEW_TIMER)) > $(VIEW_CHECKS)/$$fault/check.log 2>&1; then \
 	    echo "check-views passed with the $$fault fault"; exit 1; fi; \
 	  grep -B1 "^FAIL" $(VIEW_CHECKS)/$$fault/check.log | grep -v "^--"; \
 	done
 	@grep -q "^FAIL  LEF pins" $(VIEW_CHECKS)/lef/check.log
 	@grep -q "^FAIL  full SS input setup" $(VIEW_CHECKS)/liberty/check.log
 	@echo "check-views fails on a LEF pin removed and on a setup figure moved, as it must"
+
+# against OpenSTA a full-rate SS view with its first setup figure 5 ps earlier must fail,
+# and the same figure 5 ps later must not
+plant_setup = awk -v shift=$(1) '/timing_type : setup_rising/ && !done { armed = 1 } \
+  armed && match($$0, /values\("-?[0-9.]+/) { value = substr($$0, RSTART + 8, RLENGTH - 8); \
+    sub(/values\("-?[0-9.]+/, "values(\"" value + shift); armed = 0; done = 1 } 1' \
+  $(VIEWS)/$(TOP)_full_SS.lib > $(VIEWS)/check_opensta/$(2)/$(TOP)_full_SS.lib
+
+check-views-signoff-timer-test: $(VIEW_FILES) $(FINAL)/$(TOP).def $(call view_reports,opensta) flow/check_views.py
+	@for fault in earlier later; do \
+	  rm -rf $(VIEWS)/check_opensta/$$fault && mkdir -p $(VIEWS)/check_opensta/$$fault && \
+	  cp $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_*.lib $(VIEWS)/check_opensta/$$fault/ || exit 1; \
+	done
+	@$(call plant_setup,-5,earlier)
+	@$(call plant_setup,5,later)
+	@for fault in earlier later; do \
+	  cmp -s $(VIEWS)/$(TOP)_full_SS.lib $(VIEWS)/check_opensta/$$fault/$(TOP)_full_SS.lib && \
+	    { echo "fault $$fault not planted"; exit 1; }; \
+	  $(call check_views,$(VIEWS)/check_opensta/$$fault,opensta) > $(VIEWS)/check_opensta/$$fault/check.log 2>&1; \
+	  echo $$? > $(VIEWS)/check_opensta/$$fault/status; \
+	done
+	@grep -B1 "^FAIL" $(VIEWS)/check_opensta/earlier/check.log | grep -v "^--"
+	@test "$$(cat $(VIEWS)/check_opensta/earlier/status)" != 0 || { echo "passed with a setup figure 5 ps earlier"; exit 1; }
+	@grep -q "^FAIL  full SS input setup" $(VIEWS)/check_opensta/earlier/check.log
+	@grep -q "^pass  full SS input setup" $(VIEWS)/check_opensta/later/check.log \
+	  || { echo "a setup figure 5 ps later failed the one-sided rule"; exit 1; }
+	@echo "check-views-signoff-timer fails on a setup figure 5 ps earlier and not on one 5 ps later, as it must"
 # the release: the routed layout and its views, the whole sign-off command with its record,
 # and every project check on that layout beside it; each step's verdict and figures are
 # printed, and any failed step fails the target
 SIGNOFF_RUN_JOBS := 6
-SIGNOFF_CHECKS := check-views check-scan check-xreset check-mux check-clock-final check-slvt check-placed check-design idle-power
+SIGNOFF_CHECKS := check-views check-views-signoff-timer check-scan check-xreset check-mux check-clock-final check-slvt check-placed check-design idle-power
 SIGNOFF_FIGURES := ^(SIGNOFF|insertion|skew|SRAM insertion|port registers|idle over|SS |TT |shift|chains?|minimum|worst|switch|min |SLVT|placed|design check|PASS|FAIL|clock check|view|LEF|Liberty|netlist)
 STEPS := build/signoff/steps
 

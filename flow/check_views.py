@@ -11,6 +11,12 @@ from collections import defaultdict
 # figures by tens of ps; the integration manual's section on the views gives the derivation.
 TOLERANCE_PS = 1.0
 
+# a view is pessimistic where it asks for more setup or hold than the timer finds, or gives a
+# later late arrival or an earlier early one
+LATER_IS_PESSIMISTIC = {"setup": True, "hold": True, "max": True, "min": False}
+ARC_KINDS = (("input setup", "setup"), ("input hold", "hold"),
+             ("late clock to output", "max"), ("early clock to output", "min"))
+
 MACRO_CELL = "fakeram_256x128"
 
 
@@ -315,6 +321,8 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--view", nargs=4, action="append", default=[], metavar=("MODE", "CORNER", "LIB", "REPORT"),
                         help="a timing view and the report of its mode and corner")
+    parser.add_argument("--one-sided", action="store_true",
+                        help="fail only where a view is more optimistic than its report")
     args = parser.parse_args()
     if not args.view:
         parser.error("no --view given")
@@ -336,6 +344,7 @@ def main():
             difference < 0.0005, f"{difference:.3f} um")
 
     views = {}
+    farthest = {}
     for mode, corner, lib_path, report_path in args.view:
         label = f"{mode} {corner}"
         try:
@@ -367,8 +376,11 @@ def main():
                 extremes.append(f"{words} {view[key]:.2f} ps ({key[0]} {key[4]})")
         print(f"      {label} view: {', '.join(extremes)}")
 
-        for group, roles in (("input setup", ("setup",)), ("input hold", ("hold",)),
-                             ("clock to output", ("max", "min"))):
+        if args.one_sided:
+            groups = [(group, (role,)) for group, role in ARC_KINDS]
+        else:
+            groups = [("input setup", ("setup",)), ("input hold", ("hold",)), ("clock to output", ("max", "min"))]
+        for group, roles in groups:
             keys_view = {key for key in view if key[3] in roles}
             keys_report = {key for key in report if key[3] in roles}
             missing = sorted(keys_report - keys_view)
@@ -379,21 +391,47 @@ def main():
                 print(f"      {' '.join(key)}: {view[key]:.2f} ps in the view, not in the report")
             common = sorted(keys_view & keys_report)
             estimates = [key for key in common if where[key][1] == MACRO_CELL]
-            worst = max(common, key=lambda key: abs(view[key] - report[key]), default=None)
-            if worst is None:
+            if not common:
                 verdict(f"{label} {group}: no figures", False, "-")
                 continue
-            gap = abs(view[worst] - report[worst])
+
+            def pessimism(key):
+                difference = view[key] - report[key]
+                return difference if LATER_IS_PESSIMISTIC[key[3]] else -difference
+
             for key in common:
                 if abs(view[key] - report[key]) > TOLERANCE_PS:
-                    print(f"      {' '.join(key)}: {view[key]:.2f} ps in the view, {report[key]:.2f} in the report")
+                    side = "pessimistic" if pessimism(key) > 0 else "optimistic"
+                    print(f"      {' '.join(key)}: {view[key]:.2f} ps in the view, {report[key]:.2f} in the report, "
+                          f"view {side} by {abs(pessimism(key)):.2f} ps, {where[key][0]} ({where[key][1]})")
             for key in estimates[:5]:
                 print(f"      {' '.join(key)}: estimate, {where[key][0]} is an SRAM with a typical view only")
             note = (f", {len(estimates)} estimates resting on the SRAM's typical-only view" if estimates
                     else ", none resting on the SRAM's typical-only view")
-            ok = not missing and not extra and gap <= TOLERANCE_PS
-            verdict(f"{label} {group} ({len(common)} figures{note}, tolerance {TOLERANCE_PS} ps)", ok,
-                    f"{gap:.2f} ps at {' '.join(worst)} (view {view[worst]:.2f}, report {report[worst]:.2f})")
+
+            def figures(key):
+                return f"{' '.join(key)} (view {view[key]:.2f}, report {report[key]:.2f})"
+
+            if args.one_sided:
+                optimistic = min(common, key=pessimism)
+                pessimistic = max(common, key=pessimism)
+                print(f"      {label} {group}: view most pessimistic by {pessimism(pessimistic):.2f} ps "
+                      f"at {figures(pessimistic)}")
+                ok = not missing and not extra and -pessimism(optimistic) <= TOLERANCE_PS
+                for side, key in (("pessimistic", pessimistic), ("optimistic", optimistic)):
+                    amount = pessimism(key) if side == "pessimistic" else -pessimism(key)
+                    if (side, group) not in farthest or amount > farthest[(side, group)][0]:
+                        farthest[(side, group)] = (amount, f"{label}, {key[0]} {key[4]}")
+                least = -pessimism(optimistic)
+                verdict(f"{label} {group} ({len(common)} figures{note}, optimism allowed {TOLERANCE_PS} ps)", ok,
+                        f"{least:.2f} ps optimistic at {figures(optimistic)}" if least > 0 else
+                        f"none optimistic, {-least:.2f} ps pessimistic at least, at {figures(optimistic)}")
+            else:
+                worst = max(common, key=lambda key: abs(view[key] - report[key]))
+                gap = abs(view[worst] - report[worst])
+                ok = not missing and not extra and gap <= TOLERANCE_PS
+                verdict(f"{label} {group} ({len(common)} figures{note}, tolerance {TOLERANCE_PS} ps)", ok,
+                        f"{gap:.2f} ps at {figures(worst)}")
 
     # how far the corners lie apart, against which the tolerance is small
     for mode in dict.fromkeys(mode for mode, _ in views):
@@ -407,8 +445,15 @@ def main():
         if spans:
             print(f"      {mode} views of neighbouring corners differ {', '.join(spans)}")
 
+    for side in ("pessimistic", "optimistic"):
+        parts = [f"{group} {farthest[(side, group)][0]:.2f} ps ({farthest[(side, group)][1]})"
+                 for group, _ in ARC_KINDS if (side, group) in farthest]
+        if parts:
+            print(f"views most {side}: {', '.join(parts)}")
+
     count = len(failures)
-    print(f"check-views: FAIL ({count} comparison{'s' * (count != 1)} failed)" if failures else "check-views: PASS")
+    name = "check-views, one-sided" if args.one_sided else "check-views"
+    print(f"{name}: FAIL ({count} comparison{'s' * (count != 1)} failed)" if failures else f"{name}: PASS")
     return 1 if failures else 0
 
 
