@@ -390,19 +390,71 @@ typical-only view, since no port path starts or ends at an SRAM. A figure
 that did would be marked as an estimate.
 
 The check times the netlist in the router's engine, which also wrote the
-views. OpenSTA on the same files (``make check-views VIEW_TIMER=opensta`` at
-commit 18d5ab2, run 14's views) fails the check on eleven inputs: bits 1, 6,
-8, 9, 10, 12, 13, 16, 21 and 31 of ``in_data``, and ``out_ready``. On these
-the views ask for up to 6.8 ps more setup (``in_data[6]``) and up to 19.2 ps
-more hold (``in_data[16]``) than OpenSTA finds, always the more pessimistic
-of the two. The paths of these inputs pass gates with two inputs on one
-signal, such as the OA332 behind ``in_data[16]`` with A1 and C1 on one net.
-The router's engine times such inputs as switching together and OpenSTA
-times each on its own. Every clock-to-output figure agrees within 1.6 ps,
-the largest being the early rise of ``out_valid`` at full SS, which the view
-gives 1.6 ps later than OpenSTA. A chip timed with the views sees the
-router's figures, while a flat OpenSTA run of chip and block would find the
-smaller setup and hold.
+views. The sign-off times the chip in OpenSTA, so a view must never be more
+optimistic than OpenSTA on the same files. A view is pessimistic where it
+asks for more setup or hold than OpenSTA, where its late clock-to-output delay
+is later, or where its early one is earlier. ``make
+check-views-signoff-timer`` times each mode and corner of the hand-off
+netlist in OpenSTA (``sta``, four threads) with the same script and fails
+only where a view is more optimistic than OpenSTA by more than 1 ps. It
+lists every figure that differs by more than 1 ps with its direction, and
+prints the largest pessimism and optimism of each arc kind. It is one of the
+project checks of ``make signoff``, and ``make check-views VIEW_TIMER=opensta``
+applies the same rule. ``make check-views-signoff-timer-test`` shows it
+failing on a full-rate SS view whose first setup figure (``clk_sel`` against
+``clk_cnv``) is 5 ps smaller, and passing the same figure 5 ps larger.
+
+On the release 1.1 views (run 25, commit 8a9290f), with the check at commit
+203db90, every comparison passed:
+
+=======================  ===========  ===============================  ===========================
+Arc kind                 Figures      Largest pessimism                Largest optimism
+=======================  ===========  ===============================  ===========================
+input setup              110 a view   8.01 ps (``in_data[16]``,        0.22 ps (``scan_in[11]``,
+                                      full SS)                         economy SS)
+input hold               104 a view   5.44 ps (``out_ready``,          0.13 ps (``scan_in[14]``,
+                                      economy SS)                      full SS)
+clock to output, late    472 a view   0.88 ps (``in_ready``,           0.06 ps (``scan_out[4]``,
+                                      economy SS)                      full TT)
+clock to output, early   472 a view   0.08 ps (``scan_out[8]``,        0.24 ps (``scan_out[2]``,
+                                      full TT)                         economy TT)
+=======================  ===========  ===============================  ===========================
+
+Thirty figures differ by more than 1 ps, five in each view, and every one
+of them is pessimistic. They belong to three inputs, and each passes a gate
+whose inputs the router times as switching together while OpenSTA times each
+on its own:
+
+===============  ==================  ======================  ============================================
+Input            Figure              View over OpenSTA       Gate on the path
+===============  ==================  ======================  ============================================
+``in_data[16]``  setup, rise         3.91 to 8.01 ps         ``AO331x1`` (``_152409_``), A2 and A3 on the
+                                                             port's input net
+``in_data[16]``  hold, fall          1.79 to 3.77 ps         the same gate
+``in_data[26]``  setup, rise         2.66 to 5.55 ps         ``AO32x1`` (``_142795_``), A2 and A3 on one
+                                                             net
+``out_ready``    hold, rise and      2.39 to 5.44 ps         ``AO22x1`` (``_112125_``), B1 on one net and
+                 fall                                        A1 on its inverse
+===============  ==================  ======================  ============================================
+
+The largest figure of each range is at SS and the smallest at FF. At full
+SS the router adds 7.9 ps to the late rise of the ``AO331x1`` and 5.5 ps to
+that of the ``AO32x1``, and takes 16.6 ps off the early fall of the
+``AO331x1`` and 5.3 to 5.5 ps off the early arcs of the ``AO22x1``
+(``report_dcalc``). With that joint timing turned off, the router's full SS
+session gave every one of the 1,158 figures within 0.19 ps of OpenSTA's.
+That session and the delay reports were run once by hand, and no make target
+repeats them. At the other corners and in economy the cause is inferred from
+the same inputs and gates. A chip timed with the views therefore sees up to
+8.0 ps more setup and 5.4 ps more hold on these inputs than a flat OpenSTA
+run of chip and block would find.
+
+Run 14's views fail the rule. Their OpenSTA sessions (commit 18d5ab2) put
+the early rise of ``out_valid`` 1.58 ps earlier than the view at full SS,
+1.02 ps at full TT and 1.18 ps at economy SS, while on eleven inputs the
+view was the more pessimistic by up to 6.8 ps in setup (``in_data[6]``) and
+19.2 ps in hold (``in_data[16]``). On the release 1.1 views the early rise of
+``out_valid`` lies within 0.05 ps of OpenSTA's.
 
 Not checked by ``make check-views``: table entries beyond the first (the
 dependence on transition and load), pin capacitances and the views'

@@ -77,7 +77,11 @@ Each figure names the run that made it; the run records are in `runs/`.
 Closed on the release 1.1 layout (run 25): every check of the sign-off
 command, and every project check of `make signoff` but idle power. The
 hand-off views agree with each other and with a timing session of the
-netlist (`make check-views`, 1 ps tolerance). The scan shift check gives
+netlist (`make check-views`, 1 ps tolerance). Run after the release on its
+views (commit 203db90), `make check-views-signoff-timer` finds no view
+figure more than 1 ps more optimistic than OpenSTA, the sign-off's timer,
+and the views up to 8.0 ps more pessimistic in setup and 5.4 ps in hold on
+three inputs (integration manual, Views). The scan shift check gives
 every pattern back through the 16 chains of 1,491 or 1,492 flip-flops of the
 routed netlist, the four-state reset check shows no unknown control output
 after reset, and the placed design meets its floorplan and scan targets. The
@@ -148,11 +152,12 @@ hierarchy in its layout, so no flat timing across partitions is needed.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model tests, sign-off's function checks (lock, design, bench, coverage, mutants), synthesis, floorplan, scan and placement with their gates, the placed-design check, equivalence of the placed netlist, the mux-switching, four-state reset, internal intent, scan shift and SLVT checks, and the early sign-off run |
-| `make signoff` | the release: the routed layout to GDS, the hand-off views, the whole sign-off with `--record`, and beside it every project check on that layout (views, scan shift, four-state reset, mux switching, insertion and skew, SLVT share, placed design, idle power); prints each verdict and figure and fails if any step fails |
+| `make signoff` | the release: the routed layout to GDS, the hand-off views, the whole sign-off with `--record`, and beside it every project check on that layout (views, views against OpenSTA, scan shift, four-state reset, mux switching, insertion and skew, SLVT share, placed design, idle power); prints each verdict and figure and fails if any step fails |
 | `make place` | synthesis through detailed placement, each stage redone only when its inputs' content changes |
 | `make cts`, `make grt`, `make final` | clock tree, global route, detailed route, fill, the threshold stage and the final DEF, GDS, netlist and SPEF |
 | `make views` | the hand-off views in `build/views`: LEF abstract, timing views of full rate and economy at SS, TT and FF, each mode's constraints, and the final GDS, netlist and SPEF |
 | `make check-views` | the views agree: pins of LEF, Liberty and netlist, the LEF's size, and each view's port timing against a timing session of the netlist |
+| `make check-views-signoff-timer` | each view's port timing against OpenSTA, the sign-off's timer: fails where a view is more than 1 ps more optimistic, and prints the largest pessimism of each arc kind |
 | `make check-placed`, `make check-design` | the placed design against the floorplan and scan targets; unconstrained endpoints, unmatched constraints, illegal macros and open supplies |
 | `make check-equivalence` | the synthesized and placed netlists against the RTL |
 | `make check-clock` | insertion delay and skew after the tree, in full rate and economy; `CLOCK_FROM=final` (or `make check-clock-final`) on the routed layout with its extracted parasitics |
