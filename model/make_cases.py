@@ -111,12 +111,17 @@ def case_throughput():
     ]
 
 
-def case_economy():
+def economy(mask=0x2):
     rng = np.random.default_rng(31)
     channel = Channel(fft=8192, seed=301, sigma=1.5, cycles_per_symbol=ECONOMY_8K)
-    setup(channel, 0x2, uniform(channel, 6))
+    setup(channel, mask, uniform(channel, 6))
     traffic(channel, rng, 7, profiles=(1, 1, 1, 0, 2, 3))
     channel.status_request()
+    return channel
+
+
+def case_economy():
+    channel = economy()
     return channel, [
         "7 symbols of 8K FFT in economy mode: idle counts are clk_cnv cycles, 16,768 cycles per symbol.",
         "Profile B alone subscribed (mask 0x2) at 4096-QAM, PLC decoding enabled, NCP at QPSK.",
@@ -356,19 +361,19 @@ def summary(beats):
     return kinds, codewords, truncated
 
 
-def write_case(name, channel, notes, folder=CASES):
+def write_case(name, channel, notes, folder=CASES, header=HEADER):
     model = NcpRxModel()
     beats = model.run([(kind, data) for _, kind, data in channel.words])
     path = os.path.join(folder, name)
     os.makedirs(path, exist_ok=True)
     with open(os.path.join(path, "stim.hex"), "w") as handle:
-        handle.write(HEADER + "\n")
+        handle.write(header + "\n")
         handle.write("\n".join(stim_lines(channel.words)) + "\n")
     with open(os.path.join(path, "expect.hex"), "w") as handle:
-        handle.write(HEADER + "\n")
+        handle.write(header + "\n")
         handle.writelines(format_beat(tag, payload) + "\n" for tag, payload in beats)
     with open(os.path.join(path, "counts.hex"), "w") as handle:
-        handle.write(HEADER + "\n")
+        handle.write(header + "\n")
         handle.write(f"{len(channel.words):08x}\n{len(beats):08x}\n")
 
     kinds, codewords, truncated = summary(beats)

@@ -12,6 +12,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import channel as tx
 import make_cases
+import make_power_cases
 from ncp_rx_model import LayeredDecoder, NcpRxModel, crc24, demap, read_stim
 
 CASE_NAMES = sorted(make_cases.BUILDERS)
@@ -482,3 +483,26 @@ def test_cases_regenerate_identically(name, tmp_path):
         with open(os.path.join(tmp_path, name, file_name)) as fresh, \
                 open(os.path.join(make_cases.CASES, name, file_name)) as stored:
             assert fresh.read() == stored.read(), f"{name}: {file_name} differs"
+
+
+@pytest.mark.parametrize("name", sorted(make_power_cases.BUILDERS))
+def test_power_cases_regenerate_identically(name, tmp_path):
+    channel, notes = make_power_cases.BUILDERS[name]()
+    make_cases.write_case(name, channel, notes, str(tmp_path), make_power_cases.HEADER)
+    for file_name in ("stim.hex", "expect.hex", "counts.hex", "info.txt"):
+        with open(os.path.join(tmp_path, name, file_name)) as fresh, \
+                open(os.path.join(make_power_cases.CASES, name, file_name)) as stored:
+            assert fresh.read() == stored.read(), f"{name}: {file_name} differs"
+
+
+def test_economy_idle_differs_from_economy_in_the_mask_alone():
+    def words(folder):
+        with open(os.path.join(folder, "stim.hex")) as handle:
+            return handle.read().splitlines()[1:]
+
+    economy = words(os.path.join(make_cases.CASES, "economy"))
+    idle = words(os.path.join(make_power_cases.CASES, "economy_idle"))
+    assert len(economy) == len(idle)
+    changed = [(a, b) for a, b in zip(economy, idle) if a != b]
+    assert len(changed) == 1
+    assert int(changed[0][0], 16) ^ int(changed[0][1], 16) == 0x2
