@@ -414,8 +414,8 @@ check-clock-final: $(FINAL)/$(TOP).spef
 	@$(MAKE) --no-print-directory check-clock CLOCK_FROM=final
 
 # every result from the committed files: the routed layout, its views, the
-# clock check on it, the congestion picture and the idle-power check
-results: final views check-clock-final congestion idle-power
+# clock check on it, the congestion picture and the idle-power checks
+results: final views check-clock-final congestion idle-power idle-power-economy
 
 # four buffers ahead of one register must fail the skew limit
 check-clock-test: $(RESULTS)/4_1_cts.odb
@@ -493,9 +493,10 @@ CORNER_LIBS = $(foreach vt,RVT LVT SLVT SRAM,\
   $(LIB_DIR)/fakeram_256x128.lib
 POWER_BENCH := tb/ncp_rx_port_check.sv tb/ncp_rx_tb.sv tests/power/power_top.sv
 POWER_SIM = $(CURDIR)/$(POWER)/sim/obj_dir/power_sim
-POWER_RUN = $(POWER_SIM) +test=$(1) +period_ns=0.8138 +saif=$(2) +verilator+seed+1 +verilator+rand+reset+2
+POWER_RUN = $(POWER_SIM) $(1) +period_ns=0.8138 +saif=$(2) +verilator+seed+1 +verilator+rand+reset+2
+POWER_CASES := tests/power/cases
 
-.PHONY: idle-power idle-power-test
+.PHONY: idle-power idle-power-test idle-power-economy idle-power-economy-test
 $(POWER)/cells.v: $(FINAL)/$(TOP).v tests/gate/liberty_models.py
 	@mkdir -p $(@D)
 	python3 tests/gate/liberty_models.py --netlist $< $(foreach lib,$(call CORNER_LIBS,SS),--lib $(lib)) \
@@ -509,18 +510,31 @@ $(POWER)/sim/obj_dir/power_sim: $(FINAL)/$(TOP).v $(POWER)/cells.v tb/models/fak
 	    > build.log 2>&1 || { tail -20 build.log; exit 1; }; \
 	  cd $(CURDIR) && $(remember); fi
 
-$(POWER)/%.saif: $(POWER)/sim/obj_dir/power_sim tests/cases/%/stim.hex
-	@if $(unchanged); then echo "$*: inputs unchanged"; touch $@; else \
-	  $(call POWER_RUN,$*,$@) > $(POWER)/$*.log 2>&1; status=$$?; \
-	  grep -E "BENCH|FIGURE cycles" $(POWER)/$*.log; \
-	  test $$status = 0 && grep -q "BENCH PASS" $(POWER)/$*.log || { echo "$* run failed"; rm -f $@; exit 1; }; \
-	  $(remember); fi
+# a run keeps its activity file only with the bench's own verdict
+define power_saif
+if $(unchanged); then echo "$(1): inputs unchanged"; touch $@; else \
+  $(call POWER_RUN,$(2),$@) > $(POWER)/$(1).log 2>&1; status=$$?; \
+  grep -E "BENCH|FIGURE cycles" $(POWER)/$(1).log; \
+  test $$status = 0 && grep -q "BENCH PASS" $(POWER)/$(1).log || { echo "$(1) run failed"; rm -f $@; exit 1; }; \
+  $(remember); fi
+endef
 
-IDLE_POWER = python3 tests/power/idle_power.py --netlist $(FINAL)/$(TOP).v --spef $(FINAL)/$(TOP).spef \
-  --idle-log $(POWER)/idle.log \
-  --sdc constraints/full.sdc --scope power_top/u_tb/dut \
+$(POWER)/%.saif: $(POWER)/sim/obj_dir/power_sim tests/cases/%/stim.hex
+	@$(call power_saif,$*,+test=$*)
+
+# economy at idle: the bench's economy run on the same input with no profile subscribed
+$(POWER)/economy_idle.saif: $(POWER)/sim/obj_dir/power_sim $(POWER_CASES)/economy_idle/stim.hex
+	@$(call power_saif,economy_idle,+test=economy +cases=$(POWER_CASES) +case=economy_idle)
+
+POWER_CHECK = python3 tests/power/idle_power.py --netlist $(FINAL)/$(TOP).v --spef $(FINAL)/$(TOP).spef \
+  --scope power_top/u_tb/dut \
   --corner SS=$(subst $(space),$(comma),$(strip $(call CORNER_LIBS,SS))) \
   --corner TT=$(subst $(space),$(comma),$(strip $(call CORNER_LIBS,TT)))
+IDLE_POWER = $(POWER_CHECK) --sdc constraints/full.sdc --idle-log $(POWER)/idle.log
+# the bench prints no engine cycles in its economy test, so they come from the idle case's
+# status beats, which the run matched to pass
+ECONOMY_POWER = $(POWER_CHECK) --sdc constraints/economy.sdc --names economy,economy_idle \
+  --status-beats $(POWER_CASES)/economy_idle/expect.hex --symbol-cycles 16768
 
 idle-power: $(POWER)/workload.saif $(POWER)/idle.saif $(FINAL)/$(TOP).spef
 	@$(IDLE_POWER) --workload $(POWER)/workload.saif --idle $(POWER)/idle.saif --out $(POWER)/report
@@ -533,6 +547,25 @@ idle-power-test: $(POWER)/workload.saif $(FINAL)/$(TOP).spef
 	@grep -E "^idle over|^FAIL" $(POWER)/fault.log
 	@grep -q "^FAIL SS: idle is 100.0% of full load" $(POWER)/fault.log
 	@echo "idle-power fails with full load as idle, as it must"
+
+# the same in economy: the economy case at full load, economy_idle at idle
+idle-power-economy: $(POWER)/economy.saif $(POWER)/economy_idle.saif $(FINAL)/$(TOP).spef
+	@$(ECONOMY_POWER) --workload $(POWER)/economy.saif --idle $(POWER)/economy_idle.saif --out $(POWER)/economy_report
+
+# the economy case's activity given as idle must fail the limit, and input words given as
+# the expected beats must fail for want of status beats
+idle-power-economy-test: $(POWER)/economy.saif $(FINAL)/$(TOP).spef
+	@if $(ECONOMY_POWER) --workload $(POWER)/economy.saif --idle $(POWER)/economy.saif \
+	  --out $(POWER)/economy_fault > $(POWER)/economy_fault.log 2>&1; then \
+	  echo "idle-power-economy passed with full load as idle"; exit 1; fi
+	@grep -E "^idle over|^FAIL" $(POWER)/economy_fault.log
+	@grep -q "^FAIL SS: idle is 100.0% of full load" $(POWER)/economy_fault.log
+	@echo "idle-power-economy fails with full load as idle, as it must"
+	@if $(ECONOMY_POWER) --status-beats $(POWER_CASES)/economy_idle/stim.hex --workload $(POWER)/economy.saif \
+	  --idle $(POWER)/economy.saif --out $(POWER)/economy_fault > $(POWER)/economy_fault.log 2>&1; then \
+	  echo "idle-power-economy passed without status beats"; exit 1; fi
+	@grep -q "^idle_power: FAIL no status beats in" $(POWER)/economy_fault.log
+	@echo "idle-power-economy fails without status beats, as it must"
 
 # hand-off views: LEF abstract, a timing model for each functional mode and
 # corner, the constraints of each mode as the timer resolved them, and the
@@ -636,7 +669,7 @@ check-views-test: $(VIEW_FILES) $(FINAL)/$(TOP).def $(VIEW_REPORTS) flow/check_v
 # and every project check on that layout beside it; each step's verdict and figures are
 # printed, and any failed step fails the target
 SIGNOFF_RUN_JOBS := 6
-SIGNOFF_CHECKS := check-views check-scan check-xreset check-mux check-clock-final check-slvt check-placed check-design idle-power
+SIGNOFF_CHECKS := check-views check-scan check-xreset check-mux check-clock-final check-slvt check-placed check-design idle-power idle-power-economy
 SIGNOFF_FIGURES := ^(SIGNOFF|insertion|skew|SRAM insertion|port registers|idle over|SS |TT |shift|chains?|minimum|worst|switch|min |SLVT|placed|design check|PASS|FAIL|clock check|view|LEF|Liberty|netlist)
 STEPS := build/signoff/steps
 

@@ -30,18 +30,48 @@ parser.add_argument("--judge", default="SS", help="the corner that the limit is 
 parser.add_argument("--limit", type=float, default=0.15)
 parser.add_argument("--min-annotated", type=float, default=0.95,
                     help="least share of pins that the activity files must reach")
-parser.add_argument("--idle-log", required=True,
-                    help="log of the idle run, with the worst symbol's engine cycles")
-parser.add_argument("--symbol-cycles", type=int, default=50304, help="clk_pll cycles of a symbol at the real rate")
+cycles_from = parser.add_mutually_exclusive_group(required=True)
+cycles_from.add_argument("--idle-log", help="log of the idle run, with the worst symbol's engine cycles")
+cycles_from.add_argument("--status-beats",
+                         help="expected beats of the idle case, for a bench test that does not print the engine cycles")
+parser.add_argument("--names", default="workload,idle", help="FULL,IDLE: the two runs' names in the report")
+parser.add_argument("--symbol-cycles", type=int, default=50304, help="clk_rx cycles of a symbol at the real rate")
 parser.add_argument("--sta", default="sta")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
 script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "report_power.tcl")
-for path in (args.netlist, args.spef, args.sdc, args.workload, args.idle, args.idle_log, script):
+for path in (args.netlist, args.spef, args.sdc, args.workload, args.idle, args.idle_log or args.status_beats, script):
     if not os.path.isfile(path) or os.path.getsize(path) == 0:
         sys.exit(f"idle_power: FAIL missing or empty input {path}")
 os.makedirs(args.out, exist_ok=True)
+if len(args.names.split(",")) != 2 or not all(args.names.split(",")):
+    sys.exit(f"idle_power: FAIL --names wants two names, got {args.names}")
+names = dict(zip(("workload", "idle"), args.names.split(",")))
+width = max(9, *(len(name) + 1 for name in names.values()))
+
+
+def status_cycles(path):
+    """Engine cycles of each symbol, 66 an iteration, as the bench counts them from the status beats."""
+    cycles = []
+    for line in open(path).read().splitlines():
+        if line.startswith("//"):
+            continue
+        try:
+            value = int(line, 16)
+        except ValueError:
+            sys.exit(f"idle_power: FAIL unreadable beat in {path}: {line}")
+        tag, payload = value >> 200, value & ((1 << 200) - 1)
+        if tag >> 14 == 2:
+            cycles.append(66 * (payload >> 19 & 0xFFFF))
+    return cycles
+
+
+# the bench's pass holds the run's status beats to the expected ones
+if args.status_beats:
+    expected = status_cycles(args.status_beats)
+    if not expected:
+        sys.exit(f"idle_power: FAIL no status beats in {args.status_beats}")
 
 GROUPS = ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total")
 
@@ -247,9 +277,9 @@ for corner, run, report, log, f, process in jobs:
     if corner == args.judge:
         branches[run] = clock_branches(instances, masters, roots)
 
-lines = ["corner  run       total mW  SRAM mW  standard cells mW  annotated"]
+lines = [f"corner  {'run':<{width}} total mW  SRAM mW  standard cells mW  annotated"]
 for (corner, run), (total, macro, cells, share) in results.items():
-    lines.append(f"{corner:<7} {run:<9} {total * 1e3:8.3f} {macro * 1e3:8.3f} {cells * 1e3:18.3f}  {share:8.1%}")
+    lines.append(f"{corner:<7} {names[run]:<{width}} {total * 1e3:8.3f} {macro * 1e3:8.3f} {cells * 1e3:18.3f}  {share:8.1%}")
 for corner in dict.fromkeys(c for c, _ in results):
     full, idle = results[(corner, "workload")][2], results[(corner, "idle")][2]
     if full <= 0:
@@ -265,9 +295,12 @@ if args.judge not in {c for c, _ in results}:
     failed.append(f"no results at the judging corner {args.judge}")
 
 # decoder cycle limit: the decoder row's budget over the decoder's power while its engine runs
-found = re.findall(r"^FIGURE decoder_cycles (\d+)$", open(args.idle_log).read(), re.M)
+if args.idle_log:
+    found = re.findall(r"^FIGURE decoder_cycles (\d+)$", open(args.idle_log).read(), re.M)
+else:
+    found = [str(max(expected))]
 if not found or int(found[-1]) <= 0:
-    failed.append(f"no decoder cycles in {args.idle_log}")
+    failed.append(f"no decoder cycles in {args.idle_log or args.status_beats}")
 elif (args.judge, "idle") in units:
     cycles = int(found[-1])
     row, budget = BUDGET[2]
@@ -283,30 +316,30 @@ table = []
 for corner in dict.fromkeys(c for c, _ in results):
     full, idle = units[(corner, "workload")], units[(corner, "idle")]
     table.append(f"power by unit at {corner}, mW (SRAM macros inside their units)")
-    table.append(f"{'unit':<32} {'workload':>9} {'idle':>9}")
+    table.append(f"{'unit':<32} {names['workload']:>{width}} {names['idle']:>{width}}")
     for unit in sorted(full[0], key=lambda u: -full[0][u]):
-        table.append(f"{unit:<32} {full[0][unit]:9.3f} {idle[0].get(unit, 0.0):9.3f}")
+        table.append(f"{unit:<32} {full[0][unit]:{width}.3f} {idle[0].get(unit, 0.0):{width}.3f}")
     table.append("")
     table.append(f"standard-cell power by budget row at {corner}, mW (budget at SS)")
-    table.append(f"{'row':<54} {'workload':>9} {'idle':>9} {'budget':>7}")
+    table.append(f"{'row':<54} {names['workload']:>{width}} {names['idle']:>{width}} {'budget':>7}")
     for row, budget in BUDGET:
         limit = f"{budget:7.2f}" if budget is not None and corner == "SS" else f"{'':>7}"
-        table.append(f"{row:<54} {full[1].get(row, 0.0):9.3f} {idle[1].get(row, 0.0):9.3f} {limit}")
-    table.append(f"{'total':<54} {sum(full[1].values()):9.3f} {sum(idle[1].values()):9.3f}")
+        table.append(f"{row:<54} {full[1].get(row, 0.0):{width}.3f} {idle[1].get(row, 0.0):{width}.3f} {limit}")
+    table.append(f"{'total':<54} {sum(full[1].values()):{width}.3f} {sum(idle[1].values()):{width}.3f}")
     table.append("")
-    table.append(f"standard-cell leakage by threshold at {corner}, mW (idle run)")
+    table.append(f"standard-cell leakage by threshold at {corner}, mW ({names['idle']} run)")
     for kind in sorted(idle[2], key=lambda k: -idle[2][k]):
         table.append(f"{kind:<32} {idle[2][kind]:9.4f}")
-    table.append(f"standard-cell leakage by unit at {corner}, mW (idle run)")
+    table.append(f"standard-cell leakage by unit at {corner}, mW ({names['idle']} run)")
     for unit in sorted(idle[3], key=lambda u: -idle[3][u]):
         table.append(f"{unit:<32} {idle[3][unit]:9.4f}")
     table.append("")
 if len(branches) == 2:
     (full, full_counts), (idle, _) = branches["workload"], branches["idle"]
     table.append(f"clock row at {args.judge} by branch, mW: the tree below each gate, the OR or a port, and the gates' cells")
-    table.append(f"{'branch':<54} {'cells':>6} {'workload':>9} {'idle':>9}")
+    table.append(f"{'branch':<54} {'cells':>6} {names['workload']:>{width}} {names['idle']:>{width}}")
     for key in sorted(full, key=lambda k: -idle.get(k, 0.0)):
-        table.append(f"{key:<54} {full_counts[key]:6d} {full[key]:9.3f} {idle.get(key, 0.0):9.3f}")
+        table.append(f"{key:<54} {full_counts[key]:6d} {full[key]:{width}.3f} {idle.get(key, 0.0):{width}.3f}")
     table.append("")
 else:
     failed.append(f"no clock row by branch at {args.judge}")
