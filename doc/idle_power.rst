@@ -132,9 +132,69 @@ the always-on tree from the root to the group and unit gates, the gates' own
 clock pins, the always-on registers of ``u_clk``, and the gated branches
 while their groups work.
 
+Economy mode
+------------
+
+In economy mode ``clk_rx`` runs from ``clk_cnv`` (409.6 MHz) and an 8K symbol
+arrives every 16,768 cycles. Full load is the bench's ``economy`` case, seven
+symbols with profile B alone subscribed and NCP and PLC decoded. Idle is the
+``economy_idle`` case, the same input with the subscription mask at 0, which
+``model/make_power_cases.py`` writes into ``tests/power/cases``. Both run as
+the bench's ``economy`` test on the final netlist, the idle one with
+``+cases=tests/power/cases +case=economy_idle``, and the timer reports their
+power with the economy constraints. ``make idle-power-economy`` judges the
+ratio at SS against the same 15%.
+
+The figures below come from ``make idle-power-economy`` at commit 5443c9b on
+the final layout of release 1.1 (run 25's layout, which commit d950c05 builds
+again). Both runs passed the bench on the netlist, in 141,598 and 140,971
+``clk_cnv`` cycles.
+
+=======  ============  ==========  ========  ==================
+Corner   Run           Total (mW)  SRAM      Standard cells
+=======  ============  ==========  ========  ==================
+SS       economy       3.127       1.668     1.460
+SS       economy_idle  2.683       1.647     1.036
+TT       economy       3.193       1.668     1.526
+TT       economy_idle  2.621       1.647     0.974
+=======  ============  ==========  ========  ==================
+
+Idle is **71.0%** of full load at SS and 63.8% at TT. The target is missed,
+by more than in full rate. Full load adds only 0.424 mW to idle at SS, since
+one profile is subscribed and the clock runs at a third of the full rate, so
+the target allows 0.15 / 0.85 x 0.424 = 0.075 mW of idle power. Leakage alone
+is 0.279 mW, nearly four times that.
+
+=====================================================  ========  ========  ========  ========  ========
+Row (mW)                                               SS full   SS idle   Budget    TT full   TT idle
+=====================================================  ========  ========  ========  ========  ========
+Standard-cell leakage                                  0.266     0.279     0.12      0.022     0.023
+Clock root, gates, trunk and always-on registers       0.450     0.356     0.07      0.562     0.443
+Decoder bursts                                         0.119     0.120     0.08      0.151     0.152
+Input, writer, bank select, release and buffer ports   0.119     0.098     0.05      0.150     0.124
+Other units and repair buffers                         0.506     0.184     --        0.640     0.232
+Total                                                  1.460     1.036     0.32      1.525     0.973
+=====================================================  ========  ========  ========  ========  ========
+
+The budget column is the full-rate one, since the specification derives the
+budget for full rate only. The free clock below the OR takes 0.092 mW at idle,
+a third of its full-rate figure. The bench keeps ``clk_pll`` running in its
+economy test, and the tree from that port to its shut source gate (16 cells)
+takes 0.079 mW in both runs. Without that tree idle would be 69.3% of full
+load.
+
+The bench prints no engine cycles in its economy test. The check therefore
+reads them from the status beats of the idle case, which the netlist run
+matched to pass. The worst symbol takes 462 engine cycles, as in full rate.
+At a third of the clock the engine takes 4.34 mW while it runs, so the
+decoder row allows 308 cycles a symbol, and this limit is missed as well.
+
+``make idle-power-economy-test`` gives the economy case's activity as idle
+(100.0%, which fails) and the input words in place of the expected beats
+(no status beats, which fails).
+
 Not measured
 ------------
 
 Power of the SRAMs beyond their Liberty, which has a typical view only.
 Glitch power is counted only as far as the zero-delay simulation shows it.
-The economy mode's power was not measured.

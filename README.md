@@ -159,7 +159,8 @@ hierarchy in its layout, so no flat timing across partitions is needed.
 | `make check-mux`, `make check-xreset`, `make check-scan`, `make check-slvt` | clock switching, four-state reset, scan shift and SLVT share; `CHECK_FROM=final` reads the routed netlist |
 | `make check-intent` | the top-level bench with checks of internal registers whose wrong load no port shows |
 | `make idle-power` | standard-cell idle power against full load at SS and TT, by unit, by budget row and by threshold, the clock row by branch, and the decoder cycle limit (about half an hour) |
-| `make results` | every result from the committed files: the routed layout, its views, the clock check on it, the congestion picture and the idle-power check |
+| `make idle-power-economy` | the same in economy mode, from the economy case and the economy idle case of `tests/power/cases` (about half an hour once the simulation is built) |
+| `make results` | every result from the committed files: the routed layout, its views, the clock check on it, the congestion picture and the idle-power checks |
 | `make congestion`, `make floorplan-picture`, `make picture LAYOUT=final`, `make pin-map` | the congestion picture, the floorplan picture, the routed picture, and the pin map of the integration manual |
 
 Every project check has a `-test` target that plants a fault and must fail.
