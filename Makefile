@@ -534,6 +534,36 @@ idle-power-test: $(POWER)/workload.saif $(FINAL)/$(TOP).spef
 	@grep -q "^FAIL SS: idle is 100.0% of full load" $(POWER)/fault.log
 	@echo "idle-power fails with full load as idle, as it must"
 
+# what draws power at idle, net by net, and the free clock buffer by buffer, from the idle
+# run and the reports that idle-power leaves
+ACTIVITY := build/power/activity
+ACTIVITY_NETS = ACTIVITY_LIBS="$(call CORNER_LIBS,SS)" ACTIVITY_DB=$(RESULTS)/6_final.odb \
+  ACTIVITY_SPEF=$(FINAL)/$(TOP).spef ACTIVITY_SDC=constraints/full.sdc
+IDLE_ACTIVITY = python3 tests/power/idle_activity.py --saif $(POWER)/idle.saif --scope power_top/u_tb/dut
+
+.PHONY: idle-activity idle-activity-test
+idle-activity:
+	@mkdir -p $(ACTIVITY)
+	@$(ACTIVITY_NETS) ACTIVITY_OUT=$(ACTIVITY) $(layout_script) tests/power/idle_nets.tcl \
+	  > $(ACTIVITY)/nets.log 2>&1 || { grep -E "ERROR|Error" $(ACTIVITY)/nets.log | tail -5; exit 1; }
+	@$(IDLE_ACTIVITY) --layout $(ACTIVITY) --report $(POWER)/report --out $(ACTIVITY) > $(ACTIVITY)/activity.log
+	@grep -E "^(idle run|buffers|free clock:)" $(ACTIVITY)/activity.txt
+	@echo "idle activity written to $(ACTIVITY)/activity.txt"
+
+# both steps must stop on a missing input: a database that is not there, and a report
+# folder without the SS reports
+idle-activity-test:
+	@mkdir -p $(ACTIVITY)/fault/report
+	@if $(ACTIVITY_NETS) ACTIVITY_DB=$(ACTIVITY)/fault/missing.odb ACTIVITY_OUT=$(ACTIVITY)/fault \
+	  $(layout_script) tests/power/idle_nets.tcl > $(ACTIVITY)/fault/nets.log 2>&1; then \
+	  echo "idle_nets.tcl passed without a database"; exit 1; fi
+	@grep -q "ERROR: missing or empty input" $(ACTIVITY)/fault/nets.log
+	@if $(IDLE_ACTIVITY) --layout $(ACTIVITY) --report $(ACTIVITY)/fault/report --out $(ACTIVITY)/fault \
+	  > $(ACTIVITY)/fault/activity.log 2>&1; then \
+	  echo "idle_activity.py passed without power reports"; exit 1; fi
+	@grep "FAIL missing" $(ACTIVITY)/fault/activity.log
+	@echo "idle-activity fails on a missing input, as it must"
+
 # hand-off views: LEF abstract, a timing model for each functional mode and
 # corner, the constraints of each mode as the timer resolved them, and the
 # final GDS, netlist and SPEF
