@@ -113,17 +113,18 @@ for line in open(inputs["nets"]):
     except (IndexError, ValueError):
         fail(f"unreadable line in {inputs['nets']}: {line.strip()}")
 
-arrival = {}
+arrival, slack = {}, {}
 for line in open(inputs["arrivals"]):
     parts = line.rstrip("\n").split("\t")
-    if len(parts) != 3:
+    if len(parts) != 4:
         fail(f"unreadable line in {inputs['arrivals']}: {line.strip()}")
-    try:
-        value = float(parts[1])
-    except ValueError:
-        continue
-    if abs(value) < 1e6:
-        arrival[plain(parts[0])] = value
+    for values, text in ((arrival, parts[1]), (slack, parts[3])):
+        try:
+            value = float(text)
+        except ValueError:
+            continue
+        if abs(value) < 1e6:
+            values[plain(parts[0])] = value
 
 
 # toggles of each net in the idle run, from the nets directly under the scope
@@ -557,9 +558,10 @@ free_lines, free_rows, free_sinks = clock_table(
     root_nets[0], args.root)
 lines.extend(free_lines)
 lines.append("sinks of the free clock: arrival at the clock pin, buffers in between, and for a gate the share "
-             "of idle cycles in which it is open and the idle power of its own cell and of the tree below it")
+             "of idle cycles in which it is open, the idle power of its own cell and of the tree below it, "
+             "and the setup slack of its enable, ps")
 lines.append(f"{'sink':<52} {'kind':<9} {'arrival ps':>10} {'stages':>6} {'open':>6} {'gate mW':>8} "
-             f"{'tree mW':>8}  last buffer")
+             f"{'tree mW':>8} {'ENA slack':>9}  last buffer")
 for inst, pin, path in sorted(free_sinks, key=lambda s: (sink_kind(s[0], s[1]), s[0])):
     name = f"{inst}/{pin}"
     is_gate = sink_kind(inst, pin) == "gate"
@@ -567,7 +569,8 @@ for inst, pin, path in sorted(free_sinks, key=lambda s: (sink_kind(s[0], s[1]), 
     opened = f"{rate(gated) / 2:6.3f}" if gated and rate(gated) is not None else f"{'':>6}"
     tree = f"{sum(dynamic('idle', b) for _, b, _ in walk_rows(gated)[0]):8.4f}" if gated else f"{'':>8}"
     lines.append(f"{name[:52]:<52} {sink_kind(inst, pin):<9} {arrival.get(name, float('nan')):10.1f} "
-                 f"{len(path):6d} {opened} {dynamic('idle', inst):8.4f} {tree}  {path[-1] if path else '(OR)'}")
+                 f"{len(path):6d} {opened} {dynamic('idle', inst):8.4f} {tree} "
+                 f"{slack.get(inst + '/ENA', float('nan')):9.1f}  {path[-1] if path else '(OR)'}")
 lines.append("")
 gates = sum(1 for inst, pin, _ in free_sinks if sink_kind(inst, pin) == "gate")
 registers = sum(1 for inst, pin, _ in free_sinks if sink_kind(inst, pin) == "register")
@@ -590,5 +593,5 @@ with open(os.path.join(args.out, "cells.tsv"), "w") as f:
         net = net_of(name) or ""
         f.write(f"{name}\t{masters[name]}\t{cell_class(name, masters[name])}\tother\t{owner(name)}\t{net}\t"
                 f"{len(loads.get(net, []))}\t{length.get(net, 0.0):.1f}\t{rate(net) or 0.0:.5f}\t"
-                f"{dynamic('idle', name):.5f}\t{dynamic('workload', name):.5f}\t{sources.get(name, ('', ''))[0]}\n")
+                f"{dynamic('idle', name):.7f}\t{dynamic('workload', name):.7f}\t{sources.get(name, ('', ''))[0]}\n")
 print("\n".join(lines))

@@ -59,7 +59,7 @@ foreach net [$block getNets] {
 }
 close $nets
 
-# clock arrival at the pins of the clock cells and of their loads
+# clock arrival and setup slack at the pins of the clock cells and of their loads
 proc sta_pin {name} {
   return [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
 }
@@ -92,8 +92,13 @@ foreach net [$block getNets] {
     }
     set rise [get_property $pin arrival_max_rise]
     set slew [get_property $pin slew_max_rise]
-    puts $arrivals "$name\t$rise\t$slew"
+    puts $arrivals "$name\t$rise\t$slew\t[get_property $pin slack_max]"
   }
+}
+
+# setup slack of every gate's enable
+foreach pin [get_pins -hierarchical */ENA] {
+  puts $arrivals "[get_full_name $pin]\t[get_property $pin arrival_max_rise]\t0\t[get_property $pin slack_max]"
 }
 close $arrivals
 
