@@ -132,6 +132,301 @@ the always-on tree from the root to the group and unit gates, the gates' own
 clock pins, the always-on registers of ``u_clk``, and the gated branches
 while their groups work.
 
+Idle activity
+-------------
+
+The tables of this section and the next come from ``make idle-activity`` on
+the release 1.1 layout (run 25, commit 8a9290f), with the idle run's
+activity and the per-instance reports of ``make idle-power`` at SS. Power is
+internal plus switching power, leakage left out. Toggle rates are
+transitions per ``clk_pll`` cycle (a clock has 2), over the idle run's
+425,670 cycles.
+
+The synthesized cells carry no unit in their names, so the budget rows put
+all of them, and every repair buffer, into the row of other units and repair
+buffers. By cell class:
+
+====================  =========  =======  ========  ========
+Class                 Row        Cells    SS full   SS idle
+====================  =========  =======  ========  ========
+clock network         clock      1,383    1.024     0.583
+registers             decoder    15,693   0.133     0.135
+registers             input      2,162    0.211     0.110
+synthesized logic     other      65,310   0.443     0.092
+setup repair          other      10,229   0.228     0.078
+registers             other      6,001    0.964     0.015
+hold repair           other      7,788    0.016     0.010
+slew repair           other      175      0.008     0.007
+port buffers          other      283      0.033     0.003
+====================  =========  =======  ========  ========
+
+Setup repair is the ``rebuffer`` and ``remap`` cells, hold repair the
+``hold`` cells, slew repair the ``load_slew`` cells and port buffers the
+``input`` and ``output`` cells. Each unnamed cell is given to the units whose
+registers, gates or SRAMs its output reaches through logic. The 0.204 mW row
+then splits as follows:
+
+=======================================  ======  ========  ========
+Units served                             Cells   SS full   SS idle
+=======================================  ======  ========  ========
+writer, bank select and buffer banks     9,887   0.126     0.101
+decoder (``u_ncp``)                      46,258  0.085     0.085
+all other units                          23,068  1.335     0.017
+several rows, or ports only              1,163   0.033     0.001
+=======================================  ======  ========  ========
+
+So 0.186 mW of the row is the logic and repair of the units that the input
+and decoder rows name. It is work that idle requires (every word is parsed and
+written to the buffer, and the NCP and PLC are decoded). The units that idle
+does not use (extractor, output, tables, configuration) draw 0.017 mW, most of
+it the configuration unit's 340 registers (0.008 mW, clocked while its gate
+is open in 1.8% of cycles) and the table write registers of ``u_bitload``
+(0.007 mW).
+
+The largest sources in the row, each with every cell that its bits drive
+through buffers and logic (``~`` marks the inverted output of a
+flip-flop):
+
+==================================================  =====  ========  ======  ==============================================
+Source                                              Cells  SS idle   Rate    Cause
+==================================================  =====  ========  ======  ==============================================
+``u_writer.writer_wr_data[*]``                      790    0.035     0.015   write bus to the eight banks' input registers
+                                                                             across the die, 650 setup and 108 slew buffers
+``u_writer.head_word[*]`` and the writer's decode   648    0.029     0.07    every word is parsed, within the writer
+engine stage a logic (``a_data``, ``a_amount``)     2,019  0.011     0.009   decoder bursts
+``u_ncp.u_engine.b_rot[*]``                         584    0.008     0.009   decoder bursts
+``u_buf[*].u_sram.wd_q[*]``                         3,983  0.007     0.002   scan hops (2,966 hold buffers) and the SRAM
+                                                                             data pins, toggling on each bank write
+engine ``c_q`` logic                                899    0.004     0.009   decoder bursts
+``u_cfg.cfg_stat_data[*]``                          251    0.004     0       registers clocked with the unit's gate
+port ``in_data[*]``                                 68     0.004     0.072   input buffers into the writer
+reader pointer logic (``rd_ptr``, ``rd_left``)      102    0.004     0.008   NCP reads from the banks
+writer handshake logic (``head_valid``)             3      0.003     0.31    port handshake, ``in_valid`` rate
+``u_bitload.g_tab[*].u_tab.wd_q[*]``                1,138  0.003     0       registers clocked with ``gclk_tab``
+port ``in_valid``                                   5      0.002     0.29    input buffers and repair
+==================================================  =====  ========  ======  ==============================================
+
+The largest single drivers are all in the writer's port and state logic, at
+the ``in_valid`` rate (0.29 to 0.31): an ``OR2x4`` with 36 loads (0.0019 mW),
+a ``BUFx3`` setup buffer on 112 um (0.0015 mW), and the inverters and
+``AND`` cells behind them (0.0004 to 0.0010 mW each). ``make
+idle-activity`` lists the 30 largest drivers with their cell, fanout, routed
+length, rate, source and unit served, and writes every cell of the row to a
+table beside that list.
+
+The input bus does not fan out to units that ignore the word: of the cells
+fed by ``head_word`` and ``in_data`` (0.035 mW), 0.0008 mW reaches units
+other than the writer. The only counters of other units that toggle at idle are the
+configuration unit's table-load counters (``index``, ``remaining``,
+``table_count``), at 0.009 a cycle on their low bits while the bench's
+configuration words are taken, and with their logic they draw 0.001 mW. The registers
+clocked in every cycle are the 15 on the free clock (``u_clk`` and
+``cfg_soft_reset``) and the 26 of the source switch on the two trunks.
+
+Free clock by buffer
+--------------------
+
+The clock OR (``u_clk.u_rx_or``, output at 137.6 ps at SS) drives 44 gates
+and 15 registers through 50 buffers. The role of a buffer is fanout when it
+drives two or more loads, wire when it drives one load over 30 um or more,
+and delay only otherwise. In and out are the clock arrivals at SS (full-rate
+mode, propagated clock, from the ``clk_pll`` port). Sinks below are the gates
+and registers that the buffer's subtree ends at.
+
+=====  ===========================  ========  =====  =========  =======  ========  =========  ==========  ============================================================================================================
+Stage  Buffer                       Cell      Loads  Wire (um)  In (ps)  Out (ps)  Idle (mW)  Role        Sinks below
+=====  ===========================  ========  =====  =========  =======  ========  =========  ==========  ============================================================================================================
+1      ``clkbuf_2_0__f__025451_``   BUFx6f_L  8      14.2       138.7    168.2     0.0071     fanout      10 bank gates, 1 decoder queue gate, 7 engine gates, 15 registers, 1 root gate, 3 unit gates, 2 writer gates
+2      ``clkbuf_leaf_2__025451_``   BUFx6f_L  1      0.3        169.1    190.3     0.0039     delay only  1 unit gate
+2      ``clkbuf_3_0_0__025451_``    BUFx4_L   1      1.1        169.1    198.9     0.0026     delay only  2 bank gates, 2 writer gates
+3      ``clkbuf_4_0__f__025451_``   BUFx8_L   2      2.2        199.0    224.8     0.0053     fanout      2 bank gates, 2 writer gates
+4      ``clkbuf_leaf_22__025451_``  BUFx6f_L  3      207.0      224.9    259.9     0.0193     fanout      2 bank gates, 1 writer gate
+4      ``clkbuf_leaf_23__025451_``  BUFx6f_L  1      0.8        225.0    243.5     0.0039     delay only  1 writer gate
+2      ``clkbuf_3_1__f__025451_``   BUFx4_L   1      1.5        169.1    199.6     0.0028     delay only  1 engine gate, 2 unit gates
+3      ``clkbuf_leaf_10__025451_``  BUFx12_L  3      4.1        199.7    226.7     0.0088     fanout      1 engine gate, 2 unit gates
+4      ``clkbuf_leaf_24__025451_``  BUFx6f_L  1      0.5        227.0    246.1     0.0039     delay only  1 unit gate
+2      ``clkbuf_leaf_3__025451_``   BUFx12_L  1      1.7        169.0    196.9     0.0072     delay only  1 engine gate
+2      ``clkbuf_leaf_4__025451_``   BUFx12_L  1      1.6        169.0    196.9     0.0072     delay only  1 root gate
+2      ``clkbuf_3_2__f__025451_``   BUFx4_L   2      5.2        169.0    201.4     0.0033     fanout      2 bank gates, 2 engine gates
+3      ``clkbuf_leaf_11__025451_``  BUFx4_L   1      1.9        201.8    231.8     0.0032     delay only  1 engine gate
+3      ``clkbuf_leaf_12__025451_``  BUFx6f_L  3      142.6      201.8    233.5     0.0136     fanout      2 bank gates, 1 engine gate
+4      ``sram_clock_delay13969``    BUFx2_L   1      0.3        252.7    289.3     0.0022     delay only  1 bank gate
+2      ``clkbuf_leaf_5__025451_``   BUFx4_L   2      1.5        168.9    202.7     0.0037     fanout      6 bank gates, 1 decoder queue gate, 2 engine gates, 15 registers
+3      ``clkbuf_leaf_13__025451_``  BUFx6f_L  5      4.6        203.0    228.7     0.0066     fanout      6 bank gates, 1 decoder queue gate, 1 engine gate, 15 registers
+4      ``clkbuf_leaf_25__025451_``  BUFx6f_L  2      106.3      229.2    260.7     0.0116     fanout      2 bank gates
+4      ``clkbuf_5_0_0__025451_``    BUFx4_L   3      133.0      229.0    284.2     0.0127     fanout      2 bank gates, 15 registers
+5      ``clkbuf_7_0_0__025451_``    BUFx6f_L  2      26.4       287.5    321.0     0.0058     fanout      15 registers
+6      ``clkbuf_8_0__f__025451_``   BUFx4_L   2      30.9       322.1    356.8     0.0043     fanout      9 registers
+7      ``clkbuf_leaf_27__025451_``  BUFx4_L   3      24.2       357.7    393.3     0.0042     fanout      3 registers
+7      ``clkbuf_leaf_28__025451_``  BUFx4_L   6      15.9       357.4    393.7     0.0044     fanout      6 registers
+6      ``clkbuf_8_1__f__025451_``   BUFx6f_L  2      58.8       321.7    348.1     0.0073     fanout      6 registers
+7      ``clkbuf_leaf_29__025451_``  BUFx4_L   5      15.9       349.2    384.8     0.0041     fanout      5 registers
+7      ``clkbuf_leaf_30__025451_``  BUFx4_L   1      24.7       351.0    386.1     0.0039     delay only  1 register
+4      ``clkbuf_leaf_26__025451_``  BUFx6f_L  2      145.0      229.3    261.2     0.0132     fanout      1 bank gate, 1 decoder queue gate
+2      ``clkbuf_3_3__f__025451_``   BUFx4_L   1      2.1        169.0    198.5     0.0025     delay only  1 engine gate
+3      ``clkbuf_leaf_14__025451_``  BUFx4_L   1      1.5        198.6    227.1     0.0032     delay only  1 engine gate
+1      ``clkbuf_leaf_0__025451_``   BUFx6f_L  1      0.8        138.3    161.6     0.0041     delay only  1 root gate
+1      ``clkbuf_leaf_1__025451_``   BUFx6f_L  1      0.8        138.0    161.3     0.0041     delay only  1 decoder queue gate
+1      ``clkbuf_2_1__f__025451_``   BUFx4_L   5      7.9        138.1    177.9     0.0046     fanout      4 bank gates, 1 decoder queue gate, 2 engine gates, 1 root gate, 1 writer gate
+2      ``clkbuf_leaf_6__025451_``   BUFx6f_L  2      2.0        178.6    201.3     0.0045     fanout      2 bank gates, 2 engine gates, 1 root gate
+3      ``clkbuf_leaf_15__025451_``  BUFx8_L   4      112.7      201.4    238.5     0.0141     fanout      2 bank gates, 2 engine gates
+4      ``sram_clock_delay13968``    BUFx2_L   1      0.2        249.8    283.0     0.0022     delay only  1 bank gate
+2      ``clkbuf_3_4__f__025451_``   BUFx6f_L  1      0.8        178.3    199.0     0.0035     delay only  1 decoder queue gate
+3      ``clkbuf_leaf_16__025451_``  BUFx6f_L  1      1.1        199.1    216.4     0.0039     delay only  1 decoder queue gate
+2      ``clkbuf_3_5__f__025451_``   BUFx4_L   1      1.9        178.3    209.4     0.0028     delay only  1 bank gate
+3      ``clkbuf_leaf_17__025451_``  BUFx6f_L  1      0.9        209.6    228.4     0.0039     delay only  1 bank gate
+2      ``clkbuf_3_6__f__025451_``   BUFx4_L   1      1.0        178.5    208.8     0.0026     delay only  1 writer gate
+3      ``clkbuf_leaf_18__025451_``  BUFx8_L   1      0.8        208.9    234.3     0.0051     delay only  1 writer gate
+2      ``clkbuf_leaf_7__025451_``   BUFx4_L   1      1.7        178.4    210.9     0.0032     delay only  1 bank gate
+1      ``clkbuf_2_2__f__025451_``   BUFx4_L   4      3.6        138.2    175.2     0.0038     fanout      2 bank gates, 3 engine gates, 1 root gate, 2 writer gates
+2      ``clkbuf_leaf_8__025451_``   BUFx6f_L  1      1.1        175.7    196.4     0.0040     delay only  1 root gate
+2      ``clkbuf_leaf_9__025451_``   BUFx8_L   2      1.5        175.5    204.3     0.0056     fanout      1 bank gate, 2 writer gates
+3      ``clkbuf_leaf_19__025451_``  BUFx6f_L  2      2.0        204.5    225.7     0.0050     fanout      2 writer gates
+2      ``clkbuf_3_7__f__025451_``   BUFx4_L   1      0.7        175.7    205.1     0.0027     delay only  3 engine gates
+3      ``clkbuf_leaf_20__025451_``  BUFx12_L  3      3.3        205.2    232.5     0.0092     fanout      3 engine gates
+2      ``clkbuf_3_8__f__025451_``   BUFx4_L   1      1.4        175.7    205.2     0.0028     delay only  1 bank gate
+3      ``clkbuf_leaf_21__025451_``  BUFx6f_L  1      0.3        205.4    224.0     0.0039     delay only  1 bank gate
+=====  ===========================  ========  =====  =========  =======  ========  =========  ==========  ============================================================================================================
+
+The 26 delay-only buffers take 0.095 mW and the 24 fanout buffers 0.182 mW.
+Six fanout buffers drive 106 to 207 um to the bank gates beside their SRAMs
+and the gates near them, and take 0.085 mW between them. Seven buffers serve only the always-on
+registers (0.034 mW). They hold those registers at 385 to 394 ps, near the
+mean arrival that the port budgets count from.
+
+The gates on the free clock, from the RTL:
+
+=============================================  =====  =================================  ===========  ==========
+Gates                                          Count  Enable                             Open, idle   ENA slack
+=============================================  =====  =================================  ===========  ==========
+``u_clk`` root gates (ncp, ext, out, tab)      4      ``on_*``, registered in ``u_clk``  0 to 2.5%    266 to 309
+engine gates (message, work, update, ten       13     ``on`` (= ``on_ncp``) and the      0 to 0.4%    34 to 266
+``g_post`` columns)                                   stage's own condition
+decoder queue gates (``u_jobs``, ``u_plc``,    3      a push, pop or reset pending       0 to 0.2%    31 to 81
+``u_pq``)
+writer gates (port, state, data, word,         5      own conditions; ``word_load``      0 to 33%     30 to 168
+release)                                              is a subset of ``accept``
+bank register gates ``u_buf[*]``               8      ``ce | ce_q``                      0.8%         33 to 94
+bank macro gates ``u_buf[*]``                  8      ``ce_q``, a subset of the          0.4%         265 to 433
+                                                      register gate's enable
+``u_bank``, ``u_cfg``, ``u_bitload`` assembly  3      a request, word or reset pending   1.2 to 1.8%  45 to 229
+=============================================  =====  =================================  ===========  ==========
+
+The four ``u_clk`` gates are the root gates. The 13 engine gates are child
+gates of the NCP root gate: their enables hold ``on_ncp``, and the engine's
+RTL hangs them on the free clock so that no gate stands behind another. The
+bank macro gates are children of their register gates in the same way, and
+the writer's word gate of its data gate. The other gates are unit gates of
+units that run on ``clk_rx`` and have no root gate above them. ENA slack is
+the setup slack of the gate's enable at SS, in ps.
+
+Of the 50 buffers, 22 lie on a path that ends at one gate alone (0.083 mW).
+They delay that gate's clock so that its registers meet the others. Below
+their gates they would draw 0.002 mW at idle, because those gates open in
+at most 15% of cycles. Moving a chain below its gate takes its delay off the
+gate's enable, which 19 of the 22 buffers can afford. The chains to the
+``u_plc`` gate (23 ps against 31.2 ps of slack), the ``u_pq`` gate (38 ps
+against 34.2 ps) and the ``u_buf[4]`` register gate (50 ps against 32.8 ps)
+cannot. The other 19 buffers take 0.065 mW at idle.
+
+The ``clk_pll`` trunk reaches the source gate ``u_clk.u_pll_gate`` at
+84.2 ps, after two buffers. Fourteen more buffers (0.053 mW) carry the clock
+on to the 13 registers of the ``clk_pll`` side of the source switch, which the
+tree builder balanced to 374 ps with the registers of ``clk_rx``:
+
+=====  ==========================  ========  =====  =========  =======  ========  =========  ==========  ===========================
+Stage  Buffer                      Cell      Loads  Wire (um)  In (ps)  Out (ps)  Idle (mW)  Role        Sinks below
+=====  ==========================  ========  =====  =========  =======  ========  =========  ==========  ===========================
+1      ``clkbuf_0_clk_pll``        BUFx24_L  1      170.6      6.0      35.5      0.0216     wire        13 registers, 1 source gate
+2      ``clkbuf_leaf_0_clk_pll``   BUFx6f_L  2      1.4        55.3     84.0      0.0047     fanout      13 registers, 1 source gate
+3      ``clkbuf_1_0_0_clk_pll``    BUFx4_L   1      0.7        84.1     110.3     0.0024     delay only  13 registers
+4      ``clkbuf_2_0_0_clk_pll``    BUFx4_L   1      0.3        110.4    136.0     0.0024     delay only  13 registers
+5      ``clkbuf_3_0_0_clk_pll``    BUFx4_L   1      0.5        136.0    161.5     0.0024     delay only  13 registers
+6      ``clkbuf_4_0_0_clk_pll``    BUFx4_L   1      1.3        161.6    187.3     0.0024     delay only  13 registers
+7      ``clkbuf_5_0_0_clk_pll``    BUFx4_L   1      0.6        187.4    213.1     0.0024     delay only  13 registers
+8      ``clkbuf_6_0_0_clk_pll``    BUFx4_L   1      0.7        213.1    238.7     0.0024     delay only  13 registers
+9      ``clkbuf_7_0_0_clk_pll``    BUFx4_L   1      1.3        238.8    265.7     0.0028     delay only  13 registers
+10     ``clkbuf_8_0_0_clk_pll``    BUFx6f_L  1      52.0       265.9    289.1     0.0066     wire        13 registers
+11     ``clkbuf_9_0_0_clk_pll``    BUFx6f_L  1      37.9       292.7    317.0     0.0055     wire        13 registers
+12     ``clkbuf_10_0__f_clk_pll``  BUFx6f_L  4      57.0       319.2    345.5     0.0081     fanout      13 registers
+13     ``clkbuf_leaf_1_clk_pll``   BUFx6f_L  2      5.2        351.2    373.9     0.0037     fanout      2 registers
+13     ``clkbuf_leaf_2_clk_pll``   BUFx6f_L  4      4.5        351.1    374.6     0.0041     fanout      4 registers
+13     ``clkbuf_leaf_3_clk_pll``   BUFx6f_L  4      3.3        350.9    374.2     0.0040     fanout      4 registers
+13     ``clkbuf_leaf_4_clk_pll``   BUFx6f_L  3      2.9        351.0    373.8     0.0038     fanout      3 registers
+=====  ==========================  ========  =====  =========  =======  ========  =========  ==========  ===========================
+
+The ``clk_cnv`` trunk is built the same way, and ``clk_cnv`` toggles in the
+idle run as well (a third of the ``clk_pll`` rate). Its 15 buffers after the
+source gate's branch take 0.021 mW:
+
+=====  =========================  ========  =====  =========  =======  ========  =========  ==========  ===========================
+Stage  Buffer                     Cell      Loads  Wire (um)  In (ps)  Out (ps)  Idle (mW)  Role        Sinks below
+=====  =========================  ========  =====  =========  =======  ========  =========  ==========  ===========================
+1      ``clkbuf_0_clk_cnv``       BUFx24_L  1      167.5      8.2      38.8      0.0072     wire        13 registers, 1 source gate
+2      ``clkbuf_leaf_0_clk_cnv``  BUFx6f_L  2      2.8        58.2     87.0      0.0016     fanout      13 registers, 1 source gate
+3      ``clkbuf_1_0_0_clk_cnv``   BUFx4_L   1      1.3        87.3     113.8     0.0008     delay only  13 registers
+4      ``clkbuf_2_0_0_clk_cnv``   BUFx4_L   1      0.8        113.8    139.6     0.0008     delay only  13 registers
+5      ``clkbuf_3_0_0_clk_cnv``   BUFx4_L   1      0.8        139.7    165.3     0.0008     delay only  13 registers
+6      ``clkbuf_4_0_0_clk_cnv``   BUFx4_L   1      1.4        165.4    191.3     0.0008     delay only  13 registers
+7      ``clkbuf_5_0_0_clk_cnv``   BUFx4_L   1      0.3        191.4    217.0     0.0008     delay only  13 registers
+8      ``clkbuf_6_0_0_clk_cnv``   BUFx4_L   1      0.8        217.1    242.8     0.0008     delay only  13 registers
+9      ``clkbuf_7_0_0_clk_cnv``   BUFx4_L   1      1.8        242.9    269.3     0.0009     delay only  13 registers
+10     ``clkbuf_8_0_0_clk_cnv``   BUFx8_L   3      148.2      269.5    302.3     0.0045     fanout      13 registers
+11     ``clkbuf_9_0__f_clk_cnv``  BUFx4_L   1      3.2        321.3    363.5     0.0010     delay only  3 registers
+12     ``clkbuf_leaf_1_clk_cnv``  BUFx6f_L  3      2.9        363.8    382.9     0.0012     fanout      3 registers
+11     ``clkbuf_9_1__f_clk_cnv``  BUFx8_L   2      4.5        321.3    361.8     0.0020     fanout      9 registers
+12     ``clkbuf_leaf_2_clk_cnv``  BUFx6f_L  5      5.2        362.2    382.4     0.0014     fanout      5 registers
+12     ``clkbuf_leaf_3_clk_cnv``  BUFx6f_L  4      7.7        362.2    382.2     0.0014     fanout      4 registers
+11     ``clkbuf_9_2__f_clk_cnv``  BUFx6f_L  1      88.8       315.9    349.9     0.0029     wire        1 register
+12     ``clkbuf_leaf_4_clk_cnv``  BUFx6f_L  1      3.1        357.8    380.8     0.0011     delay only  1 register
+=====  =========================  ========  =====  =========  =======  ========  =========  ==========  ===========================
+
+Causes that can be removed
+--------------------------
+
+The figures below are estimates from the idle run's activity on run 25's
+layout. None of the changes was made or measured.
+
+=================================================  ===========  ==========================================
+Change                                             Saving, SS   Where, and what must be checked
+=================================================  ===========  ==========================================
+delay-only chains to one gate moved below that     0.06 mW      tree step, like the port clock stage;
+gate (19 buffers)                                               enable setup of each gate
+switch registers of both sources clocked at their  about        tree step (their own skew group or dropped
+source gate's branch instead of at the ``clk_rx``  0.05 mW      stages); hold from ``pll_running`` and
+insertion                                                       ``cnv_running`` into ``clk_rx`` registers
+engine gates below the NCP root gate               0.03 mW or   RTL, a gate behind a gate; 0.028 mW is in
+                                                   more         buffers that serve engine gates alone
+=================================================  ===========  ==========================================
+
+The first two rows do not overlap. The third overlaps the first, because
+four of the 22 chain buffers lead to engine gates. The bank macro gates
+could hang below their register gates in the same way, but the buffers that
+serve them alone are only the two ``sram_clock_delay`` cells (0.004 mW).
+Each saving counts the buffers' internal and switching power. The row of
+other units and repair buffers has no cheap fix: 0.186 mW of it is the writer's,
+banks' and decoder's own work. The write bus to the banks (0.035 mW) could
+only be cut by placing the banks closer to the writer, or by not writing
+symbol words that no profile and no NCP field needs while no profile is
+subscribed, which changes the buffer's contents.
+
+Clock row since run 22
+----------------------
+
+The clock row rose from 0.530 mW (run 22, commit 7406a45) to 0.583 mW
+(run 25). Run 22's layout was not rebuilt for this analysis, so the rise is
+not measured by branch. Between the two commits the RTL changed only in how
+the engine's posterior columns are written (each column a register of its
+own), with the same 44 gates and enables. The layout changed in three ways,
+and each moves the free clock. The placement of the renamed registers may
+move the bank and engine gates, whose long buffers take 0.085 mW in run 25.
+The port clock stage (commit 1f3bef7) dropped one delay-only stage in front of
+the always-on registers. The threshold stage took 30 flip-flops back to
+their former flavour, with clock pins 0.02 fF larger. The first is the
+most likely cause, because the second removes a buffer and the third is
+small, and because the buffers on long wires hold most of the free clock's
+power.
+
 Not measured
 ------------
 
