@@ -23,6 +23,8 @@ foreach lib $::env(ACTIVITY_LIBS) {
   read_liberty $lib
 }
 read_db $::env(ACTIVITY_DB)
+# port delays count from the mean register arrival only once the tree is in
+set ::clock_tree_built 1
 read_sdc $::env(ACTIVITY_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(ACTIVITY_SPEF)
