@@ -304,7 +304,7 @@ engine gates (message, work, update, ten       13     ``on`` (= ``on_ncp``) and 
 ``g_post`` columns)                                   stage's own condition
 decoder queue gates (``u_jobs``, ``u_plc``,    3      a push, pop or reset pending       0 to 0.2%    31 to 81
 ``u_pq``)
-writer gates (port, state, data, word,         5      own conditions; ``word_load``      0 to 33%     30 to 168
+writer gates (port, state, data, word,         5      own conditions; ``word_load``      0 to 33%     20 to 168
 release)                                              is a subset of ``accept``
 bank register gates ``u_buf[*]``               8      ``ce | ce_q``                      0.8%         33 to 94
 bank macro gates ``u_buf[*]``                  8      ``ce_q``, a subset of the          0.4%         265 to 433
@@ -332,7 +332,13 @@ cannot. The other 19 buffers take 0.065 mW at idle.
 The ``clk_pll`` trunk reaches the source gate ``u_clk.u_pll_gate`` at
 84.2 ps, after two buffers. Fourteen more buffers (0.053 mW) carry the clock
 on to the 13 registers of the ``clk_pll`` side of the source switch, which the
-tree builder balanced to 374 ps with the registers of ``clk_rx``:
+tree builder balanced to 374 ps with the registers of ``clk_rx``. One of
+them must stay there: the running flag (``u_pll_side.u_running``) reaches
+the ``in_ready`` port through ``port_block`` without a register between, so
+it is a port register and is held within 30 ps of the mean arrival. The
+others talk only to the source gate's enable, the ``clk_sel_ack`` port
+(under a plain maximum delay) and the other side's synchronizers.
+
 
 =====  ==========================  ========  =====  =========  =======  ========  =========  ==========  ===========================
 Stage  Buffer                      Cell      Loads  Wire (um)  In (ps)  Out (ps)  Idle (mW)  Role        Sinks below
@@ -392,14 +398,18 @@ Change                                             Saving, SS   Where, and what 
 =================================================  ===========  ==========================================
 delay-only chains to one gate moved below that     0.06 mW      tree step, like the port clock stage;
 gate (19 buffers)                                               enable setup of each gate
-switch registers of both sources clocked at their  about        tree step (their own skew group or dropped
-source gate's branch instead of at the ``clk_rx``  0.05 mW      stages); hold from ``pll_running`` and
-insertion                                                       ``cnv_running`` into ``clk_rx`` registers
+switch registers clocked at their source gate's    about        RTL and tree step: ``port_block`` from a
+branch instead of at the ``clk_rx`` insertion      0.05 mW      ``clk_rx`` register, then the switch
+                                                                registers in a skew group of their own
 engine gates below the NCP root gate               0.03 mW or   RTL, a gate behind a gate; 0.028 mW is in
                                                    more         buffers that serve engine gates alone
 =================================================  ===========  ==========================================
 
-The first two rows do not overlap. The third overlaps the first, because
+The second row needs ``port_block`` to leave a ``clk_rx`` register (a
+cycle later than now, to be checked against the switch sequence), or the
+chain stays for the running flag alone and only the three extra leaf
+buffers on each trunk go (about 0.015 mW). The first two rows do not
+overlap. The third overlaps the first, because
 four of the 22 chain buffers lead to engine gates. The bank macro gates
 could hang below their register gates in the same way, but the buffers that
 serve them alone are only the two ``sram_clock_delay`` cells (0.004 mW).
