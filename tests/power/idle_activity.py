@@ -208,6 +208,7 @@ def is_named(name):
 
 # units whose registers, gates or macros a cell's output reaches through logic
 sink_units = {}
+visiting = set()
 
 
 def reach(inst):
@@ -241,9 +242,6 @@ def reach(inst):
     return sink_units[inst]
 
 
-visiting = set()
-
-
 def unit_label(units):
     units = sorted(units)
     if not units:
@@ -254,7 +252,6 @@ def unit_label(units):
 
 
 def owner(name):
-    master = masters.get(name, pin_master.get(name, ""))
     if is_named(name) and not CLOCK_NAME.match(name):
         return unit_of(name)
     return unit_label(reach(name))
