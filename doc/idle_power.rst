@@ -101,8 +101,8 @@ What limits the ratio is the power that does not scale with traffic.
 Run 25's full load adds 2.01 mW to idle, so the target allows
 0.15 / 0.85 x 2.01 = 0.35 mW of idle power. The clock row alone (0.583 mW)
 exceeds that, and leakage (0.281 mW) takes most of it. The clock row rose
-by 0.053 mW from run 20, with the tree of the per-column posterior and the
-port clock stage; the cause of the rise was not analysed.
+by 0.053 mW from run 20, almost all of it in the free clock's buffers (see
+Clock row since run 22).
 
 The clock row at idle, by the root of each buffer's tree, from ``make
 idle-power`` at commit e822f17 on run 25's layout (branches under 0.01 mW
@@ -423,19 +423,40 @@ subscribed, which changes the buffer's contents.
 Clock row since run 22
 ----------------------
 
-The clock row rose from 0.530 mW (run 22, commit 7406a45) to 0.583 mW
-(run 25). Run 22's layout was not rebuilt for this analysis, so the rise is
-not measured by branch. Between the two commits the RTL changed only in how
-the engine's posterior columns are written (each column a register of its
-own), with the same 44 gates and enables. The layout changed in three ways,
-and each moves the free clock. The placement of the renamed registers may
-move the bank and engine gates, whose long buffers take 0.085 mW in run 25.
-The port clock stage (commit 1f3bef7) dropped one delay-only stage in front of
-the always-on registers. The threshold stage took 30 flip-flops back to
-their former flavour, with clock pins 0.02 fF larger. The first is the
-most likely cause, because the second removes a buffer and the third is
-small, and because the buffers on long wires hold most of the free clock's
-power.
+Run 22's layout (release 1.0, commit 7406a45, the same layout as run 20)
+was built again at that commit on four threads. Its routed netlist has run
+22's 109,687 cells and its idle run gives run 22's 1.258 mW of standard
+cells at SS, so it is taken as run 22's layout. Its DEF was not compared
+with run 22's, whose checksum is not recorded. ``make idle-power`` and ``make
+idle-activity`` of this branch ran on both layouts:
+
+==========================================  ===============  ===============
+Clock row at SS, idle                       Run 22           Run 25
+==========================================  ===============  ===============
+free clock, all buffers                     36, 0.217 mW     50, 0.277 mW
+delay only                                  16, 0.054 mW     26, 0.095 mW
+fanout                                      18, 0.153 mW     24, 0.182 mW
+wire                                        2, 0.010 mW      0
+on a path to one gate alone                 12, 0.042 mW     22, 0.083 mW
+serving only the always-on registers        9, 0.042 mW      7, 0.034 mW
+``clk_pll`` trunk                           18, 0.089 mW     16, 0.079 mW
+``clk_cnv`` trunk                           18, 0.033 mW     17, 0.030 mW
+other cells of the row                      0.191 mW         0.197 mW
+clock row                                   0.530 mW         0.583 mW
+gate clock pins, median arrival             202.7 ps         232.0 ps
+==========================================  ===============  ===============
+
+The free clock gained 14 buffers and 0.060 mW, and the trunks lost 0.013
+mW. Ten more buffers than in run 22 are delay-only stages on paths that end
+at one gate. The gates take their clock about 30 ps later (20 of the 44
+gates sit three buffers below the OR, against 8 in run 22), so the tree
+builder put more delay in front of the gates, on the free clock, rather than
+below them. Two fewer buffers serve the always-on registers alone, one of
+them the stage that the port clock stage dropped. Why the tree builder
+needed more delay ahead of the gates in run 25 was not analysed. The RTL
+between the two commits changed only the register names of the engine's
+posterior columns, so the difference comes from placement and the tree
+builder's clustering.
 
 Not measured
 ------------
