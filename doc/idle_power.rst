@@ -396,8 +396,8 @@ layout. None of the changes was made or measured.
 =================================================  ===========  ==========================================
 Change                                             Saving, SS   Where, and what must be checked
 =================================================  ===========  ==========================================
-delay-only chains to one gate moved below that     0.06 mW      tree step, like the port clock stage;
-gate (19 buffers)                                               enable setup of each gate
+delay-only chains to one gate moved below that     0.06 mW      tree step, as the port clock stage does,
+gate (19 buffers)                                               with each gate's enable setup checked
 switch registers clocked at their source gate's    about        RTL and tree step: ``port_block`` from a
 branch instead of at the ``clk_rx`` insertion      0.05 mW      ``clk_rx`` register, then the switch
                                                                 registers in a skew group of their own
@@ -409,13 +409,13 @@ The second row needs ``port_block`` to leave a ``clk_rx`` register (a
 cycle later than now, to be checked against the switch sequence), or the
 chain stays for the running flag alone and only the three extra leaf
 buffers on each trunk go (about 0.015 mW). The first two rows do not
-overlap. The third overlaps the first, because
-four of the 22 chain buffers lead to engine gates. The bank macro gates
-could hang below their register gates in the same way, but the buffers that
-serve them alone are only the two ``sram_clock_delay`` cells (0.004 mW).
-Each saving counts the buffers' internal and switching power. The row of
-other units and repair buffers has no cheap fix: 0.186 mW of it is the writer's,
-banks' and decoder's own work. The write bus to the banks (0.035 mW) could
+overlap. The third overlaps the first, because four of the 22 chain buffers
+lead to engine gates. The bank macro gates could hang below their register
+gates in the same way, but the buffers that serve them alone are only the
+two ``sram_clock_delay`` cells (0.004 mW). Each saving counts the buffers'
+internal and switching power. The row of other units and repair buffers has
+no cheap fix, because 0.186 mW of it is the writer's, banks' and decoder's
+own work. The write bus to the banks (0.035 mW) could
 only be cut by placing the banks closer to the writer, or by not writing
 symbol words that no profile and no NCP field needs while no profile is
 subscribed, which changes the buffer's contents.
