@@ -6,7 +6,9 @@ concrete cases through it. Rows R1 to R13 are the findings
 of the first review and rows N1 to N5 the cases of the second, each fixed in
 the specification. After the first idle-power measurement (run 14) the
 specification's power section was revised and reviewed once more, against
-the budgets and at limits, errors and mode changes: rows P1 to P7. Bench runs are named by their test name. The scripts are
+the budgets and at limits, errors and mode changes: rows P1 to P7. After release
+1.1 the idle-power section was revised a second time, and its review gave
+rows Q1 to Q4. Bench runs are named by their test name. The scripts are
 the project's own checks of the targets that sign-off does not measure.
 
 .. list-table::
@@ -244,3 +246,54 @@ the project's own checks of the targets that sign-off does not measure.
      - idle
      - corrected in the specification's power section; the idle run stores
        every symbol and passes
+   * - Q1
+     - high
+     - With every gate under a unit root, the input register's ``in_valid``
+       leaf gate sits under the writer root, enabled by a registered
+       "symbol being stored". After ``rst_n``, a soft reset or a symbol gap
+       the root is off, so the first word is lost and no later word can
+       start a symbol, and a clock switch requested then cannot drop
+       ``in_ready``.
+     - The branch above the input register runs whenever the next
+       ``in_ready`` is 1, and is counted in the clock row.
+     - bench words in the first cycle after ``rst_n``, after a soft reset
+       and after a symbol gap, and a switch requested while the writer is
+       idle, on the RTL and the final netlist
+     - open: no gate was moved under a unit root (run 27 moves only buffer
+       chains below gates that exist), so the case does not arise in this
+       design; the bench runs that it asks for were not written
+   * - Q2
+     - high
+     - A child gate's enable register runs on its root's gated clock. With
+       the decoder root off, the gather gate's enable register sees no edge
+       the cycle before a PLC subcarrier's write, holds 0 and blocks the
+       write, so the subcarrier is lost.
+     - The root opens one cycle before the child's first needed edge, or the
+       write takes one more register stage.
+     - the first write into each gated group after its root has been off,
+       in the bench and the intent checks
+     - open: no child gate was put under a root, so the case does not arise
+       in this design; the tests were not written
+   * - Q3
+     - high
+     - The section aimed the whole clock row at 0.07 mW from 0.386 of its
+       0.583 mW, and its best case equals the allowance with no margin,
+       which falls as full load loses buffers.
+     - The floor is derived first, the decoder's and writer's energy and the
+       gated trees while working come into scope, each run's ratio uses its
+       own full load, and a budget table is kept.
+     - the idle-power script's rows against the budget table in each run
+       record
+     - done: the floor (25.9% in full rate and 56.5% in economy at the
+       present energy a symbol) and the table by run are in the idle-power
+       results, with the rows of runs 26 and 27
+   * - Q4
+     - medium
+     - The section judged the target in full rate only. In economy the
+       increment at full load is about a quarter of full rate's, below the
+       decoder bursts alone.
+     - Economy idle and load are measured at SS and TT and judged, and a
+       miss is listed with its figure and floor.
+     - ``make idle-power-economy``
+     - done and failing: 71.0% at SS and 63.8% at TT on run 25's layout,
+       listed as pending with its floor

@@ -83,6 +83,58 @@ The decoder row gives the limit on engine cycles a symbol. The engine takes
 idle run's worst symbol takes 462 (seven iterations of 66 cycles at most),
 so this limit is missed as well.
 
+Floor
+-----
+
+The lowest idle power that the function allows follows from figures
+measured on run 25's layout at SS. The decoder and the writer must do the
+same work in every symbol whether or not a profile is subscribed, so their
+energy a symbol at its present value is a floor, not a budget. The idle
+activity (next sections) traces most of the row of other units and repair
+buffers to that work: synthesis flattened the names of 0.085 mW of decoder
+logic and 0.101 mW of writer and bank logic, which the budget rows count
+under other units. The gated trees of the NCP root gate and the writer's
+gates take 0.090 mW while their groups work. The clock root is taken at its
+0.07 mW aim. The leakage floor is the threshold stage's figure with every
+cell off the clock network in the SRAM flavour (85.2 uW in the stage's own
+report on run 25's layout, at commit d824881), scaled by the ratio of the
+power report's leakage to the stage's on that layout (0.281 to 0.212 mW),
+which gives 0.113 mW. The clock network stays in LVT, since run 25's
+insertion (328.2 ps) leaves 22 ps under the 350 ps limit and RVT buffers are
+about 15% slower.
+
+=============================================  =========  =========  =========
+Row at idle, SS (mW)                           Full rate  Full rate  Economy
+                                               (traced)   (rows)     (traced)
+=============================================  =========  =========  =========
+decoder work                                   0.220      0.135      0.196
+writer and bank work                           0.211      0.110      0.188
+gated trees while their groups work            0.090      --         0.030
+clock root at its aim                          0.070      0.070      0.023
+leakage, every cell off the clock network      0.113      0.113      0.113
+in the SRAM flavour
+floor at idle                                  0.704      0.428      0.550
+full load with the floor at idle               2.716      2.440      0.974
+floor ratio                                    25.9%      17.5%      56.5%
+=============================================  =========  =========  =========
+
+The full-rate column adds run 25's increment from idle to full load
+(2.012 mW) to the floor, and the economy column adds the economy increment
+(0.424 mW, Economy mode below). The second column keeps the budget rows'
+attribution, in which the flattened logic counts under other units and is
+taken as zero. The economy column takes the decoder and writer rows of the
+economy measurement with the same share of flattened logic as in full rate,
+and the clock root and gated trees at a third, since ``clk_rx`` runs at a
+third of the full rate. Each run's own ratio uses its own full-load figure,
+and cutting repair and clock buffers lowers the increment as well, so the
+floor ratios rise a little with every such cut.
+
+15% is not reachable in either functional mode at the present energy a
+symbol. In full rate the floor is 25.9%, and even the budget rows'
+attribution leaves 17.5%. Reaching 15% would need the decoder's and writer's
+work cut by about two thirds. In economy the leakage floor alone
+(0.113 mW) is over the whole allowance of 0.15 / 0.85 x 0.424 = 0.075 mW.
+
 Attempts
 --------
 
