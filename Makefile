@@ -414,8 +414,8 @@ check-clock-final: $(FINAL)/$(TOP).spef
 	@$(MAKE) --no-print-directory check-clock CLOCK_FROM=final
 
 # every result from the committed files: the routed layout, its views, the
-# clock check on it, the congestion picture and the idle-power check
-results: final views check-clock-final congestion idle-power
+# clock check on it, the congestion picture and the idle-power checks
+results: final views check-clock-final congestion idle-power idle-power-economy
 
 # four buffers ahead of one register must fail the skew limit
 check-clock-test: $(RESULTS)/4_1_cts.odb
@@ -493,9 +493,10 @@ CORNER_LIBS = $(foreach vt,RVT LVT SLVT SRAM,\
   $(LIB_DIR)/fakeram_256x128.lib
 POWER_BENCH := tb/ncp_rx_port_check.sv tb/ncp_rx_tb.sv tests/power/power_top.sv
 POWER_SIM = $(CURDIR)/$(POWER)/sim/obj_dir/power_sim
-POWER_RUN = $(POWER_SIM) +test=$(1) +period_ns=0.8138 +saif=$(2) +verilator+seed+1 +verilator+rand+reset+2
+POWER_RUN = $(POWER_SIM) $(1) +period_ns=0.8138 +saif=$(2) +verilator+seed+1 +verilator+rand+reset+2
+POWER_CASES := tests/power/cases
 
-.PHONY: idle-power idle-power-test
+.PHONY: idle-power idle-power-test idle-power-economy idle-power-economy-test
 $(POWER)/cells.v: $(FINAL)/$(TOP).v tests/gate/liberty_models.py
 	@mkdir -p $(@D)
 	python3 tests/gate/liberty_models.py --netlist $< $(foreach lib,$(call CORNER_LIBS,SS),--lib $(lib)) \
@@ -509,18 +510,31 @@ $(POWER)/sim/obj_dir/power_sim: $(FINAL)/$(TOP).v $(POWER)/cells.v tb/models/fak
 	    > build.log 2>&1 || { tail -20 build.log; exit 1; }; \
 	  cd $(CURDIR) && $(remember); fi
 
-$(POWER)/%.saif: $(POWER)/sim/obj_dir/power_sim tests/cases/%/stim.hex
-	@if $(unchanged); then echo "$*: inputs unchanged"; touch $@; else \
-	  $(call POWER_RUN,$*,$@) > $(POWER)/$*.log 2>&1; status=$$?; \
-	  grep -E "BENCH|FIGURE cycles" $(POWER)/$*.log; \
-	  test $$status = 0 && grep -q "BENCH PASS" $(POWER)/$*.log || { echo "$* run failed"; rm -f $@; exit 1; }; \
-	  $(remember); fi
+# a run keeps its activity file only with the bench's own verdict
+define power_saif
+if $(unchanged); then echo "$(1): inputs unchanged"; touch $@; else \
+  $(call POWER_RUN,$(2),$@) > $(POWER)/$(1).log 2>&1; status=$$?; \
+  grep -E "BENCH|FIGURE cycles" $(POWER)/$(1).log; \
+  test $$status = 0 && grep -q "BENCH PASS" $(POWER)/$(1).log || { echo "$(1) run failed"; rm -f $@; exit 1; }; \
+  $(remember); fi
+endef
 
-IDLE_POWER = python3 tests/power/idle_power.py --netlist $(FINAL)/$(TOP).v --spef $(FINAL)/$(TOP).spef \
-  --idle-log $(POWER)/idle.log \
-  --sdc constraints/full.sdc --scope power_top/u_tb/dut \
+$(POWER)/%.saif: $(POWER)/sim/obj_dir/power_sim tests/cases/%/stim.hex
+	@$(call power_saif,$*,+test=$*)
+
+# economy at idle: the bench's economy run on the same input with no profile subscribed
+$(POWER)/economy_idle.saif: $(POWER)/sim/obj_dir/power_sim $(POWER_CASES)/economy_idle/stim.hex
+	@$(call power_saif,economy_idle,+test=economy +cases=$(POWER_CASES) +case=economy_idle)
+
+POWER_CHECK = python3 tests/power/idle_power.py --netlist $(FINAL)/$(TOP).v --spef $(FINAL)/$(TOP).spef \
+  --scope power_top/u_tb/dut \
   --corner SS=$(subst $(space),$(comma),$(strip $(call CORNER_LIBS,SS))) \
   --corner TT=$(subst $(space),$(comma),$(strip $(call CORNER_LIBS,TT)))
+IDLE_POWER = $(POWER_CHECK) --sdc constraints/full.sdc --idle-log $(POWER)/idle.log
+# the bench prints no engine cycles in its economy test, so they come from the idle case's
+# status beats, which the run matched to pass
+ECONOMY_POWER = $(POWER_CHECK) --sdc constraints/economy.sdc --names economy,economy_idle \
+  --status-beats $(POWER_CASES)/economy_idle/expect.hex --symbol-cycles 16768
 
 idle-power: $(POWER)/workload.saif $(POWER)/idle.saif $(FINAL)/$(TOP).spef
 	@$(IDLE_POWER) --workload $(POWER)/workload.saif --idle $(POWER)/idle.saif --out $(POWER)/report
@@ -533,6 +547,55 @@ idle-power-test: $(POWER)/workload.saif $(FINAL)/$(TOP).spef
 	@grep -E "^idle over|^FAIL" $(POWER)/fault.log
 	@grep -q "^FAIL SS: idle is 100.0% of full load" $(POWER)/fault.log
 	@echo "idle-power fails with full load as idle, as it must"
+
+# the same in economy: the economy case at full load, economy_idle at idle
+idle-power-economy: $(POWER)/economy.saif $(POWER)/economy_idle.saif $(FINAL)/$(TOP).spef
+	@$(ECONOMY_POWER) --workload $(POWER)/economy.saif --idle $(POWER)/economy_idle.saif --out $(POWER)/economy_report
+
+# the economy case's activity given as idle must fail the limit, and input words given as
+# the expected beats must fail for want of status beats
+idle-power-economy-test: $(POWER)/economy.saif $(FINAL)/$(TOP).spef
+	@if $(ECONOMY_POWER) --workload $(POWER)/economy.saif --idle $(POWER)/economy.saif \
+	  --out $(POWER)/economy_fault > $(POWER)/economy_fault.log 2>&1; then \
+	  echo "idle-power-economy passed with full load as idle"; exit 1; fi
+	@grep -E "^idle over|^FAIL" $(POWER)/economy_fault.log
+	@grep -q "^FAIL SS: idle is 100.0% of full load" $(POWER)/economy_fault.log
+	@echo "idle-power-economy fails with full load as idle, as it must"
+	@if $(ECONOMY_POWER) --status-beats $(POWER_CASES)/economy_idle/stim.hex --workload $(POWER)/economy.saif \
+	  --idle $(POWER)/economy.saif --out $(POWER)/economy_fault > $(POWER)/economy_fault.log 2>&1; then \
+	  echo "idle-power-economy passed without status beats"; exit 1; fi
+	@grep -q "^idle_power: FAIL no status beats in" $(POWER)/economy_fault.log
+	@echo "idle-power-economy fails without status beats, as it must"
+
+# what draws power at idle, net by net, and the free clock buffer by buffer, from the idle
+# run and the reports that idle-power leaves
+ACTIVITY := build/power/activity
+ACTIVITY_NETS = ACTIVITY_LIBS="$(call CORNER_LIBS,SS)" ACTIVITY_DB=$(RESULTS)/6_final.odb \
+  ACTIVITY_SPEF=$(FINAL)/$(TOP).spef ACTIVITY_SDC=constraints/full.sdc
+IDLE_ACTIVITY = python3 tests/power/idle_activity.py --saif $(POWER)/idle.saif --scope power_top/u_tb/dut
+
+.PHONY: idle-activity idle-activity-test
+idle-activity:
+	@mkdir -p $(ACTIVITY)
+	@$(ACTIVITY_NETS) ACTIVITY_OUT=$(ACTIVITY) $(layout_script) tests/power/idle_nets.tcl \
+	  > $(ACTIVITY)/nets.log 2>&1 || { grep -E "ERROR|Error" $(ACTIVITY)/nets.log | tail -5; exit 1; }
+	@$(IDLE_ACTIVITY) --layout $(ACTIVITY) --report $(POWER)/report --out $(ACTIVITY) > $(ACTIVITY)/activity.log
+	@grep -E "^(idle run|buffers|free clock:)" $(ACTIVITY)/activity.txt
+	@echo "idle activity written to $(ACTIVITY)/activity.txt"
+
+# both steps must stop on a missing input: a database that is not there, and a report
+# folder without the SS reports
+idle-activity-test:
+	@mkdir -p $(ACTIVITY)/fault/report
+	@if $(ACTIVITY_NETS) ACTIVITY_DB=$(ACTIVITY)/fault/missing.odb ACTIVITY_OUT=$(ACTIVITY)/fault \
+	  $(layout_script) tests/power/idle_nets.tcl > $(ACTIVITY)/fault/nets.log 2>&1; then \
+	  echo "idle_nets.tcl passed without a database"; exit 1; fi
+	@grep -q "ERROR: missing or empty input" $(ACTIVITY)/fault/nets.log
+	@if $(IDLE_ACTIVITY) --layout $(ACTIVITY) --report $(ACTIVITY)/fault/report --out $(ACTIVITY)/fault \
+	  > $(ACTIVITY)/fault/activity.log 2>&1; then \
+	  echo "idle_activity.py passed without power reports"; exit 1; fi
+	@grep "FAIL missing" $(ACTIVITY)/fault/activity.log
+	@echo "idle-activity fails on a missing input, as it must"
 
 # hand-off views: LEF abstract, a timing model for each functional mode and
 # corner, the constraints of each mode as the timer resolved them, and the
@@ -583,33 +646,42 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view
 # the views against each other, and each timing view against the timing of the hand-off netlist
 # in its mode and corner, one session each; VIEW_TIMER=opensta times them in OpenSTA instead
 VIEW_TIMER := router
+VIEW_TIMERS := router opensta
+view_timer = $(if $(filter opensta,$(1)),sta -no_splash -exit -threads 4,$(layout_script))
+view_reports = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/check_$(1)/$(mode)_$(corner).txt))
 VIEW_CHECKS = $(VIEWS)/check_$(VIEW_TIMER)
-view_timer = $(if $(filter opensta,$(VIEW_TIMER)),sta -no_splash -exit -threads 4,$(layout_script))
-VIEW_REPORTS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECKS)/$(mode)_$(corner).txt))
+VIEW_REPORTS = $(call view_reports,$(VIEW_TIMER))
+# the sign-off times the chip in OpenSTA, so against OpenSTA a view may be pessimistic but
+# never optimistic; the router wrote the views and must agree with them both ways
 check_views = python3 flow/check_views.py --top $(TOP) --lef $(1)/$(TOP).lef --def $(FINAL)/$(TOP).def \
-  --netlist $(VIEWS)/$(TOP).v $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
-  --view $(mode) $(corner) $(1)/$(TOP)_$(mode)_$(corner).lib $(VIEW_CHECKS)/$(mode)_$(corner).txt))
+  --netlist $(VIEWS)/$(TOP).v $(if $(filter opensta,$(2)),--one-sided) \
+  $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+  --view $(mode) $(corner) $(1)/$(TOP)_$(mode)_$(corner).lib $(VIEWS)/check_$(2)/$(mode)_$(corner).txt))
 
-$(VIEW_CHECKS)/%.txt: private THREADS := 4
+$(foreach timer,$(VIEW_TIMERS),$(VIEWS)/check_$(timer)/%.txt): private THREADS := 4
 define view_report
-$(VIEW_CHECKS)/$(1)_$(2).txt: $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).spef $(VIEWS)/sdc/$(1).sdc $(VIEWS)/sdc/common.sdc flow/check_views.tcl
+$(VIEWS)/check_$(3)/$(1)_$(2).txt: $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).spef $(VIEWS)/sdc/$(1).sdc $(VIEWS)/sdc/common.sdc flow/check_views.tcl
 	@mkdir -p $$(@D)
-	@echo "timing of the hand-off netlist, $(1) at $(2)"
+	@echo "timing of the hand-off netlist, $(1) at $(2), $(3) timer"
 	@CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_LIBS="$$(call CORNER_LIBS,$(2))" CHECK_TOP=$(TOP) CHECK_NETLIST=$(VIEWS)/$(TOP).v \
 	  CHECK_SPEF=$(VIEWS)/$(TOP).spef CHECK_SDC=$(VIEWS)/sdc/$(1).sdc CHECK_REPORT=$$@.new \
-	  $$(view_timer) flow/check_views.tcl > $$@.log 2>&1 || { tail -5 $$@.log; exit 1; }
+	  $$(call view_timer,$(3)) flow/check_views.tcl > $$@.log 2>&1 || { tail -5 $$@.log; exit 1; }
 	@mv $$@.new $$@
 endef
-$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_report,$(mode),$(corner)))))
+$(foreach timer,$(VIEW_TIMERS),$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+  $(eval $(call view_report,$(mode),$(corner),$(timer))))))
 
 # the pin map and the supply straps of the integration manual, from the LEF abstract
 .PHONY: pin-map
 pin-map: $(VIEWS)/$(TOP).lef flow/pin_map.py
 	@python3 flow/pin_map.py --lef $< --top $(TOP) --doc doc/integration.rst
 
-.PHONY: check-views check-views-test
+.PHONY: check-views check-views-test check-views-signoff-timer check-views-signoff-timer-test
 check-views: $(VIEW_FILES) $(FINAL)/$(TOP).def $(VIEW_REPORTS) flow/check_views.py
-	@$(call check_views,$(VIEWS))
+	@$(call check_views,$(VIEWS),$(VIEW_TIMER))
+
+check-views-signoff-timer: $(VIEW_FILES) $(FINAL)/$(TOP).def $(call view_reports,opensta) flow/check_views.py
+	@$(call check_views,$(VIEWS),opensta)
 
 # a LEF without the pin in_valid, and a full-rate SS view with its first setup figure 5 ps later, must each fail
 check-views-test: $(VIEW_FILES) $(FINAL)/$(TOP).def $(VIEW_REPORTS) flow/check_views.py
@@ -625,18 +697,46 @@ check-views-test: $(VIEW_FILES) $(FINAL)/$(TOP).def $(VIEW_REPORTS) flow/check_v
 	@for fault in lef liberty; do \
 	  cmp -s $(VIEWS)/$(TOP).lef $(VIEW_CHECKS)/$$fault/$(TOP).lef && cmp -s $(VIEWS)/$(TOP)_full_SS.lib \
 	    $(VIEW_CHECKS)/$$fault/$(TOP)_full_SS.lib && { echo "fault $$fault not planted"; exit 1; }; \
-	  if $(call check_views,$(VIEW_CHECKS)/$$fault) > $(VIEW_CHECKS)/$$fault/check.log 2>&1; then \
+	  if $(call check_views,$(VIEW_CHECKS)/$$fault,$(VIEW_TIMER)) > $(VIEW_CHECKS)/$$fault/check.log 2>&1; then \
 	    echo "check-views passed with the $$fault fault"; exit 1; fi; \
 	  grep -B1 "^FAIL" $(VIEW_CHECKS)/$$fault/check.log | grep -v "^--"; \
 	done
 	@grep -q "^FAIL  LEF pins" $(VIEW_CHECKS)/lef/check.log
 	@grep -q "^FAIL  full SS input setup" $(VIEW_CHECKS)/liberty/check.log
 	@echo "check-views fails on a LEF pin removed and on a setup figure moved, as it must"
+
+# against OpenSTA a full-rate SS view with its first setup figure 5 ps earlier must fail,
+# and the same figure 5 ps later must not
+plant_setup = awk -v shift=$(1) '/timing_type : setup_rising/ && !done { armed = 1 } \
+  armed && match($$0, /values\("-?[0-9.]+/) { value = substr($$0, RSTART + 8, RLENGTH - 8); \
+    sub(/values\("-?[0-9.]+/, "values(\"" value + shift); armed = 0; done = 1 } 1' \
+  $(VIEWS)/$(TOP)_full_SS.lib > $(VIEWS)/check_opensta/$(2)/$(TOP)_full_SS.lib
+
+check-views-signoff-timer-test: $(VIEW_FILES) $(FINAL)/$(TOP).def $(call view_reports,opensta) flow/check_views.py
+	@for fault in earlier later; do \
+	  rm -rf $(VIEWS)/check_opensta/$$fault && mkdir -p $(VIEWS)/check_opensta/$$fault && \
+	  cp $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_*.lib $(VIEWS)/check_opensta/$$fault/ || exit 1; \
+	done
+	@$(call plant_setup,-5,earlier)
+	@$(call plant_setup,5,later)
+	@for fault in earlier later; do \
+	  cmp -s $(VIEWS)/$(TOP)_full_SS.lib $(VIEWS)/check_opensta/$$fault/$(TOP)_full_SS.lib && \
+	    { echo "fault $$fault not planted"; exit 1; }; \
+	  $(call check_views,$(VIEWS)/check_opensta/$$fault,opensta) > $(VIEWS)/check_opensta/$$fault/check.log 2>&1; \
+	  echo $$? > $(VIEWS)/check_opensta/$$fault/status; \
+	done
+	@grep -B1 "^FAIL" $(VIEWS)/check_opensta/earlier/check.log | grep -v "^--"
+	@test "$$(cat $(VIEWS)/check_opensta/earlier/status)" != 0 || { echo "passed with a setup figure 5 ps earlier"; exit 1; }
+	@grep -q "^FAIL  full SS input setup" $(VIEWS)/check_opensta/earlier/check.log
+	@grep -q "^pass  full SS input setup" $(VIEWS)/check_opensta/later/check.log \
+	  || { echo "a setup figure 5 ps later failed the one-sided rule"; exit 1; }
+	@echo "check-views-signoff-timer fails on a setup figure 5 ps earlier and not on one 5 ps later, as it must"
 # the release: the routed layout and its views, the whole sign-off command with its record,
 # and every project check on that layout beside it; each step's verdict and figures are
 # printed, and any failed step fails the target
 SIGNOFF_RUN_JOBS := 6
-SIGNOFF_CHECKS := check-views check-scan check-xreset check-mux check-clock-final check-slvt check-placed check-design idle-power
+SIGNOFF_CHECKS := check-views check-views-signoff-timer check-scan check-xreset check-mux check-clock-final check-slvt check-placed check-design \
+  idle-power idle-power-economy
 SIGNOFF_FIGURES := ^(SIGNOFF|insertion|skew|SRAM insertion|port registers|idle over|SS |TT |shift|chains?|minimum|worst|switch|min |SLVT|placed|design check|PASS|FAIL|clock check|view|LEF|Liberty|netlist)
 STEPS := build/signoff/steps
 
