@@ -11,6 +11,12 @@ repair_timing_helper
 detailed_placement
 estimate_parasitics -placement
 
+# the gates' enable slack is read after repair, and the moved chains' paths are repaired again
+source $::env(FLOW_DIR)gate_chains.tcl
+repair_timing_helper
+detailed_placement
+estimate_parasitics -placement
+
 # trunk: every net of the tree that reaches no register or SRAM clock pin
 # the rule is given after repair, because repair across a ruled net stops with ODB-0445
 create_ndr -name clock_trunk -width *2 -spacing *2
