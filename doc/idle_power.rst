@@ -244,7 +244,7 @@ decoder row allows 308 cycles a symbol, and this limit is missed as well.
 ``make idle-power-economy-test`` gives the economy case's activity as idle
 (100.0%, which fails) and the input words in place of the expected beats
 (no status beats, which fails).
-=======
+
 Idle activity
 -------------
 

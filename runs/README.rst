@@ -33,6 +33,7 @@ Run   Stage reached      Commit     WNS (ps)  TNS (ns)   Hold      Overflow  DRC
 23    threshold stage    c87bb1d    +28.0     --         +6.1      --        --   --       `23_rtl_form.rst`
 24    mutants            bb7bb96    --        --         --        --        --   --       `24_mutant_tests.rst`
 25    release 1.1        8a9290f    +26.2     0          +6.7      149       0    90,853   `25_release.rst`
+26    threshold stage    d824881    +19.5     0          +9.0      --        --   90,853   `26_leakage.rst`
 ====  =================  =========  ========  =========  ========  ========  ===  =======  ==============================
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run
