@@ -260,6 +260,27 @@ if {[llength $rows]} {
   }
 }
 
+# enable setup slack of every clock gate in this mode, with the mode's derates; a report, not a limit
+# (the sign-off's timing check judges these paths with every other)
+set gate_rows {}
+foreach inst [$block getInsts] {
+  if {![regexp {^ICG} [[$inst getMaster] getName]]} continue
+  set name [$inst getName]
+  set slack [get_property [get_pins $name/ENA] slack_max]
+  if {![string is double -strict $slack] || abs($slack) > 1e6} {
+    lappend gate_rows [list $name none]
+  } else {
+    lappend gate_rows [list $name [format %.1f $slack]]
+  }
+}
+foreach row [lsort -index 0 $gate_rows] {
+  puts [format "gate enable %-52s setup slack %s ps" {*}$row]
+}
+puts "gate enables [llength $gate_rows]"
+if {![llength $gate_rows]} {
+  fail "no clock gates found"
+}
+
 if {$failures} {
   puts "clock check $mode: $failures failures"
   exit 1
