@@ -34,10 +34,11 @@ Run   Stage reached      Commit     WNS (ps)  TNS (ns)   Hold      Overflow  DRC
 24    mutants            bb7bb96    --        --         --        --        --   --       `24_mutant_tests.rst`
 25    release 1.1        8a9290f    +26.2     0          +6.7      149       0    90,853   `25_release.rst`
 26    threshold stage    d824881    +19.5     0          +9.0      --        --   90,853   `26_leakage.rst`
+27    release 1.2        63876e6    +17.0     0          +7.7      --        0    90,853   `27_release.rst`
 ====  =================  =========  ========  =========  ========  ========  ===  =======  ==============================
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run
-(run 25, the release 1.1 run); the sign-off command writes it with
+(run 27, the release 1.2 run); the sign-off command writes it with
 ``--record`` and compares later runs with it.
 
 Cells are those of the synthesized netlist, SRAMs included. A commit with a
