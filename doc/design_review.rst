@@ -296,4 +296,5 @@ the project's own checks of the targets that sign-off does not measure.
        miss is listed with its figure and floor.
      - ``make idle-power-economy``
      - done and failing: 71.0% at SS and 63.8% at TT on run 25's layout,
-       listed as pending with its floor
+       68.8% and 63.2% on the release 1.2 layout (run 27), listed as pending
+       with its floor

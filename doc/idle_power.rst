@@ -11,6 +11,19 @@ netlist of the release 1.1 run (run 25, commit 8a9290f): the bench's
 activity as SAIF, and the static timer reports power with the extracted
 parasitics at SS and TT. SRAM power is reported but is not part of the ratio.
 
+Release 1.2
+-----------
+
+On the release 1.2 layout (run 27, commit 63876e6, ``make signoff`` on a
+clean checkout), ``make idle-power`` gave idle 1.154 mW and full load
+3.127 mW at SS, **36.9%** (32.6% at TT), and ``make idle-power-economy``
+gave 0.921 and 1.340 mW, **68.8%** (63.2% at TT). Both miss the 15% target.
+The worst symbol takes 462 engine cycles in both modes, against 276 in full
+rate and 311 in economy. The budget rows of runs 25 to 27 are in Budget table
+by run; the floor of each mode is in Floor. The tables of the next sections
+up to Economy mode are of run 25, the release 1.1 layout, and where a later
+run is named the figure is that run's.
+
 Result
 ------
 
@@ -147,7 +160,43 @@ Run    Change                                                        Idle, SS   
 18     group gates beside the clock root                             1.390 mW     40.9%
 20     threshold stage: storage in the SRAM flavour, repair in RVT   1.258 mW     38.7%
 25     release 1.1: per-column posterior, port clock stage           1.314 mW     39.5%
+26     every cell off the clock network in the SRAM flavour where    1.220 mW     38.2%
+       slack allows
+27     release 1.2: delay chains on the free clock below their gates 1.154 mW     36.9%
 =====  ============================================================  ===========  ===========
+
+Budget table by run
+-------------------
+
+The budget rows at idle, SS, from ``make idle-power`` on each run's final
+netlist, against the specification's budget and the floor of the budget
+rows' attribution (Floor above). Each ratio uses the run's own full load.
+
+=====================================================  ========  ========  ========  ========  ========
+Row at idle, SS (mW)                                   Budget    Run 25    Run 26    Run 27    Floor
+=====================================================  ========  ========  ========  ========  ========
+Standard-cell leakage                                  0.12      0.281     0.200     0.198     0.113
+Clock root, gates, trunk and always-on registers       0.07      0.583     0.582     0.518     0.070
+Decoder bursts                                         0.08      0.135     0.134     0.134     0.135
+Input, writer, bank select, release and buffer ports   0.05      0.110     0.108     0.108     0.110
+Other units and repair buffers                         --        0.204     0.198     0.196     0
+Total at idle                                          0.32      1.314     1.220     1.154     0.428
+Full load                                              --        3.326     3.195     3.127     2.440
+Idle over full load                                    15%       39.5%     38.2%     36.9%     17.5%
+=====================================================  ========  ========  ========  ========  ========
+
+Run 26 (runs/26) took leakage down by 0.081 mW, and run 27 (runs/27) the
+clock row by 0.064 mW, all of it in the free clock, which went from 50
+buffers and 0.277 mW to 32 and 0.211 mW. Of the 0.726 mW between run 27 and
+the floor in this attribution, the clock row's excess over its aim is
+0.448 mW. Run 27's clock row is the free clock (0.211 mW), the
+``clk_pll`` and ``clk_cnv`` trunks (0.079 and 0.030), the gated trees that
+run at idle (0.127, most of it the NCP root gate's tree and the writer's
+port, state and data trees), the clock and reset unit's other cells (0.046)
+and the gates' own cells (0.023). The other units take 0.196 mW (traced to the
+decoder's and writer's work in Idle activity below) and leakage 0.085 mW
+(the clock network's LVT and the LVT and RVT cells on paths within the
+threshold stage's floor).
 
 What limits the ratio is the power that does not scale with traffic.
 Run 25's full load adds 2.01 mW to idle, so the target allows
@@ -244,6 +293,12 @@ decoder row allows 308 cycles a symbol, and this limit is missed as well.
 ``make idle-power-economy-test`` gives the economy case's activity as idle
 (100.0%, which fails) and the input words in place of the expected beats
 (no status beats, which fails).
+
+On the release 1.2 layout (run 27) the economy rows at idle, SS, were:
+leakage 0.196 mW, clock row 0.334, decoder bursts 0.119, input and writer
+0.095, other units and repair 0.177; full load 1.340 mW, so idle is 68.8%.
+Full load adds 0.419 mW to idle, and the target allows 0.074 mW. The free
+clock takes 0.070 mW at idle, from 0.092 on run 25's layout.
 
 Idle activity
 -------------

@@ -301,27 +301,41 @@ run 14 took the workload's power at SS in full rate and 3 mW for each SRAM
 The 3 mW is the specification's assumption for the SRAM, whose view gives
 about 0.14 mW a macro in the runs below.
 
-The standard-cell power of run 25, from ``make idle-power`` on the final
-netlist with the activity of the workload (every profile subscribed) and idle
-(none subscribed) runs at the channel's real rate, is given below. The idle
-power results document breaks it down by unit, by budget row and by
-threshold.
+The standard-cell power of the release 1.2 layout (run 27), from ``make
+idle-power`` and ``make idle-power-economy`` on the final netlist, is given
+below. Full rate runs the bench's ``workload`` case (every profile
+subscribed) and its ``idle`` case (none subscribed) at the channel's real
+rate on ``clk_pll``. Economy runs the ``economy`` case (``clk_rx`` from
+``clk_cnv``, NCP and PLC with profile B alone) and the ``economy_idle`` case
+(the same input with no profile subscribed), with the economy constraints.
+The idle power results document breaks each down by unit, by budget row, by
+threshold and by clock branch.
 
-======  ========  =========  ===========  ===================
-Corner  Run       Total mW   SRAMs mW     Standard cells mW
-======  ========  =========  ===========  ===================
-SS      workload  5.084      1.758        3.326
-SS      idle      2.973      1.659        1.314
-TT      workload  5.639      1.758        3.881
-TT      idle      2.976      1.659        1.317
-======  ========  =========  ===========  ===================
+=======  ==========  ============  =========  ===========  ===================
+Mode     Corner      Run           Total mW   SRAMs mW     Standard cells mW
+=======  ==========  ============  =========  ===========  ===================
+full     SS          workload      4.885      1.758        3.127
+full     SS          idle          2.813      1.659        1.154
+full     TT          workload      5.490      1.758        3.732
+full     TT          idle          2.877      1.659        1.218
+economy  SS          economy       3.007      1.668        1.340
+economy  SS          economy_idle  2.568      1.647        0.921
+economy  TT          economy       3.139      1.668        1.471
+economy  TT          economy_idle  2.577      1.647        0.930
+=======  ==========  ============  =========  ===========  ===================
 
-Idle is 39.5% of full load at SS, against a target of at most 15%. The
-block's register groups are clocked only where work is, and storage
-flip-flops use the SRAM threshold flavour, but leakage (0.281 mW) and the
-always-on clock tree with its gates (0.583 mW) do not scale with traffic.
-Leakage at SS is about twelve times that at TT. The IR figures above are of
-run 14, whose power was several times higher.
+Idle is 36.9% of full load at SS in full rate and 68.8% in economy, against
+a target of at most 15% in both; the floor that the function allows at the
+present energy a symbol is 25.9% and 56.5% (idle power results, Floor). The
+block's register groups are clocked only where work is, storage and every
+cell off the clock network with slack use the SRAM threshold flavour, but
+leakage (0.198 mW at SS), the always-on clock tree with its gates
+(0.518 mW in full rate) and the decoder's and writer's work on the NCP and
+PLC do not scale with traffic. In economy the bench keeps ``clk_pll``
+running, and its tree up to the shut source gate takes 0.079 mW; a chip
+that stops ``clk_pll`` in economy saves that. Leakage at SS is about eleven
+times that at TT. The IR figures above are of run 14, whose power was
+several times higher.
 
 Views
 -----
