@@ -12,7 +12,7 @@ Liberty, netlist, SPEF and SDC.
 
 <img src="doc/images/floorplan.png" width="640" alt="floorplan">
 
-The floorplan of the routed layout of run 25 (`make floorplan-picture`):
+The floorplan of the routed layout of run 27, release 1.2 (`make floorplan-picture`):
 buffer banks 0 to 5 along the north edge, banks 6 and 7 and the bit-loading
 tables A to D along the south edge, the standard cells coloured by unit in
 the corridor between them, the clock trunk spreading from its root in the
@@ -24,28 +24,41 @@ without a unit name take the colour of the unit they connect to.
 
 ## Release
 
-**Release 1.1 is commit `8a9290f`.** `make signoff` ran on a clean checkout
-of it (runs/25, 7,128 s):
+**Release 1.2 is commit `63876e6`.** `make signoff` ran on a clean checkout
+of it, with an empty home folder (runs/27, 10,899 s in all):
 
 - The sign-off command gave **`SIGNOFF PASS ncp_rx: 28 passed`**, with
   frozen, antenna, rebuilt, levels, faults and record not applicable. Every
   check of RTL, timing, power, IR, routing, drawing, LVS, equivalence,
   gate-level simulation, mutants and goals passed on the routed layout in
   every mode.
-- The project's idle-power check missed its target: idle is 39.5% of full
-  load at SS against at most 15%, and the decoder's engine cycles a symbol
-  exceed the limit that its budget row sets. **The design is not signed off
-  on idle power**, which stays the one row of `signoff/pending`.
-- Every other project check of `make signoff` passed on the release layout.
+- The project's idle-power checks missed their target in both functional
+  modes: idle is 36.9% of full load at SS in full rate (`make idle-power`)
+  and 68.8% in economy (`make idle-power-economy`), against at most 15%,
+  and the decoder's 462 engine cycles a symbol exceed the limit that its
+  budget row sets (276 in full rate, 311 in economy). **The design is not
+  signed off on idle power**, which stays in the two rows of
+  `signoff/pending`. `make signoff` ended with `make signoff: FAIL (
+  idle-power idle-power-economy )` for that reason alone.
+- Every other project check of `make signoff` passed on the release layout:
+  the views against each other and against OpenSTA, scan shift, four-state
+  reset, mux switching, insertion and skew in both functional modes, SLVT
+  share, the placed design and the design check.
 
-`make ci` at the release commit fails in the scan check of the placed
-netlist, whose chain tracer did not know the clock inverter that repair put
-at the end of chain 12; the routed netlist's scan check of the release
-passed. Commit f676fa7 mends the tracer (runs/25). Release 1.0 (commit
-`7406a45`, runs/22) ended with SIGNOFF FAIL, because the rtl check could not
-read the engine's posterior. Later commits change the scan tracer, the
-idle-power report and the form of the port clock step; the final DEF built at
-commit 7864d9f has the same SHA-256 as the release's.
+Release 1.2 changes the layout of release 1.1 in two steps, each measured on
+its own: every cell off the clock network goes to the SRAM threshold flavour
+where slack allows (runs/26, idle from 39.5% to 38.2%), and delay chains on
+the free clock move below their gates (runs/27, to 36.9%). The function is
+unchanged: the held bench, the sign-off's equivalence and gate-level
+simulation and the project's scan check passed in the release run, and
+`make ci` on a clean checkout of the release commit (the intent checks and
+the placed netlist's equivalence among its steps) passed in 1,638 s. Later commits
+add records, documents and the clock check's report of every gate's enable
+slack, and change no step of the layout.
+
+Release 1.1 (commit `8a9290f`, runs/25) passed the sign-off command with
+idle at 39.5%. Release 1.0 (commit `7406a45`, runs/22) ended with SIGNOFF
+FAIL, because the rtl check could not read the engine's posterior.
 
 ## Targets and results
 
@@ -53,74 +66,83 @@ Each figure names the run that made it; the run records are in `runs/`.
 
 | Target (specification) | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Setup, full rate, SS | slack >= 0 | +26.2 ps (whole sign-off) | runs/25 | met |
-| Setup, economy, SS | slack >= 0 | +425.6 ps | runs/25 | met |
-| Setup, shift, SS | slack >= 0 | +215.9 ps | runs/25 | met |
-| Hold, all modes, SS, TT and FF | slack >= 0 | +6.7 ps at FF (a scan hop in the extractor's front end), +16.0 ps at TT, +24.9 ps at SS | runs/25 | met |
-| Clock skew, full and economy | <= 80 ps | 52.2 ps spread of the late arrivals on the routed layout (`make check-clock-final`) | runs/25 | met |
-| Insertion delay from the mux inputs | <= 350 ps | 328.2 ps on the routed layout with extracted parasitics (`make check-clock-final`) | runs/25 | met |
-| Port registers from the mean arrival | <= 30 ps | 19.4 ps | runs/25 | met |
-| SLVT share of cells | <= 28% | 0.0% of 109,031 cells of the routed netlist (`make check-slvt CHECK_FROM=final`) | runs/25 | met |
-| Standard-cell idle power against full load | <= 15% at SS | 39.5% at SS, 34.0% at TT (`make idle-power`) | runs/25 | **missed** |
-| Decoder engine cycles a symbol at idle | <= the decoder row's limit | 462 against 274 (`make idle-power`) | runs/25 | **missed** |
-| Static IR drop per rail | <= 3% | 1.06% (6.7 mV) on VDD, 0.85% on VSS, sign-off's ir check with 3 mW a SRAM | runs/25 | met |
-| Narrowest clk_rx pulse over 20 switches | >= 406.9 ps | 406.9 ps on the RTL and the routed netlist (`make check-mux`) | runs/25 | met |
-| Switch time | <= 14.6 ns | 12.6 ns from the final change of `clk_sel`, on the RTL and the routed netlist (`make check-mux`) | runs/25 | met |
-| Pointers of a symbol after its last subcarrier | <= 5,000 cycles | 1,357 (bench, workload) | runs/25 | met |
-| Extraction of an 8K symbol x lanes | <= 7,680 | 5,467 x 1 (bench, throughput) | runs/25 | met |
-| Die area at freeze | <= 63,056 um2 | 220.32 x 286.20 um = 63,056 um2 | runs/25 | met |
-| Synthesized cells | <= 150,000 (1.5 x 100,000) | 90,853 at one lane, SRAMs included | runs/25 | met |
-| Planned size | about 50,000 | 90,853 (first seen in runs/01) | runs/25 | missed: the decoder's storage |
+| Setup, full rate, SS | slack >= 0 | +17.0 ps (whole sign-off) | runs/27 | met |
+| Setup, economy, SS | slack >= 0 | +336.0 ps | runs/27 | met |
+| Setup, shift, SS | slack >= 0 | +155.9 ps | runs/27 | met |
+| Hold, all modes, SS, TT and FF | slack >= 0 | +7.7 ps at FF (a scan hop in the extractor's front end), +16.1 ps at TT, +27.1 ps at SS | runs/27 | met |
+| Clock skew, full and economy | <= 80 ps | 57.7 ps spread of the late arrivals on the routed layout (`make check-clock-final`) | runs/27 | met |
+| Insertion delay from the mux inputs | <= 350 ps | 335.5 ps on the routed layout with extracted parasitics (`make check-clock-final`) | runs/27 | met |
+| Port registers from the mean arrival | <= 30 ps | 20.1 ps | runs/27 | met |
+| SLVT share of cells | <= 28% | 0.0% of 109,162 cells of the routed netlist (`make check-slvt CHECK_FROM=final`) | runs/27 | met |
+| Standard-cell idle power against full load, full rate | <= 15% at SS | 36.9% at SS, 32.6% at TT (`make idle-power`); floor 25.9% | runs/27 | **missed** |
+| Standard-cell idle power against full load, economy | <= 15% at SS | 68.8% at SS, 63.2% at TT (`make idle-power-economy`); floor 56.5% | runs/27 | **missed** |
+| Decoder engine cycles a symbol at idle | <= the decoder row's limit | 462 against 276 in full rate and 311 in economy | runs/27 | **missed** |
+| Static IR drop per rail | <= 3% | 1.06% (6.7 mV) on VDD, 0.85% on VSS, sign-off's ir check with 3 mW a SRAM | runs/27 | met |
+| Narrowest clk_rx pulse over 20 switches | >= 406.9 ps | 406.9 ps on the RTL and the routed netlist (`make check-mux`) | runs/27 | met |
+| Switch time | <= 14.6 ns | 12.6 ns from the final change of `clk_sel`, on the RTL and the routed netlist (`make check-mux`) | runs/27 | met |
+| Pointers of a symbol after its last subcarrier | <= 5,000 cycles | 1,357 (bench, workload) | runs/27 | met |
+| Extraction of an 8K symbol x lanes | <= 7,680 | 5,467 x 1 (bench, throughput) | runs/27 | met |
+| Die area at freeze | <= 63,056 um2 | 220.32 x 286.20 um = 63,056 um2 | runs/27 | met |
+| Synthesized cells | <= 150,000 (1.5 x 100,000) | 90,853 at one lane, SRAMs included | runs/27 | met |
+| Planned size | about 50,000 | 90,853 (first seen in runs/01) | runs/27 | missed: the decoder's storage |
 
 ## What is closed and what is open
 
-Closed on the release 1.1 layout (run 25): every check of the sign-off
-command, and every project check of `make signoff` but idle power. The
-hand-off views agree with each other and with a timing session of the
-netlist (`make check-views`, 1 ps tolerance). Run after the release on its
-views (commit 203db90), `make check-views-signoff-timer` finds no view
-figure more than 1 ps more optimistic than OpenSTA, the sign-off's timer,
-and the views up to 8.0 ps more pessimistic in setup and 5.4 ps in hold on
-three inputs (integration manual, Views). The scan shift check gives
-every pattern back through the 16 chains of 1,491 or 1,492 flip-flops of the
-routed netlist, the four-state reset check shows no unknown control output
-after reset, and the placed design meets its floorplan and scan targets. The
-mutant check catches 29 of 30 and 15 of 20. Its six survivors change no port
-in any cycle: two have proofs in `tests/clock`, and four are reached by
-`make check-intent` and argued in runs/24. A clean-clone CI run at commit
-090a9c0 passed in 1,098 s.
+Closed on the release 1.2 layout (run 27): every check of the sign-off
+command, and every project check of `make signoff` but the two idle-power
+checks. The hand-off views agree with each other and with a timing session
+of the netlist (`make check-views`, 1 ps tolerance), and `make
+check-views-signoff-timer` finds no view figure more than 1 ps more
+optimistic than OpenSTA, the sign-off's timer, in any mode and corner (at
+most 0.35 ps); the views are up to 9.2 ps more pessimistic in input setup
+and 5.4 ps in input hold, because the router's engine times inputs of one
+net as switching together (integration manual, Views). The scan shift check
+gives every pattern back through the 16 chains of 1,491 or 1,492
+flip-flops of the routed netlist, the four-state reset check shows no
+unknown control output after reset, and the placed design meets its
+floorplan and scan targets. The mutant check catches 29 of 30 and 15 of 20.
+Its six survivors change no port in any cycle: two have proofs in
+`tests/clock`, and four are reached by `make check-intent` and argued in
+runs/24.
 
 Open:
 
-- **Idle power is missed, and the design is not signed off on it.** After
-  the three attempts of runs 15 to 20 (clock gates where work is, the engine's
-  gates, the gates beside the root, and leakage by threshold) idle is 39.5%
-  of full load at SS on the release 1.1 layout, from 88.9% in run 14. The
-  clock root with its gates and always-on registers (0.583 mW) and the
-  standard-cell leakage (0.281 mW) each take most of or more than the
-  0.35 mW that the target allows at the measured full-load increment
-  (`doc/idle_power.rst`). Of the clock row, 0.277 mW is the free clock's
-  50 buffers from the OR to 44 gates and 15 always-on registers. The clock
-  row rose from 0.530 mW in run 22, and that rise was not analysed. The decoder's 462 engine cycles a symbol
-  exceed the 274 that its budget row allows. This is the row of
-  `signoff/pending`.
-- Synthesis maps to RVT and LVT, not RVT alone as the power plan asks: the
-  RVT-only trial missed hold at FF before the threshold stage (runs/19).
-- The views check times the netlist in the router's engine; OpenSTA reads
-  11 input arcs up to 19 ps more pessimistic (`tools/README.rst`). The views
-  leave out the exceptions with `-through` or `-to` (`doc/integration.rst`).
+- **Idle power is missed in both functional modes, and the design is not
+  signed off on it.** Idle is 36.9% of full load at SS in full rate and
+  68.8% in economy on the release 1.2 layout, from 88.9% in run 14. The
+  floor that the function allows at the present energy a symbol is 25.9%
+  in full rate (17.5% with the budget rows' attribution) and 56.5% in
+  economy (`doc/idle_power.rst`, Floor), so 15% is not reachable in either
+  mode without cutting the decoder's and writer's work by about two thirds.
+  What limits the figure above the floor is the clock row (0.518 mW at SS,
+  against its 0.07 mW aim: the free clock's 32 buffers 0.211 mW, the
+  `clk_pll` and `clk_cnv` trunks 0.109 mW, the gated trees that run at idle
+  0.127 mW) and leakage (0.198 mW, of which the clock network's LVT
+  buffers are about a third). These are the rows of `signoff/pending`.
+- Not done from the power plan's second revision: hanging the unit gates
+  under the root gates (design review rows Q1 and Q2 stay open, as no gate
+  was moved), clustering the always-on registers with one delay branch,
+  strong trunk drivers on M6 and M7, clocking the source switch's registers
+  at their source gate's branch (`port_block` from a `clk_rx` register),
+  the clock tree in RVT (the insertion leaves 14.5 ps), synthesis to RVT
+  with its hold repaired by delay cells (runs/19), and the decoder's and
+  writer's energy a cycle and a word. The decoder's 462 engine cycles a
+  symbol exceed the 276 that its row allows.
+- The clock check on the tree step's database (placement parasitics) reads
+  353.6 ps insertion and 81.6 ps skew in full rate, over the limits; the
+  routed layout passes, and only it is judged (runs/27).
+- The views leave out the exceptions with `-through` or `-to`
+  (`doc/integration.rst`).
 - The block has 90,853 cells against the planned 50,000, since the
   decoder's storage is 11,700 flip-flops (runs/01), so the scan chains are
   1,492 flip-flops long.
 - Four of the six mutant survivors rest on written arguments with the
   internal checks, not on proofs (runs/24).
-- The drawing check runs on the windows that sign-off draws (134 of 667),
-  not on the whole die. Two more draws on run 25's layout (`signoff run
-  --only drc --seed 2`, and `--seed 3`) passed as well, on 134 windows each;
-  how far the three draws overlap was not counted. Signal routing uses M2 to M7. Economy power was not
-  measured.
+- The drawing check runs on the windows that sign-off draws (134 of 667 in
+  run 27), not on the whole die. Signal routing uses M2 to M7.
 - The power feed points in `signoff/ncp_rx.toml` are a copy of what the
-  grid step writes to `build/flow/sources.toml` (equal in run 25).
+  grid step writes to `build/flow/sources.toml` (the same 77 points in run
+  27).
 
 ## Layout of the repository
 
@@ -152,7 +174,7 @@ hierarchy in its layout, so no flat timing across partitions is needed.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model tests, sign-off's function checks (lock, design, bench, coverage, mutants), synthesis, floorplan, scan and placement with their gates, the placed-design check, equivalence of the placed netlist, the mux-switching, four-state reset, internal intent, scan shift and SLVT checks, and the early sign-off run |
-| `make signoff` | the release: the routed layout to GDS, the hand-off views, the whole sign-off with `--record`, and beside it every project check on that layout (views, views against OpenSTA, scan shift, four-state reset, mux switching, insertion and skew, SLVT share, placed design, idle power); prints each verdict and figure and fails if any step fails |
+| `make signoff` | the release: the routed layout to GDS, the hand-off views, the whole sign-off with `--record`, and beside it every project check on that layout (views, views against OpenSTA, scan shift, four-state reset, mux switching, insertion and skew, SLVT share, placed design, design check, idle power in full rate and in economy); prints each verdict and figure and fails if any step fails |
 | `make place` | synthesis through detailed placement, each stage redone only when its inputs' content changes |
 | `make cts`, `make grt`, `make final` | clock tree, global route, detailed route, fill, the threshold stage and the final DEF, GDS, netlist and SPEF |
 | `make views` | the hand-off views in `build/views`: LEF abstract, timing views of full rate and economy at SS, TT and FF, each mode's constraints, and the final GDS, netlist and SPEF |
@@ -160,7 +182,7 @@ hierarchy in its layout, so no flat timing across partitions is needed.
 | `make check-views-signoff-timer` | each view's port timing against OpenSTA, the sign-off's timer: fails where a view is more than 1 ps more optimistic, and prints the largest pessimism of each arc kind |
 | `make check-placed`, `make check-design` | the placed design against the floorplan and scan targets; unconstrained endpoints, unmatched constraints, illegal macros and open supplies |
 | `make check-equivalence` | the synthesized and placed netlists against the RTL |
-| `make check-clock` | insertion delay and skew after the tree, in full rate and economy; `CLOCK_FROM=final` (or `make check-clock-final`) on the routed layout with its extracted parasitics |
+| `make check-clock` | insertion delay and skew after the tree, in full rate and economy, and the enable setup slack of every clock gate; `CLOCK_FROM=final` (or `make check-clock-final`) on the routed layout with its extracted parasitics |
 | `make check-mux`, `make check-xreset`, `make check-scan`, `make check-slvt` | clock switching, four-state reset, scan shift and SLVT share; `CHECK_FROM=final` reads the routed netlist |
 | `make check-intent` | the top-level bench with checks of internal registers whose wrong load no port shows |
 | `make idle-power` | standard-cell idle power against full load at SS and TT, by unit, by budget row and by threshold, the clock row by branch, and the decoder cycle limit (about half an hour) |
