@@ -103,7 +103,8 @@ unknown control output after reset, and the placed design meets its
 floorplan and scan targets. The mutant check catches 29 of 30 and 15 of 20.
 Its six survivors change no port in any cycle: two have proofs in
 `tests/clock`, and four are reached by `make check-intent` and argued in
-runs/24.
+runs/24. A clean-clone CI run at commit aac884a passed in 1,788 s, above the
+20 minutes aimed at; where its time goes was not measured.
 
 Open:
 
