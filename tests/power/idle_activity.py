@@ -16,6 +16,8 @@ import re
 import sys
 from collections import defaultdict
 
+from power_report import read_instances
+
 parser = argparse.ArgumentParser()
 parser.add_argument("--layout", required=True, help="folder with pins.tsv, nets.tsv and arrivals.tsv")
 parser.add_argument("--report", required=True, help="folder of idle_power.py's reports")
@@ -54,23 +56,7 @@ def plain(name):
 
 
 # cell power, mW
-def read_power(path):
-    rows = {}
-    for line in open(path):
-        parts = line.split()
-        if len(parts) != 5:
-            continue
-        try:
-            internal, switching, leakage = (float(v) * 1e3 for v in parts[:3])
-        except ValueError:
-            continue
-        rows[plain(parts[4])] = (internal, switching, leakage)
-    if not rows:
-        fail(f"no instance rows in {path}")
-    return rows
-
-
-power = {run: read_power(inputs[f"{run}_instances"]) for run in ("idle", "workload")}
+power = {run: read_instances(inputs[f"{run}_instances"], fail) for run in ("idle", "workload")}
 masters = {}
 for line in open(inputs["idle_masters"]):
     parts = line.split()

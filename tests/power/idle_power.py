@@ -17,6 +17,8 @@ import re
 import subprocess
 import sys
 
+from power_report import read_instances
+
 parser = argparse.ArgumentParser()
 parser.add_argument("--netlist", required=True)
 parser.add_argument("--spef", required=True)
@@ -101,23 +103,6 @@ def parse(report):
     u = counts.pop("unannotated")
     a = sum(counts.values())
     return rows, a / max(1, a + u)
-
-
-def read_instances(path):
-    """Internal, switching and leakage power of each instance, in mW."""
-    rows = {}
-    for line in open(path):
-        parts = line.split()
-        if len(parts) != 5:
-            continue
-        try:
-            internal, switching, leakage = (float(v) * 1e3 for v in parts[:3])
-        except ValueError:
-            continue
-        rows[re.sub(r"\\", "", parts[4])] = (internal, switching, leakage)
-    if not rows:
-        sys.exit(f"idle_power: FAIL no instance rows in {path}")
-    return rows
 
 
 def read_masters(path, instances):
@@ -271,7 +256,7 @@ for corner, run, report, log, f, process in jobs:
         failed.append(f"{corner} {run}: activity reaches {share:.1%} of the pins, under {args.min_annotated:.0%}")
     total, macro = rows["Total"][3], rows["Macro"][3]
     results[(corner, run)] = (total, macro, total - macro, share)
-    instances = read_instances(report + ".instances")
+    instances = read_instances(report + ".instances", lambda message: sys.exit(f"idle_power: FAIL {message}"))
     masters = read_masters(report + ".masters", instances)
     units[(corner, run)] = tables(instances, masters)
     if corner == args.judge:
