@@ -413,14 +413,14 @@ def extra_notes(name, model, beats):
     ]
 
 
-def main():
+def main(builders=BUILDERS, folder=CASES, header=HEADER):
     parser = argparse.ArgumentParser()
-    parser.add_argument("names", nargs="*", default=list(BUILDERS))
-    parser.add_argument("--out", default=CASES)
+    parser.add_argument("names", nargs="*", default=list(builders))
+    parser.add_argument("--out", default=folder)
     arguments = parser.parse_args()
     for name in arguments.names:
-        channel, notes = BUILDERS[name]()
-        _, beats = write_case(name, channel, notes, arguments.out)
+        channel, notes = builders[name]()
+        _, beats = write_case(name, channel, notes, arguments.out, header)
         kinds, codewords, truncated = summary(beats)
         size = os.path.getsize(os.path.join(arguments.out, name, "stim.hex"))
         print(f"{name}: {len(channel.words)} words ({size} bytes), {len(beats)} beats {kinds}, "
