@@ -153,9 +153,15 @@ def check_core(report, floorplan_def, core, sizes):
     utilization = (cell_area(floorplan_def, sizes) + macro_area) / (width * height)
     report.item(
         "utilization at the floorplan",
-        abs(utilization - plan.UTILIZATION) <= UTILIZATION_TOLERANCE,
-        f"{100 * utilization:.1f}% of the core, target {100 * plan.UTILIZATION:.0f}% "
-        f"within {100 * UTILIZATION_TOLERANCE:.1f} points",
+        utilization <= plan.UTILIZATION + UTILIZATION_TOLERANCE,
+        f"{100 * utilization:.1f}% of the core, at most the target {100 * plan.UTILIZATION:.0f}% "
+        f"and {100 * UTILIZATION_TOLERANCE:.1f} points",
+    )
+    frozen_width, frozen_height = plan.FROZEN_CORE_UM
+    report.item(
+        "frozen core",
+        abs(width - frozen_width) < 0.001 and abs(height - frozen_height) < 0.001,
+        f"{width:.2f} x {height:.2f} um, frozen at {frozen_width} x {frozen_height} um",
     )
     aspect = height / width
     report.item(
@@ -472,6 +478,12 @@ def perturb_aspect(floorplan_def, placed_def, settings):
     return "core aspect"
 
 
+def perturb_outline(floorplan_def, placed_def, settings):
+    x0, y0, x1, y1 = (float(v) for v in settings["CORE_AREA"].split())
+    settings["CORE_AREA"] = f"{x0} {y0} {x1 - 4.32} {y1 - 5.67}"
+    return "frozen core"
+
+
 def perturb_layers(floorplan_def, placed_def, settings):
     settings["MAX_ROUTING_LAYER"] = "M8"
     return "routing layers"
@@ -482,6 +494,7 @@ PERTURBATIONS = {
     "pin-layer": perturb_pin_layer,
     "chain": perturb_chain,
     "aspect": perturb_aspect,
+    "outline": perturb_outline,
     "layers": perturb_layers,
 }
 

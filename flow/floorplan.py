@@ -8,6 +8,8 @@ from pathlib import Path
 UTILIZATION = 0.53
 ASPECT = 1.3
 MIN_CHANNEL_UM = 10.0
+# the core frozen at release 1.0, kept by every later netlist
+FROZEN_CORE_UM = (218.16, 284.04)
 MACRO_HALO_UM = 2.0
 DIE_MARGIN_UM = 1.08
 SCAN_CHAINS = 16
@@ -84,6 +86,16 @@ def size_core(cell_area, macro_area, macro_size, macro_count_row):
     width = snap_up(width, 4 * SITE_UM)
     height = snap_up(ASPECT * width, 2 * ROW_UM)
     return width, height
+
+
+# a netlist that needs more than the frozen core stops the flow
+def frozen_core(cell_area, macro_area, macro_size, macro_count_row):
+    width, height = size_core(cell_area, macro_area, macro_size, macro_count_row)
+    frozen_width, frozen_height = FROZEN_CORE_UM
+    if width > frozen_width + 1e-6 or height > frozen_height + 1e-6:
+        raise SystemExit(f"floorplan: the netlist needs a core of {width:.2f} x {height:.2f} um, "
+                         f"above the frozen {frozen_width} x {frozen_height} um")
+    return frozen_width, frozen_height, width, height
 
 
 def macro_places(core, macro_size):
@@ -219,7 +231,7 @@ def derive(netlist, lefs):
         if twin != master:
             scan_delta += count * (width - sizes[master][0]) * height
     macro_area = macro_count * macro_size[0] * macro_size[1]
-    width, height = size_core(cell_area, macro_area, macro_size, len(NORTH_ROW))
+    width, height, need_width, need_height = frozen_core(cell_area, macro_area, macro_size, len(NORTH_ROW))
     core = (DIE_MARGIN_UM, DIE_MARGIN_UM, DIE_MARGIN_UM + width, DIE_MARGIN_UM + height)
     die = (0.0, 0.0, width + 2 * DIE_MARGIN_UM, height + 2 * DIE_MARGIN_UM)
     return {
@@ -232,6 +244,7 @@ def derive(netlist, lefs):
         "core": core,
         "die": die,
         "utilization": (cell_area + macro_area) / (width * height),
+        "needed": (need_width, need_height),
     }
 
 
@@ -273,6 +286,7 @@ def main():
         f"macros {plan['macro_count']}\n"
         f"macro_area_um2 {plan['macro_area']:.1f}\n"
         f"core_um {width:.3f} {height:.3f}\n"
+        f"needed_core_um {plan['needed'][0]:.3f} {plan['needed'][1]:.3f}\n"
         f"aspect {height / width:.3f}\n"
         f"utilization {plan['utilization']:.4f}\n"
         f"channel_um {channel:.3f}\n"
