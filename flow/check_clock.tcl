@@ -104,12 +104,19 @@ if {[info exists ::env(CHECK_FAULT)] && $::env(CHECK_FAULT) ne ""} {
 set ::clock_tree_built 1
 read_sdc [dict get $modes $mode sdc]
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-set_wire_rc -clock -layer M5
+source [file join [file dirname [info script]] clock_rc.tcl]
 set_propagated_clock [all_clocks]
 if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
   # the routed database with its extracted parasitics
   read_spef $::env(CHECK_SPEF)
 } else {
+  # the router lays the trunk at the layers' own width, so the rule would halve its estimated
+  # resistance; it is dropped in this session only
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+    }
+  }
   estimate_parasitics -$::env(CHECK_PARASITICS)
 }
 
