@@ -319,7 +319,7 @@ LOGS := $(FLOW_BUILD)/orfs/logs/asap7/$(TOP)/base
 
 .PHONY: cts grt check-clock check-clock-test check-clock-final results
 cts: $(RESULTS)/4_1_cts.odb
-	@grep -E "^(SRAM gate hung|port clocks|clock trunk nets|worst slack|tns)" $(LOGS)/4_1_cts.log
+	@grep -E "^(SRAM gate hung|SRAM gate nets|port clocks|clock trunk nets|worst slack|tns)" $(LOGS)/4_1_cts.log
 
 grt: $(RESULTS)/5_1_grt.odb
 	@sed -n "/Final congestion report/,/^Total/p" $(LOGS)/5_1_grt.log

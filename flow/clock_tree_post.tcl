@@ -1,4 +1,23 @@
 source $::env(FLOW_DIR)sram_clocks.tcl
+
+# a net that took SRAM gates also clocks other branches, which then wait for the long wires to the
+# gates, so its driver takes a stronger buffer
+set block [ord::get_db_block]
+set stronger [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set upsized 0
+foreach entry $::sram_gates {
+  set net [[[$block findInst [lindex $entry 0]] findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set driver [$iterm getInst]
+    if {[regexp {^BUFx(2|4|6f|8)_} [[$driver getMaster] getName]]} {
+      $driver swapMaster $stronger
+      incr upsized
+    }
+  }
+}
+puts "SRAM gate nets with a stronger driver: $upsized"
+
 source $::env(FLOW_DIR)port_clocks.tcl
 write_db $::env(RESULTS_DIR)/4_1_tree.odb
 

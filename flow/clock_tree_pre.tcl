@@ -1,6 +1,3 @@
-# the platform prices clock wires at 51 ohm/um, while the tree is routed on M5 and above
-set_wire_rc -clock -layer M5
-
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
