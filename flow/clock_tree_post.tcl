@@ -1,19 +1,20 @@
 source $::env(FLOW_DIR)sram_clocks.tcl
 
-# a net that took SRAM gates also clocks other branches, which then wait for the long wires to the
-# gates, so its driver takes a stronger buffer
+# a net that took SRAM gates, directly or through the delay buffer ahead of an early gate, also
+# clocks other branches, which then wait for the long wires to the gates, so its driver takes a
+# stronger buffer
 set block [ord::get_db_block]
 set stronger [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set upsized 0
 foreach entry $::sram_gates {
   set net [[[$block findInst [lindex $entry 0]] findITerm CLK] getNet]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set driver [$iterm getInst]
-    if {[regexp {^BUFx(2|4|6f|8)_} [[$driver getMaster] getName]]} {
-      $driver swapMaster $stronger
-      incr upsized
-    }
+  set driver [[net_driver $net] getInst]
+  if {[string match sram_clock* [$driver getName]]} {
+    set driver [[net_driver [[$driver findITerm A] getNet]] getInst]
+  }
+  if {[regexp {^BUFx(2|4|6f|8)_} [[$driver getMaster] getName]]} {
+    $driver swapMaster $stronger
+    incr upsized
   }
 }
 puts "SRAM gate nets with a stronger driver: $upsized"
