@@ -56,8 +56,9 @@ at 0.146 fF and 16 ohm a micrometre, the values that run 27's extraction
 gives for its trunk. The tree step no longer sets the clock wire values,
 since nothing read them; the tree builder gave the same 1,238 buffers and
 latencies of 357.2 to 375.7 ps without the setting. A net onto which the
-SRAM gates are hung now gets a BUFx12 driver (six nets on this placement),
-so that the long wires to the gates slow its other branches less.
+SRAM gates are hung now gets a BUFx12 driver, so that the long wires to the
+gates slow its other branches less (tree D below), and so does the net
+above the delay buffer that an early SRAM gate gets ahead of it (tree E).
 
 The check on run 27's databases, full rate (ps):
 
@@ -70,7 +71,9 @@ routed, extracted                     335.5      57.7   20.1
 ====================================  =========  =====  ===========
 
 Economy reads 352.7 and 81.6 ps before and 347.2 and 69.2 ps after, against
-333.1 and 57.7 ps routed.
+333.1 and 57.7 ps routed. The fault of ``make check-clock-test`` (four
+buffers ahead of one register) still fails the changed check on skew
+(113.1 ps on tree D below).
 
 Trees built again
 -----------------
@@ -90,22 +93,27 @@ run 27                                         347.9/69.2   335.5/57.7   +30.8  
 A: check's values in the tree builder too      358.3/98.1   353.1/94.0   --        --
 B: check's values after the builder            355.3/76.5   351.3/72.4   --        --
 C: as B, with stronger SRAM gate drivers       345.9/64.9   342.0/64.8   +29.6     -1.5
-D: stronger SRAM gate drivers (committed)      342.7/61.8   333.9/57.2   +27.7     +3.9
+D: stronger SRAM gate drivers                  342.7/61.8   333.9/57.2   +27.7     +3.9
+E: as D, and above the gates' delay buffers    342.2/62.8   335.4/56.4   +41.9     +4.1
 =============================================  ===========  ===========  ========  ========
 
-Port registers were within 51.3, 22.9, 17.3 and 8.1 ps of the mean at the
-tree step of A to D, and 47.9, 23.0, 19.1 and 7.7 ps when routed. Global
-route of D ended with a total overflow of 153 against run 27's 165.
+Port registers were within 51.3, 22.9, 17.3, 8.1 and 8.1 ps of the mean at
+the tree step of A to E, and 47.9, 23.0, 19.1, 7.7 and 7.8 ps when routed.
+Global route ended with a total overflow of 153 for D and 157 for E,
+against run 27's 165. The tree step's own slack after its repair was
++15.2 ps setup and +3.3 ps hold for D and +12.8 and +3.5 ps for E, against
++16.4 and +3.2 ps in run 27.
 
-From ``make check-clock`` on D's tree step and on its routed layout::
+From the clock check, as ``make check-clock`` runs it, on E's tree step and
+on its routed layout with the extraction above::
 
-    insertion max 342.7 ps at u_buf[0].u_sram.wd_q[25]$_DFFE_PP_/CLK
-    skew 61.8 ps late, 57.2 ps early
+    insertion max 342.2 ps at u_bitload.g_tab[0].u_tab.u_macro/clk
+    skew 62.8 ps late, 58.1 ps early
     port registers 508, farthest 8.1 ps from the mean at u_clk.on_out$_SDFF_PP1_/CLK
 
-    insertion max 333.9 ps at u_bitload.g_tab[0].u_tab.u_macro/clk
-    skew 57.2 ps late, 51.7 ps early
-    port registers 508, farthest 7.7 ps from the mean at u_writer.skid_word[21]$_DFFE_PP_/CLK
+    insertion max 335.4 ps at u_bitload.g_tab[0].u_tab.u_macro/clk
+    skew 56.4 ps late, 52.4 ps early
+    port registers 508, farthest 7.8 ps from the mean at u_writer.skid_word[21]$_DFFE_PP_/CLK
 
 With the check's values in the tree step's own estimates (A to C), the
 check agrees with the routed layout within 5.2 ps of insertion and 4.1 ps
@@ -115,16 +123,23 @@ and in B the SRAM gates of banks 1 and 7 went onto one free-clock leaf that
 also clocks bank 2's register gate, whose registers then set the worst
 insertion. C missed hold at FF. These values therefore stay in the check
 only. With D the tree step's check is 8.8 ps pessimistic in insertion and
-4.6 ps in skew, from the same long SRAM gate nets, and the routed tree
-meets both limits with 16.1 and 22.8 ps to spare.
+4.6 ps in skew. Its latest register, in bank 0's register branch, reads
+342.7 ps at the tree step and 329.3 ps routed. That branch hangs from the
+free-clock leaf that drives the delay buffer ahead of bank 6's SRAM gate,
+141 um away, which D did not reach. E reaches it: that register reads
+337.3 ps at the tree step, the table SRAMs set the worst insertion again,
+and the check is 6.8 ps pessimistic in insertion and 6.4 ps in skew. E is
+the committed tree step. Its routed tree meets both limits with 14.6 and
+23.6 ps to spare, and its SS setup of +41.9 ps against D's +27.7 ps comes
+from the repairs after the tree, which this change does not steer.
 
 What is open
 ------------
 
-D costs 3.1 ps of SS setup and 2.1 ps of FF hold before the threshold
-stage, which raised hold at FF from +6.0 to +7.9 ps in run 27; D was not
-taken through that stage, the views or the sign-off. The trunk is routed
+E gives 1.9 ps of FF hold away before the threshold stage, which raised
+hold at FF from +6.0 to +7.9 ps in run 27; E was not taken through that
+stage, the views or the sign-off. The trunk is routed
 at single width, so the width of the clock trunk rule is not kept, and the
 leaf nets run below M6; neither was changed here. Economy was checked on
-the tree step and routed layouts of C and D (341.1 and 333.0 ps routed,
-both clean) but timed on none.
+the tree step and routed layouts of C, D and E (341.1, 333.0 and 334.4 ps
+routed, all clean) but timed on none.
