@@ -481,7 +481,7 @@ comma := ,
 # Verilator builds the final netlist on cell models written from Liberty (two-state);
 # tools/README.rst says why these runs use Verilator
 SIMULATOR_BUILD = verilator --binary --timing --trace-saif --trace-underscore --x-initial unique \
-  -Wno-fatal -Wno-lint -Wno-style --top-module power_top -j $(THREADS) --build-jobs $(THREADS) \
+  -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) --build-jobs $(THREADS) \
   --timescale 1ps/1fs -MAKEFLAGS "OPT_SLOW=-O0" -o power_sim
 # standard cells of every flavour at one corner, and the SRAM macro's only view
 CORNER_LIBS = $(foreach vt,RVT LVT SLVT SRAM,\
@@ -492,48 +492,66 @@ CORNER_LIBS = $(foreach vt,RVT LVT SLVT SRAM,\
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
   $(LIB_DIR)/fakeram_256x128.lib
 POWER_BENCH := tb/ncp_rx_port_check.sv tb/ncp_rx_tb.sv tests/power/power_top.sv
-POWER_SIM = $(CURDIR)/$(POWER)/sim/obj_dir/power_sim
-POWER_RUN = $(POWER_SIM) $(1) +period_ns=0.8138 +saif=$(2) +verilator+seed+1 +verilator+rand+reset+2
+POWER_SIM := $(POWER)/sim/obj_dir/power_sim
+POWER_RUN = $(CURDIR)/$(3) $(1) +period_ns=0.8138 +saif=$(2) +verilator+seed+1 +verilator+rand+reset+2
 POWER_CASES := tests/power/cases
+# economy runs use their own wrapper, which stops clk_pll once the switch to clk_cnv is
+# acknowledged, because the chip powers the core PLL down in economy
+ECONOMY_BENCH := tb/ncp_rx_port_check.sv tb/ncp_rx_tb.sv tests/power/economy_top.sv
+ECONOMY_SIM := $(POWER)/economy_sim/obj_dir/power_sim
+ECONOMY_SCOPE := economy_top/u_tb/dut
+economy_stopped = grep -q "^economy_top: clk_pll stopped at" $(1) && ! grep -q "^economy_top: FAIL" $(1)
 
-.PHONY: idle-power idle-power-test idle-power-economy idle-power-economy-test
+.PHONY: idle-power idle-power-test idle-power-economy idle-power-economy-test idle-power-economy-stop-test
 $(POWER)/cells.v: $(FINAL)/$(TOP).v tests/gate/liberty_models.py
 	@mkdir -p $(@D)
 	python3 tests/gate/liberty_models.py --netlist $< $(foreach lib,$(call CORNER_LIBS,SS),--lib $(lib)) \
 	  --skip fakeram_256x128 --out $@
 
-$(POWER)/sim/obj_dir/power_sim: $(FINAL)/$(TOP).v $(POWER)/cells.v tb/models/fakeram_256x128.v $(POWER_BENCH) $(RTL_HEADERS)
-	@mkdir -p $(POWER)/sim
-	@if $(unchanged); then echo "power simulation build: inputs unchanged"; touch $@; else \
-	  printf '%s\n' $(abspath $(filter %.v %.sv,$^)) > $(POWER)/sim/files.f && \
-	  cd $(POWER)/sim && $(SIMULATOR_BUILD) -I$(CURDIR)/$(RTL_INCLUDE) -I$(CURDIR)/tb -f files.f \
-	    > build.log 2>&1 || { tail -20 build.log; exit 1; }; \
-	  cd $(CURDIR) && $(remember); fi
+# $(1) is the top module, built in the folder above obj_dir
+define power_build
+mkdir -p $(@D)/..; \
+if $(unchanged); then echo "power simulation build of $(1): inputs unchanged"; touch $@; else \
+  printf '%s\n' $(abspath $(filter %.v %.sv,$^)) > $(@D)/../files.f && \
+  cd $(@D)/.. && $(SIMULATOR_BUILD) --top-module $(1) -I$(CURDIR)/$(RTL_INCLUDE) -I$(CURDIR)/tb -f files.f \
+    > build.log 2>&1 || { tail -20 build.log; exit 1; }; \
+  cd $(CURDIR) && $(remember); fi
+endef
 
-# a run keeps its activity file only with the bench's own verdict
+$(POWER_SIM): $(FINAL)/$(TOP).v $(POWER)/cells.v tb/models/fakeram_256x128.v $(POWER_BENCH) $(RTL_HEADERS)
+	@$(call power_build,power_top)
+
+$(ECONOMY_SIM): $(FINAL)/$(TOP).v $(POWER)/cells.v tb/models/fakeram_256x128.v $(ECONOMY_BENCH) $(RTL_HEADERS)
+	@$(call power_build,economy_top)
+
+# a run keeps its activity file only with the bench's own verdict, and an economy run
+# only if clk_pll stopped as well ($(3))
 define power_saif
 if $(unchanged); then echo "$(1): inputs unchanged"; touch $@; else \
-  $(call POWER_RUN,$(2),$@) > $(POWER)/$(1).log 2>&1; status=$$?; \
-  grep -E "BENCH|FIGURE cycles" $(POWER)/$(1).log; \
-  test $$status = 0 && grep -q "BENCH PASS" $(POWER)/$(1).log || { echo "$(1) run failed"; rm -f $@; exit 1; }; \
+  $(call POWER_RUN,$(2),$@,$<) > $(POWER)/$(1).log 2>&1; status=$$?; \
+  grep -E "BENCH|FIGURE cycles|^economy_top: [a-zA-Z]" $(POWER)/$(1).log; \
+  test $$status = 0 && grep -q "BENCH PASS" $(POWER)/$(1).log $(if $(3),&& $(3)) || \
+    { echo "$(1) run failed"; rm -f $@; exit 1; }; \
   $(remember); fi
 endef
 
-$(POWER)/%.saif: $(POWER)/sim/obj_dir/power_sim tests/cases/%/stim.hex
+$(POWER)/%.saif: $(POWER_SIM) tests/cases/%/stim.hex
 	@$(call power_saif,$*,+test=$*)
 
-# economy at idle: the bench's economy run on the same input with no profile subscribed
-$(POWER)/economy_idle.saif: $(POWER)/sim/obj_dir/power_sim $(POWER_CASES)/economy_idle/stim.hex
-	@$(call power_saif,economy_idle,+test=economy +cases=$(POWER_CASES) +case=economy_idle)
+# economy at full load and at idle, the idle one on the same input with no profile subscribed
+$(POWER)/economy.saif: $(ECONOMY_SIM) tests/cases/economy/stim.hex
+	@$(call power_saif,economy,+test=economy,$(call economy_stopped,$(POWER)/economy.log))
+
+$(POWER)/economy_idle.saif: $(ECONOMY_SIM) $(POWER_CASES)/economy_idle/stim.hex
+	@$(call power_saif,economy_idle,+test=economy +cases=$(POWER_CASES) +case=economy_idle,$(call economy_stopped,$(POWER)/economy_idle.log))
 
 POWER_CHECK = python3 tests/power/idle_power.py --netlist $(FINAL)/$(TOP).v --spef $(FINAL)/$(TOP).spef \
-  --scope power_top/u_tb/dut \
   --corner SS=$(subst $(space),$(comma),$(strip $(call CORNER_LIBS,SS))) \
   --corner TT=$(subst $(space),$(comma),$(strip $(call CORNER_LIBS,TT)))
-IDLE_POWER = $(POWER_CHECK) --sdc constraints/full.sdc --idle-log $(POWER)/idle.log
+IDLE_POWER = $(POWER_CHECK) --scope power_top/u_tb/dut --sdc constraints/full.sdc --idle-log $(POWER)/idle.log
 # the bench prints no engine cycles in its economy test, so they come from the idle case's
 # status beats, which the run matched to pass
-ECONOMY_POWER = $(POWER_CHECK) --sdc constraints/economy.sdc --names economy,economy_idle \
+ECONOMY_POWER = $(POWER_CHECK) --scope $(ECONOMY_SCOPE) --sdc constraints/economy.sdc --names economy,economy_idle \
   --status-beats $(POWER_CASES)/economy_idle/expect.hex --symbol-cycles 16768
 
 idle-power: $(POWER)/workload.saif $(POWER)/idle.saif $(FINAL)/$(TOP).spef
@@ -566,6 +584,16 @@ idle-power-economy-test: $(POWER)/economy.saif $(FINAL)/$(TOP).spef
 	  echo "idle-power-economy passed without status beats"; exit 1; fi
 	@grep -q "^idle_power: FAIL no status beats in" $(POWER)/economy_fault.log
 	@echo "idle-power-economy fails without status beats, as it must"
+
+# a full-rate run under the economy wrapper never switches to clk_cnv, so clk_pll never
+# stops and the stop check must fail, whatever the bench's own verdict
+idle-power-economy-stop-test: $(ECONOMY_SIM) tests/cases/throughput/stim.hex
+	@$(call POWER_RUN,+test=throughput,$(POWER)/stop_fault.saif,$(ECONOMY_SIM)) > $(POWER)/stop_fault.log 2>&1; \
+	  grep -E "BENCH|^economy_top: [a-zA-Z]" $(POWER)/stop_fault.log; rm -f $(POWER)/stop_fault.saif; \
+	  if $(call economy_stopped,$(POWER)/stop_fault.log); then \
+	    echo "the stop check passed a run without a switch to clk_cnv"; exit 1; fi
+	@grep -q "^economy_top: FAIL clk_pll never stopped" $(POWER)/stop_fault.log
+	@echo "the economy stop check fails on a full-rate run, as it must"
 
 # what draws power at idle, net by net, and the free clock buffer by buffer, from the idle
 # run and the reports that idle-power leaves
