@@ -545,7 +545,7 @@ $(POWER)/economy.saif: $(ECONOMY_SIM) tests/cases/economy/stim.hex
 $(POWER)/economy_idle.saif: $(ECONOMY_SIM) $(POWER_CASES)/economy_idle/stim.hex
 	@$(call power_saif,economy_idle,+test=economy +cases=$(POWER_CASES) +case=economy_idle,$(call economy_stopped,$(POWER)/economy_idle.log))
 
-POWER_CHECK = python3 tests/power/idle_power.py --netlist $(FINAL)/$(TOP).v --spef $(FINAL)/$(TOP).spef \
+POWER_CHECK = python3 tests/power/idle_power.py --netlist $(FINAL)/$(TOP).v --spef $(FINAL)/$(TOP).spef --jobs $(THREADS) \
   --corner SS=$(subst $(space),$(comma),$(strip $(call CORNER_LIBS,SS))) \
   --corner TT=$(subst $(space),$(comma),$(strip $(call CORNER_LIBS,TT)))
 IDLE_POWER = $(POWER_CHECK) --scope power_top/u_tb/dut --sdc constraints/full.sdc --idle-log $(POWER)/idle.log

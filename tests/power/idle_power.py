@@ -39,6 +39,7 @@ cycles_from.add_argument("--status-beats",
 parser.add_argument("--names", default="workload,idle", help="FULL,IDLE: the two runs' names in the report")
 parser.add_argument("--symbol-cycles", type=int, default=50304, help="clk_rx cycles of a symbol at the real rate")
 parser.add_argument("--sta", default="sta")
+parser.add_argument("--jobs", type=int, default=4, help="timer runs at a time")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
@@ -240,6 +241,9 @@ for entry in args.corner:
                    POWER_SPEF=args.spef, POWER_SDC=args.sdc, POWER_SAIF=saif,
                    POWER_SCOPE=args.scope, POWER_REPORT=report)
         log = os.path.join(args.out, f"{corner}_{run}.log")
+        running = [job for job in jobs if job[5].poll() is None]
+        if len(running) >= args.jobs:
+            running[0][5].wait()
         f = open(log, "w")
         process = subprocess.Popen([args.sta, "-no_splash", "-exit", script], env=env,
                                    stdout=f, stderr=subprocess.STDOUT)
