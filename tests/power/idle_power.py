@@ -54,6 +54,43 @@ names = dict(zip(("workload", "idle"), args.names.split(",")))
 width = max(9, *(len(name) + 1 for name in names.values()))
 
 
+def sdc_clocks(path):
+    """Clocks of the constraints defined on a port, with their period in ps."""
+    pattern = re.compile(r"create_clock\s+-name\s+(\S+)\s+-period\s+(\S+)\s+\[get_ports\s+(\S+)\]")
+    return {m.group(1): (m.group(3), float(m.group(2))) for m in pattern.finditer(open(path).read())}
+
+
+def stopped_clocks(saif, scope, clocks):
+    """Clocks whose port toggled under 1% of the clock's rate in the run, read from the run's activity."""
+    path, marks, depth, duration, toggles = [], [], 0, None, {}
+    ports = {port for port, _ in clocks.values()}
+    target = scope.split("/")
+    for line in open(saif):
+        m = re.match(r"\s*\(DURATION (\d+)\)", line)
+        if m:
+            duration = int(m.group(1))
+        m = re.match(r"\s*\(INSTANCE (\S+)", line)
+        if m:
+            path.append(m.group(1))
+            marks.append(depth)
+        elif path == target:
+            m = re.match(r"\s*\((\S+) \(T0 .*\(TC (\d+)\)\)", line)
+            if m and m.group(1) in ports:
+                toggles[m.group(1)] = int(m.group(2))
+        depth += line.count("(") - line.count(")")
+        while marks and depth <= marks[-1]:
+            marks.pop()
+            path.pop()
+    if duration is None or set(toggles) != ports:
+        sys.exit(f"idle_power: FAIL no duration or clock port activity under {scope} in {saif}")
+    stopped = {}
+    for clock, (port, period) in clocks.items():
+        expected = 2.0 * duration / (period * 1000.0)
+        if toggles[port] < 0.01 * expected:
+            stopped[clock] = (toggles[port], expected)
+    return stopped
+
+
 def status_cycles(path):
     """Engine cycles of each symbol, 66 an iteration, as the bench counts them from the status beats."""
     cycles = []
@@ -228,6 +265,13 @@ branches = {}
 roots = clock_roots(args.netlist)
 failed = []
 jobs = []
+
+# a clock that stopped in the run draws what its simulated activity gives, not its rate
+clocks = sdc_clocks(args.sdc)
+stopped = {run: stopped_clocks(saif, args.scope, clocks) for run, saif in (("workload", args.workload), ("idle", args.idle))}
+notes = [f"{names[run]}: {clock} stopped, {count} toggles against {expected:,.0f} at its rate; its activity comes from the run"
+         for run in stopped for clock, (count, expected) in stopped[run].items()]
+
 for entry in args.corner:
     corner, _, libs = entry.partition("=")
     libs = [lib for lib in libs.split(",") if lib]
@@ -239,7 +283,7 @@ for entry in args.corner:
             os.remove(report)
         env = dict(os.environ, POWER_LIBS=" ".join(libs), POWER_NETLIST=args.netlist,
                    POWER_SPEF=args.spef, POWER_SDC=args.sdc, POWER_SAIF=saif,
-                   POWER_SCOPE=args.scope, POWER_REPORT=report)
+                   POWER_SCOPE=args.scope, POWER_REPORT=report, POWER_STOPPED=" ".join(stopped[run]))
         log = os.path.join(args.out, f"{corner}_{run}.log")
         running = [job for job in jobs if job[5].poll() is None]
         if len(running) >= args.jobs:
@@ -269,6 +313,7 @@ for corner, run, report, log, f, process in jobs:
 lines = [f"corner  {'run':<{width}} total mW  SRAM mW  standard cells mW  annotated"]
 for (corner, run), (total, macro, cells, share) in results.items():
     lines.append(f"{corner:<7} {names[run]:<{width}} {total * 1e3:8.3f} {macro * 1e3:8.3f} {cells * 1e3:18.3f}  {share:8.1%}")
+lines += notes
 for corner in dict.fromkeys(c for c, _ in results):
     full, idle = results[(corner, "workload")][2], results[(corner, "idle")][2]
     if full <= 0:

@@ -23,6 +23,13 @@ read_verilog $::env(POWER_NETLIST)
 link_design ncp_rx
 set ::clock_tree_built 1
 read_sdc $::env(POWER_SDC)
+# a clock that stopped in the run leaves its network to the run's activity
+if {[info exists ::env(POWER_STOPPED)]} {
+  foreach clock $::env(POWER_STOPPED) {
+    delete_clock [get_clocks $clock]
+    puts "clock $clock stopped in the run"
+  }
+}
 set_propagated_clock [all_clocks]
 read_spef $::env(POWER_SPEF)
 read_saif -scope $::env(POWER_SCOPE) $::env(POWER_SAIF)
