@@ -17,12 +17,15 @@ Release 1.2
 On the release 1.2 layout (run 27, commit 63876e6, ``make signoff`` on a
 clean checkout), ``make idle-power`` gave idle 1.154 mW and full load
 3.127 mW at SS, **36.9%** (32.6% at TT), and ``make idle-power-economy``
-gave 0.921 and 1.340 mW, **68.8%** (63.2% at TT). Both miss the 15% target.
-The worst symbol takes 462 engine cycles in both modes, against 276 in full
-rate and 311 in economy. The budget rows of runs 25 to 27 are in Budget table
-by run; the floor of each mode is in Floor. The tables of the next sections
-up to Economy mode are of run 25, the release 1.1 layout, and where a later
-run is named the figure is that run's.
+gave 0.921 and 1.340 mW, **68.8%** (63.2% at TT). With ``clk_pll`` stopped
+after the switch to ``clk_cnv``, as the chip does in economy, the same layout
+gives 0.825 and 1.245 mW in economy, **66.3%** (60.0% at TT). Both modes miss
+the 15% target. The worst symbol takes 462 engine cycles in both modes,
+against 276 in full rate and 311 in economy. The budget rows of runs 25 to 27
+are in Budget table by run. The full-rate floor is in Floor and the economy
+floor in Economy mode. The tables of the next sections up to Economy mode are
+of run 25, the release 1.1 layout, and where a later run is named the figure
+is that run's.
 
 Result
 ------
@@ -116,37 +119,33 @@ which gives 0.113 mW. The clock network stays in LVT, since run 25's
 insertion (328.2 ps) leaves 22 ps under the 350 ps limit and RVT buffers are
 about 15% slower.
 
-=============================================  =========  =========  =========
-Row at idle, SS (mW)                           Full rate  Full rate  Economy
-                                               (traced)   (rows)     (traced)
-=============================================  =========  =========  =========
-decoder work                                   0.220      0.135      0.196
-writer and bank work                           0.211      0.110      0.188
-gated trees while their groups work            0.090      --         0.030
-clock root at its aim                          0.070      0.070      0.023
-leakage, every cell off the clock network      0.113      0.113      0.113
+=============================================  =========  =========
+Row at idle, SS (mW)                           Full rate  Full rate
+                                               (traced)   (rows)
+=============================================  =========  =========
+decoder work                                   0.220      0.135
+writer and bank work                           0.211      0.110
+gated trees while their groups work            0.090      --
+clock root at its aim                          0.070      0.070
+leakage, every cell off the clock network      0.113      0.113
 in the SRAM flavour
-floor at idle                                  0.704      0.428      0.550
-full load with the floor at idle               2.716      2.440      0.974
-floor ratio                                    25.9%      17.5%      56.5%
-=============================================  =========  =========  =========
+floor at idle                                  0.704      0.428
+full load with the floor at idle               2.716      2.440
+floor ratio                                    25.9%      17.5%
+=============================================  =========  =========
 
-The full-rate column adds run 25's increment from idle to full load
-(2.012 mW) to the floor, and the economy column adds the economy increment
-(0.424 mW, Economy mode below). The second column keeps the budget rows'
-attribution, in which the flattened logic counts under other units and is
-taken as zero. The economy column takes the decoder and writer rows of the
-economy measurement with the same share of flattened logic as in full rate,
-and the clock root and gated trees at a third, since ``clk_rx`` runs at a
-third of the full rate. Each run's own ratio uses its own full-load figure,
-and cutting repair and clock buffers lowers the increment as well, so the
-floor ratios rise a little with every such cut.
+Both columns add run 25's increment from idle to full load (2.012 mW) to the
+floor. The second column keeps the budget rows' attribution, in which the
+flattened logic counts under other units and is taken as zero. Each run's own
+ratio uses its own full-load figure, and cutting repair and clock buffers
+lowers the increment as well, so the floor ratios rise a little with every
+such cut. The economy floor, 61.0%, is derived in Economy mode.
 
 15% is not reachable in either functional mode at the present energy a
 symbol. In full rate the floor is 25.9%, and even the budget rows'
 attribution leaves 17.5%. Reaching 15% would need the decoder's and writer's
 work cut by about two thirds. In economy the leakage floor alone
-(0.113 mW) is over the whole allowance of 0.15 / 0.85 x 0.424 = 0.075 mW.
+(0.113 mW) is over the whole allowance of 0.074 mW.
 
 Attempts
 --------
@@ -243,7 +242,9 @@ symbols with profile B alone subscribed and NCP and PLC decoded. Idle is the
 ``model/make_power_cases.py`` writes into ``tests/power/cases``. Both run as
 the bench's ``economy`` test on the final netlist, the idle one with
 ``+cases=tests/power/cases +case=economy_idle``, and the timer reports their
-power with the economy constraints. ``make idle-power-economy`` judges the
+power with the economy constraints. Both runs stop ``clk_pll`` after the
+switch (``clk_pll`` stopped, below). The figures of run 25 and of the released
+run 27 were taken with it running. ``make idle-power-economy`` judges the
 ratio at SS against the same 15%.
 
 The figures below come from ``make idle-power-economy`` at commit 5443c9b on
@@ -299,6 +300,90 @@ leakage 0.196 mW, clock row 0.334, decoder bursts 0.119, input and writer
 0.095, other units and repair 0.177; full load 1.340 mW, so idle is 68.8%.
 Full load adds 0.419 mW to idle, and the target allows 0.074 mW. The free
 clock takes 0.070 mW at idle, from 0.092 on run 25's layout.
+
+``clk_pll`` stopped
+~~~~~~~~~~~~~~~~~~~
+
+The chip powers the core PLL down in economy, so both economy runs stop
+``clk_pll`` once the switch to ``clk_cnv`` has completed. They run under a
+wrapper of the bench (``tests/power/economy_top.sv``) that waits until the
+bench has seen ``clk_sel_ack`` settle high with ``clk_sel`` high after reset,
+then holds the bench's ``clk_pll`` source low. The run log states the time of
+the stop, and a run in which ``clk_pll`` never stopped, or rose again after
+the stop, keeps no activity file even with BENCH PASS. ``make
+idle-power-economy-stop-test`` runs the full-rate ``throughput`` case under
+the wrapper. That case never switches, so its run must fail the stop check,
+and it does::
+
+    BENCH PASS
+    economy_top: FAIL clk_pll never stopped
+    the economy stop check fails on a full-rate run, as it must
+
+The timer takes a defined clock's activity from its period, not from the
+activity file, so a first report of the stopped runs still gave the
+``clk_pll`` trunk 0.079 mW and the same totals as before. The power check
+therefore compares each clock port's toggles in a run with its clock's rate,
+and a clock under 1% of it is removed before that run's report, so that its
+network takes the simulated activity. The full-rate runs of run 27 have no
+such clock.
+
+On run 27's final netlist both runs stopped ``clk_pll`` at 73.6 ns, after
+180 toggles, out of 345.8 and 344.2 us. They passed the bench in the same
+141,598 and 140,971 ``clk_cnv`` cycles as the released runs. Standard-cell
+power from ``make idle-power-economy``, against the released run:
+
+=================================================  ===========  ============
+Economy, standard cells (mW)                       Run 27       ``clk_pll``
+                                                   as released  stopped
+=================================================  ===========  ============
+SS, full load (``economy``)                        1.340        1.245
+SS, idle (``economy_idle``)                        0.921        0.825
+TT, full load                                      1.471        1.353
+TT, idle                                           0.930        0.811
+idle over full load, SS                            68.8%        66.3%
+idle over full load, TT                            63.2%        60.0%
+clock row at idle, SS                              0.334        0.238
+``clk_pll`` trunk at idle, SS (16 cells)           0.079        0.001
+clock and reset unit, other cells, at idle, SS     0.030        0.013
+full load less idle, SS                            0.419        0.420
+=================================================  ===========  ============
+
+The stop takes 0.096 mW off idle and 0.095 mW off full load at SS. Besides
+the trunk, the 13 registers of the ``clk_pll`` side of the source switch
+(``u_clk.u_pll_side``, 0.016 mW) stop. Idle is still 66.3% of full load, and
+the target allows 0.15 / 0.85 x 0.420 = 0.074 mW of idle power.
+
+Symbols arrive at the same rate in both modes (every 50,304 ``clk_pll`` or
+16,768 ``clk_cnv`` cycles, 40.9 us), and the decoder and the writer take the
+same cycles a symbol in both. Their work, and the gated trees that clock it,
+therefore take the same power in economy as in full rate, and the economy
+floor takes these rows from the full-rate floor (Floor). To that it adds the
+leakage floor and the ``clk_cnv`` root, which is the clock row's 0.07 mW aim
+at a third of the rate. No ``clk_pll`` trunk runs in economy.
+
+=============================================  ===========
+Economy floor at idle, SS                      mW
+=============================================  ===========
+decoder work                                   0.220
+writer and bank work                           0.211
+gated trees while their groups work            0.090
+``clk_cnv`` root at the clock row's aim        0.023
+leakage, every cell off the clock network      0.113
+in the SRAM flavour
+floor at idle                                  0.657
+full load with the floor at idle               1.077
+floor ratio                                    61.0%
+=============================================  ===========
+
+Full load adds the stopped runs' 0.420 mW. The floor ratio replaces the 56.5%
+given for release 1.2, which took the decoder and writer rows from the economy
+runs and the gated trees at a third. Of the 0.168 mW between the stopped
+idle run and the floor, the clock row's excess over its share of the floor is
+0.125 mW (the free clock 0.070 mW and the ``clk_cnv`` trunk 0.030 mW among
+it), and leakage's excess over its floor is 0.083 mW, while the economy runs'
+work rows come out 0.040 mW under the full-rate figures. Their decoder row
+(0.119 mW) is 11% under the full-rate run's (0.134 mW); why was not
+analysed.
 
 Idle activity
 -------------
