@@ -161,7 +161,8 @@ Run    Change                                                        Idle, SS   
 25     release 1.1: per-column posterior, port clock stage           1.314 mW     39.5%
 26     every cell off the clock network in the SRAM flavour where    1.220 mW     38.2%
        slack allows
-27     release 1.2: delay chains on the free clock below their gates 1.154 mW     36.9%
+27     release 1.2: delay chains on the free clock below their       1.154 mW     36.9%
+       gates
 =====  ============================================================  ===========  ===========
 
 Budget table by run
@@ -252,7 +253,7 @@ the final layout of release 1.1 (run 25's layout, which commit d950c05 builds
 again). Both runs passed the bench on the netlist, in 141,598 and 140,971
 ``clk_cnv`` cycles.
 
-=======  ============  ==========  ========  ===========
+=======  ============  ==========  ========  ==================
 Corner   Run           Total (mW)  SRAM      Standard cells
 =======  ============  ==========  ========  ==================
 SS       economy       3.127       1.668     1.460
