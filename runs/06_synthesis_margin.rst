@@ -6,12 +6,12 @@ and a setup uncertainty of 100 ps were tried against the plain constraints, on
 the same RTL (commit 843652e), each through detailed placement on three
 threads.
 
-===================================  ======  ================  =================
-Synthesis                            Cells   Global placement  Detailed placement
-===================================  ======  ================  =================
-plain constraints                    88,815  -9.3 ps, -0.01 ns  -68.1 ps, -0.08 ns
-10% late derate, 100 ps uncertainty  89,448  -194.6 ps, -4.4 ns -160.0 ps, -2.4 ns
-===================================  ======  ================  =================
+===================================  ======  ==================  ==================
+Synthesis                            Cells   Global placement    Detailed placement
+===================================  ======  ==================  ==================
+plain constraints                    88,815  -9.3 ps, -0.01 ns   -68.1 ps, -0.08 ns
+10% late derate, 100 ps uncertainty  89,448  -194.6 ps, -4.4 ns  -160.0 ps, -2.4 ns
+===================================  ======  ==================  ==================
 
 The margin made placement worse: synthesis sized for a tighter clock, and the
 placer's timing-driven passes then had less room. The plain constraints stay.

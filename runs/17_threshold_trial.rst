@@ -25,20 +25,20 @@ Leakage is the mean over the states that Liberty lists. Clock to QN is the
 later edge at 40 ps of clock slew and 5.76 fF. Setup and hold are the larger
 of the two edges at the tables' first point.
 
-==========  ======  ==========  ==========  =========  =========  =========  ========
-Cell        Flavour Leakage SS  Leakage FF  CLK-QN SS  CLK-QN FF  Setup SS   Hold FF
-==========  ======  ==========  ==========  =========  =========  =========  ========
-SDFHx1      RVT     3.71 nW     0.18 nW     124.7 ps   60.6 ps    36.5 ps    0.7 ps
-SDFHx1      LVT     25.3 nW     1.41 nW     94.3 ps    48.9 ps    25.8 ps    3.7 ps
-SDFHx1      SRAM    0.79 nW     0.08 nW     172.8 ps   76.6 ps    49.9 ps    4.8 ps
-DFFHQNx1    RVT     3.15 nW     0.15 nW     122.4 ps   59.5 ps    20.6 ps    10.0 ps
-DFFHQNx1    SRAM    0.67 nW     0.06 nW     168.4 ps   74.9 ps    26.8 ps    12.1 ps
-ICGx1       RVT     4.49 nW     0.20 nW
-ICGx1       SRAM    0.97 nW     0.09 nW
-BUFx2       RVT     1.89 nW     0.09 nW
-BUFx2       LVT     12.9 nW     0.73 nW
-BUFx2       SRAM    0.40 nW     0.03 nW
-==========  ======  ==========  ==========  =========  =========  =========  ========
+========  =======  ==========  ==========  =========  =========  ========  =======
+Cell      Flavour  Leakage SS  Leakage FF  CLK-QN SS  CLK-QN FF  Setup SS  Hold FF
+========  =======  ==========  ==========  =========  =========  ========  =======
+SDFHx1    RVT      3.71 nW     0.18 nW     124.7 ps   60.6 ps    36.5 ps   0.7 ps
+SDFHx1    LVT      25.3 nW     1.41 nW     94.3 ps    48.9 ps    25.8 ps   3.7 ps
+SDFHx1    SRAM     0.79 nW     0.08 nW     172.8 ps   76.6 ps    49.9 ps   4.8 ps
+DFFHQNx1  RVT      3.15 nW     0.15 nW     122.4 ps   59.5 ps    20.6 ps   10.0 ps
+DFFHQNx1  SRAM     0.67 nW     0.06 nW     168.4 ps   74.9 ps    26.8 ps   12.1 ps
+ICGx1     RVT      4.49 nW     0.20 nW
+ICGx1     SRAM     0.97 nW     0.09 nW
+BUFx2     RVT      1.89 nW     0.09 nW
+BUFx2     LVT      12.9 nW     0.73 nW
+BUFx2     SRAM     0.40 nW     0.03 nW
+========  =======  ==========  ==========  =========  =========  ========  =======
 
 A swapped flip-flop leaks a fifth of the RVT one at SS and launches about
 48 ps later. The flavour's GDS marks each cell with layer 110 (SRAMVT) over

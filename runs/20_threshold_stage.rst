@@ -44,16 +44,16 @@ Hold
 
 The worst hold paths at FF in sign-off's reports are of four kinds:
 
-=================================================  ========  ==================================
-Path                                               FF hold   What sets it
-=================================================  ========  ==================================
-``scan_in[15]`` to the first flip-flop of chain 15  +1.5 ps   the port's budget against a late
-(economy; +2.8 ps full, +3.0 ps shift)                        capture clock
-``held_data[143]`` to ``held_data[128]`` (packer)  +7.0 ps   a scan hop, Q to SI, on a short
-                                                              wire
-``dp_tail[0]`` to ``dp_tail[1]``                   +8.1 ps   the reset stretch's shift register
-``in_data[26]`` to ``skid_word[26]``               +8.2 ps   the input budget's minimum delay
-=================================================  ========  ==================================
+=========================================================================================  =======  ==================================
+Path                                                                                       FF hold  What sets it
+=========================================================================================  =======  ==================================
+``scan_in[15]`` to the first flip-flop of chain 15 (economy; +2.8 ps full, +3.0 ps shift)  +1.5 ps  the port's budget against a late
+                                                                                                    capture clock
+``held_data[143]`` to ``held_data[128]`` (packer)                                          +7.0 ps  a scan hop, Q to SI, on a short
+                                                                                                    wire
+``dp_tail[0]`` to ``dp_tail[1]``                                                           +8.1 ps  the reset stretch's shift register
+``in_data[26]`` to ``skid_word[26]``                                                       +8.2 ps  the input budget's minimum delay
+=========================================================================================  =======  ==================================
 
 Port budgets follow the tree: the input delays are given against the clock
 arrival at a reference register, here a PLC gather flip-flop whose clock

@@ -38,13 +38,13 @@ against 54.5, so every total is 2.5 ps lower: ncp 295.7, ext 292.5, out
 302.5, tab 320.7 and the table SRAMs 333.1 ps. The branches without a root
 gate, in full rate:
 
-=================================  =====  =====  ==========  =====  =====
-Branch                             Sinks  Worst  Levels      Leaf   Mean
-=================================  =====  =====  ==========  =====  =====
-free clock (always-on registers)   15     315.0  223.2 (6)   37.2   310.7
-unit gates on ``clk_rx``           15,686 330.6  244.7 (6)   31.3   293.9
-bank SRAMs behind their gates      8      310.8  162.4 (4)   93.9   301.6
-=================================  =====  =====  ==========  =====  =====
+================================  ======  =====  =========  ====  =====
+Branch                            Sinks   Worst  Levels     Leaf  Mean
+================================  ======  =====  =========  ====  =====
+free clock (always-on registers)  15      315.0  223.2 (6)  37.2  310.7
+unit gates on ``clk_rx``          15,686  330.6  244.7 (6)  31.3  293.9
+bank SRAMs behind their gates     8       310.8  162.4 (4)  93.9  301.6
+================================  ======  =====  =========  ====  =====
 
 The root gate takes 22.7 to 26.4 ps, not 63, and the source gate and OR
 together 54.5 ps against 76. The room went to the trunk, which the tree
