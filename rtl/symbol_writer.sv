@@ -86,8 +86,9 @@ module symbol_writer (
       head_word <= {in_type, in_data};
     else if (pop)
       head_word <= skid_word;
-    // loaded without in_valid to keep the input pin's fan-out small
-    if (head_valid && !skid_valid)
+    // loaded without in_valid to keep the input pin's fan-out small, but only while the head waits:
+    // a load in the cycle that pops the head copied every word a second time
+    if (head_valid && !skid_valid && !pop)
       skid_word <= {in_type, in_data};
   end
 
@@ -108,7 +109,7 @@ module symbol_writer (
   logic [11:0]  write_ptr;
   logic [11:0]  release_ptr;
   logic [2:0]   slot;
-  logic [99:0]  held;
+  logic [124:0] word;
   logic [12:0]  sym_count;
   logic [11:0]  sym_base;
   logic [3:0]   sym_mask;
@@ -146,14 +147,6 @@ module symbol_writer (
 
   assign flagged = head_data[25:24] != 2'd0;
   assign slot_bits = {flagged, head_data[23:0]};
-
-  // last word of a symbol, padded
-  logic [124:0] padded;
-
-  always_comb begin
-    for (int p = 0; p < 5; p++)
-      padded[25*p +: 25] = (p < 4 && 3'(p) < slot) ? held[25*p +: 25] : {1'b1, 24'd0};
-  end
 
   // registered free flag for the word the next subcarrier fills; the release pointer it uses is a
   // cycle old, which can only hold the input back, never let it overwrite
@@ -254,7 +247,7 @@ module symbol_writer (
   logic word_load;
   logic word_clk;
 
-  assign word_load = accept & ((is_sc & (slot == 3'd4)) | (is_eos & in_symbol));
+  assign word_load = accept & ((is_sc & (slot == 3'd4)) | (is_eos & in_symbol) | (is_cfg & ~in_symbol));
 
   cell_clock_gate u_data_gate (
     .clk        (clk),
@@ -270,37 +263,37 @@ module symbol_writer (
     .gclk       (word_clk)
   );
 
-  always_ff @(posedge word_clk) begin
-    if (accept && is_sc && slot == 3'd4) begin
-      writer_wr_word <= write_ptr[10:0];
-      writer_wr_data <= {3'd0, slot_bits, held};
+  // the word is packed in place: each subcarrier loads its own slot, and the end of symbol pads the
+  // slots after the last one
+  always_ff @(posedge data_clk) begin
+    for (int p = 0; p < 5; p++) begin
+      if (is_sc && slot == 3'(p))
+        word[25*p +: 25] <= slot_bits;
+      if (is_eos && in_symbol && slot != 3'd0 && 3'(p) >= slot)
+        word[25*p +: 25] <= {1'b1, 24'd0};
     end
-    if (accept && is_eos && in_symbol) begin
-      writer_wr_word <= write_ptr[10:0];
-      writer_wr_data <= {3'd0, padded};
+
+    if (is_sc && head_data[25:24] == 2'd1)
+      writer_plc_sc <= head_data[23:0];
+    if (is_sc && !in_symbol) begin
+      sym_base <= write_ptr;
+      sym_mask <= cfg_sub_mask;
     end
   end
 
-  always_ff @(posedge data_clk) begin
-    if (accept && is_sc) begin
-      for (int p = 0; p < 4; p++)
-        if (slot == 3'(p))
-          held[25*p +: 25] <= slot_bits;
-      if (head_data[25:24] == 2'd1)
-        writer_plc_sc <= head_data[23:0];
-      if (!in_symbol) begin
-        sym_base <= write_ptr;
-        sym_mask <= cfg_sub_mask;
-      end
-    end
+  assign writer_wr_data = {3'd0, word};
 
-    if (accept && is_eos && in_symbol) begin
+  always_ff @(posedge word_clk) begin
+    if (is_sc || is_eos)
+      writer_wr_word <= write_ptr[10:0];
+
+    if (is_eos) begin
       writer_sym_base <= sym_base;
       writer_sym_nsc <= sym_count;
       writer_sym_mask <= sym_mask;
     end
 
-    if (accept && is_cfg && !in_symbol)
+    if (is_cfg)
       writer_cfg_word <= head_data;
   end
 
