@@ -100,7 +100,8 @@ u_cfg                      config_unit          packet parser, registers,
 
 Every SRAM sits behind ``sram_256x128``, which registers its inputs beside the
 macro and gates the macro's clock with the registered chip enable. Clock
-cells and synchronizer flip-flops sit behind the ``cell_*`` wrappers.
+cells, synchronizer flip-flops and the write data gates of the banks sit
+behind the ``cell_*`` wrappers.
 
 Top-level ports
 ---------------
@@ -699,7 +700,15 @@ extractor (``ext_rd_*``) each drive ``req`` and ``word[10:0]`` and receive
 both high, and its data arrives on ``bank_*_rd_valid`` and
 ``bank_*_rd_data[127:0]`` exactly four cycles later. The writer's
 ``writer_wr_req``, ``writer_wr_word[10:0]`` and ``writer_wr_data[127:0]`` are
-always taken. Priority on a bank: writer, then decoder, then extractor.
+always taken. ``writer_wr_bank[7:0]`` is high for bank ``writer_wr_word[2:0]``
+in the cycle of ``writer_wr_req`` and 0 otherwise, and ``writer_wr_data`` is
+only valid in that cycle, because the writer packs the next word in the same
+register. Priority on a bank: writer, then decoder, then extractor.
+
+Each bank's write data passes a gate of its own (``cell_isolate``) that is
+open only in the bank's write cycle, so a word changes the wires to its own
+bank alone. Synthesis keeps these gates as cells. They serve only if they are
+placed beside the writer's word register, ahead of the wires to the banks.
 
 Pointer queue (``u_ncp`` to ``u_extract``): ``ncp_pq_valid``,
 ``ncp_pq_entry[51:0]``, ``ext_pq_pop``. An entry leaves in a cycle with valid

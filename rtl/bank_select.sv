@@ -3,9 +3,9 @@ module bank_select (
   input  logic          test_enable,
   input  logic          dp_rst,
 
-  input  logic          writer_wr_req,
   input  logic [10:0]   writer_wr_word,
   input  logic [127:0]  writer_wr_data,
+  input  logic [7:0]    writer_wr_bank,
 
   input  logic          ncp_rd_req,
   input  logic [10:0]   ncp_rd_word,
@@ -22,32 +22,28 @@ module bank_select (
   output logic [7:0]    buf_ce,
   output logic [7:0]    buf_we,
   output logic [63:0]   buf_addr,
-  output logic [127:0]  buf_wd,
+  output logic [1023:0] buf_wd,
   input  logic [1023:0] buf_rd
 );
 
   // arbitration, writer first
-  logic [2:0] write_bank;
   logic [2:0] ncp_bank;
   logic [2:0] ext_bank;
   logic       ncp_take;
   logic       ext_take;
 
-  assign write_bank = writer_wr_word[2:0];
   assign ncp_bank = ncp_rd_word[2:0];
   assign ext_bank = ext_rd_word[2:0];
 
-  assign bank_ncp_rd_ready = ~(writer_wr_req & (write_bank == ncp_bank));
-  assign bank_ext_rd_ready = ~(writer_wr_req & (write_bank == ext_bank)) & ~(ncp_take & (ncp_bank == ext_bank));
+  assign bank_ncp_rd_ready = ~writer_wr_bank[ncp_bank];
+  assign bank_ext_rd_ready = ~writer_wr_bank[ext_bank] & ~(ncp_take & (ncp_bank == ext_bank));
   assign ncp_take = ncp_rd_req & bank_ncp_rd_ready;
   assign ext_take = ext_rd_req & bank_ext_rd_ready;
 
   // bank ports, registered again inside each wrapper
-  assign buf_wd = writer_wr_data;
-
   always_comb begin
     for (int b = 0; b < 8; b++) begin
-      buf_we[b] = writer_wr_req & (write_bank == 3'(b));
+      buf_we[b] = writer_wr_bank[b];
       buf_ce[b] = buf_we[b] | (ncp_take & (ncp_bank == 3'(b))) | (ext_take & (ext_bank == 3'(b)));
       if (buf_we[b])
         buf_addr[8*b +: 8] = writer_wr_word[10:3];
@@ -55,6 +51,19 @@ module bank_select (
         buf_addr[8*b +: 8] = ncp_rd_word[10:3];
       else
         buf_addr[8*b +: 8] = ext_rd_word[10:3];
+    end
+  end
+
+  // each bank sees the write data only in the cycle of its own write, so a word toggles the wires
+  // to one bank and not to all eight. The gates are cells of their own, since synthesis would fold
+  // a plain AND into the wrapper's load enable beside the macro, behind the shared wires.
+  for (genvar b = 0; b < 8; b++) begin : g_write
+    for (genvar i = 0; i < 128; i++) begin : g_bit
+      cell_isolate u_gate (
+        .a     (writer_wr_data[i]),
+        .enable(writer_wr_bank[b]),
+        .y     (buf_wd[128*b + i])
+      );
     end
   end
 

@@ -47,6 +47,7 @@ module ncp_rx #(
   logic         writer_wr_req;
   logic [10:0]  writer_wr_word;
   logic [127:0] writer_wr_data;
+  logic [7:0]   writer_wr_bank;
   logic         writer_sym_valid;
   logic [11:0]  writer_sym_base;
   logic [12:0]  writer_sym_nsc;
@@ -73,7 +74,7 @@ module ncp_rx #(
   logic [7:0]    buf_ce;
   logic [7:0]    buf_we;
   logic [63:0]   buf_addr;
-  logic [127:0]  buf_wd;
+  logic [1023:0] buf_wd;
   logic [1023:0] buf_rd;
 
   // decoder and extractor
@@ -168,6 +169,7 @@ module ncp_rx #(
     .writer_wr_req   (writer_wr_req),
     .writer_wr_word  (writer_wr_word),
     .writer_wr_data  (writer_wr_data),
+    .writer_wr_bank  (writer_wr_bank),
     .writer_sym_valid(writer_sym_valid),
     .writer_sym_base (writer_sym_base),
     .writer_sym_nsc  (writer_sym_nsc),
@@ -192,9 +194,9 @@ module ncp_rx #(
     .clk              (clk_rx),
     .test_enable      (scan_en),
     .dp_rst           (dp_rst),
-    .writer_wr_req    (writer_wr_req),
     .writer_wr_word   (writer_wr_word),
     .writer_wr_data   (writer_wr_data),
+    .writer_wr_bank   (writer_wr_bank),
     .ncp_rd_req       (ncp_rd_req),
     .ncp_rd_word      (ncp_rd_word),
     .bank_ncp_rd_ready(bank_ncp_rd_ready),
@@ -218,7 +220,7 @@ module ncp_rx #(
       .ce         (buf_ce[b]),
       .we         (buf_we[b]),
       .addr       (buf_addr[8*b +: 8]),
-      .wd         (buf_wd),
+      .wd         (buf_wd[128*b +: 128]),
       .rd         (buf_rd[128*b +: 128]),
       .test_enable(scan_en)
     );

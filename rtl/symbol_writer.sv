@@ -14,6 +14,7 @@ module symbol_writer (
   output logic         writer_wr_req,
   output logic [10:0]  writer_wr_word,
   output logic [127:0] writer_wr_data,
+  output logic [7:0]   writer_wr_bank,
 
   output logic         writer_sym_valid,
   output logic [11:0]  writer_sym_base,
@@ -189,6 +190,7 @@ module symbol_writer (
       sym_count <= 13'd0;
       in_symbol <= 1'b0;
       writer_wr_req <= 1'b0;
+      writer_wr_bank <= 8'd0;
       writer_sym_valid <= 1'b0;
       writer_plc_valid <= 1'b0;
       writer_cfg_valid <= 1'b0;
@@ -196,6 +198,7 @@ module symbol_writer (
       cfg_quiet <= 2'd0;
     end else begin
       writer_wr_req <= 1'b0;
+      writer_wr_bank <= 8'd0;
       writer_plc_valid <= 1'b0;
       writer_cfg_drop <= 1'b0;
       if (writer_sym_valid && ncp_sym_ready)
@@ -215,6 +218,7 @@ module symbol_writer (
         writer_plc_valid <= head_data[25:24] == 2'd1;
         if (slot == 3'd4) begin
           writer_wr_req <= 1'b1;
+          writer_wr_bank <= 8'd1 << write_ptr[2:0];
           write_ptr <= write_ptr + 12'd1;
           slot <= 3'd0;
         end else begin
@@ -229,6 +233,7 @@ module symbol_writer (
         writer_sym_valid <= 1'b1;
         if (slot != 3'd0) begin
           writer_wr_req <= 1'b1;
+          writer_wr_bank <= 8'd1 << write_ptr[2:0];
           write_ptr <= write_ptr + 12'd1;
         end
       end

@@ -1,0 +1,13 @@
+module cell_isolate (
+  input  logic a,
+  input  logic enable,
+  output logic y
+);
+
+  AND2x2_ASAP7_75t_R u_cell (
+    .A(a),
+    .B(enable),
+    .Y(y)
+  );
+
+endmodule
