@@ -703,7 +703,10 @@ both high, and its data arrives on ``bank_*_rd_valid`` and
 always taken. ``writer_wr_bank[7:0]`` is high for bank ``writer_wr_word[2:0]``
 in the cycle of ``writer_wr_req`` and 0 otherwise, and ``writer_wr_data`` is
 only valid in that cycle, because the writer packs the next word in the same
-register. Priority on a bank: writer, then decoder, then extractor.
+register. Priority on a bank: writer, then decoder, then extractor. The
+extractor's read return runs on ``gclk_ext``, which has an edge in every cycle
+from a request to its data, because the extractor stays busy while a read is
+in flight.
 
 Each bank's write data passes a gate of its own (``cell_isolate``) that is
 open only in the bank's write cycle, so a word changes the wires to its own

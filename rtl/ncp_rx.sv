@@ -192,6 +192,7 @@ module ncp_rx #(
 
   bank_select u_bank (
     .clk              (clk_rx),
+    .gclk_ext         (gclk_ext),
     .test_enable      (scan_en),
     .dp_rst           (dp_rst),
     .writer_wr_word   (writer_wr_word),
