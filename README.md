@@ -152,7 +152,7 @@ Open:
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | self-checking top-level testbench |
 | `model/` | reference model and the generator of `tests/cases/` |
-| `tests/` | cases of the testbench, unit benches, and the project's own checks (clock switch, four-state reset, scan, intent, power, gate models) |
+| `tests/` | cases of the testbench, unit benches, and the project's own checks (clock switch, four-state reset, scan, intent, mask, power, gate models) |
 | `constraints/` | SDC by mode (`full`, `economy`, `shift`) and the flow's SDC |
 | `flow/` | floorplan, power grid, scan, clock tree, threshold stage, views and the flow's checks |
 | `signoff/` | sign-off configuration, the specification's limits and the pending row |
@@ -186,6 +186,7 @@ hierarchy in its layout, so no flat timing across partitions is needed.
 | `make check-clock` | insertion delay and skew after the tree, in full rate and economy, and the enable setup slack of every clock gate; `CLOCK_FROM=final` (or `make check-clock-final`) on the routed layout with its extracted parasitics |
 | `make check-mux`, `make check-xreset`, `make check-scan`, `make check-slvt` | clock switching, four-state reset, scan shift and SLVT share; `CHECK_FROM=final` reads the routed netlist |
 | `make check-intent` | the top-level bench with checks of internal registers whose wrong load no port shows |
+| `make check-mask` | the top-level bench on the cases of `tests/mask/cases` (`model/make_mask_cases.py`), in which a codeword of a subscribed profile continues into the next symbol after a register write has cleared the subscription mask; on the RTL, or on the routed netlist with `MASK_FROM=final` |
 | `make idle-power` | standard-cell idle power against full load at SS and TT, by unit, by budget row and by threshold, the clock row by branch, and the decoder cycle limit (about half an hour) |
 | `make idle-power-economy` | the same in economy mode, from the economy case and the economy idle case of `tests/power/cases` (about half an hour once the simulation is built) |
 | `make results` | every result from the committed files: the routed layout, its views, the clock check on it, the congestion picture and the idle-power checks |
