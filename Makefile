@@ -314,44 +314,6 @@ check-intent-test:
 	  echo "check-intent fails on the $$fault fault ($$run), as it must: $$says"; \
 	done
 
-# codewords that continue across a configuration packet that clears the subscription mask, on the
-# RTL or, with MASK_FROM=final, on the routed netlist
-MASK := $(CHECKS)/mask
-MASK_CASES := tests/mask/cases
-MASK_NAMES = $(notdir $(wildcard $(MASK_CASES)/*))
-MASK_NETLIST := $(FINAL)/$(TOP).v $(POWER)/cells.v tb/models/fakeram_256x128.v
-mask_sources = $(if $(filter final,$(MASK_FROM)),$(MASK_NETLIST),$(addprefix $(1)/,$(notdir $(RTL_FILES))) $(BENCH_MODELS))
-mask_build = printf '%s\n' +incdir+$(RTL_INCLUDE) +incdir+tb $(call mask_sources,$(2)) tb/ncp_rx_port_check.sv tb/ncp_rx_tb.sv \
-  > $(1)/files.f && verilator --binary --timing --timescale 1ps/1fs -Wno-fatal -Wno-lint -Wno-style --x-initial unique \
-  -j $(THREADS) --build-jobs $(THREADS) --top-module ncp_rx_tb -Mdir $(1)/obj -o bench -f $(1)/files.f > $(1)/build.log 2>&1
-mask_run = $(1)/obj/bench +test=workload +cases=$(MASK_CASES) +case=$(2) +period_ns=0.8138 +verilator+seed+1 +verilator+rand+reset+2
-
-.PHONY: check-mask check-mask-test
-check-mask: $(if $(filter final,$(MASK_FROM)),$(MASK_NETLIST))
-	@rm -rf $(MASK) && mkdir -p $(MASK)
-	@test -n "$(MASK_NAMES)" || { echo "no case in $(MASK_CASES)"; exit 1; }
-	@$(call mask_build,$(MASK),rtl) || { tail -20 $(MASK)/build.log; exit 1; }
-	@failed=; for name in $(MASK_NAMES); do \
-	  $(call mask_run,$(MASK),$$name) > $(MASK)/$$name.log 2>&1; status=$$?; \
-	  if [ $$status = 0 ] && grep -q "^BENCH PASS" $(MASK)/$$name.log; then result=pass; else result=FAIL; failed=1; fi; \
-	  printf '%-6s %-20s %s\n' $$result $$name "$$(grep -h '^BENCH' $(MASK)/$$name.log | tail -1)"; \
-	done; test -z "$$failed"
-
-# the fault holds the extractor's branch off while the subscription mask register is empty, as a
-# gate keyed on the live mask would, and must fail every case
-mask_fault = sed -i "s/^  assign ext_req = ncp_pq_valid | ext_busy;/  assign ext_req = (ncp_pq_valid | ext_busy) \& (cfg_sub_mask != 4'd0);/" $(1)/ncp_rx.sv
-
-check-mask-test:
-	@dir=$(CHECKS)/mask_fault; rm -rf $$dir && mkdir -p $$dir/rtl; \
-	  cp $(RTL_FILES) $(RTL_HEADERS) $$dir/rtl/ && $(call mask_fault,$$dir/rtl); \
-	  if diff -q rtl $$dir/rtl > /dev/null; then echo "mask fault not planted"; exit 1; fi; \
-	  $(call mask_build,$$dir,$$dir/rtl) || { tail -20 $$dir/build.log; exit 1; }; \
-	  for name in $(MASK_NAMES); do \
-	    if $(call mask_run,$$dir,$$name) > $$dir/$$name.log 2>&1 && grep -q "^BENCH PASS" $$dir/$$name.log; then \
-	      echo "check-mask passed $$name with the live-mask fault"; exit 1; fi; \
-	    echo "check-mask fails $$name with the live-mask fault, as it must: $$(grep -h '^BENCH' $$dir/$$name.log | tail -1)"; \
-	  done
-
 # clock tree with the repair after it, and global route
 LOGS := $(FLOW_BUILD)/orfs/logs/asap7/$(TOP)/base
 
@@ -634,6 +596,45 @@ idle-activity-test:
 	  echo "idle_activity.py passed without power reports"; exit 1; fi
 	@grep "FAIL missing" $(ACTIVITY)/fault/activity.log
 	@echo "idle-activity fails on a missing input, as it must"
+
+# codewords that continue across a configuration packet that clears the subscription mask, on the
+# RTL or, with MASK_FROM=final, on the routed netlist
+MASK := $(CHECKS)/mask
+MASK_CASES := tests/mask/cases
+MASK_NAMES = $(notdir $(wildcard $(MASK_CASES)/*))
+MASK_NETLIST := $(FINAL)/$(TOP).v $(POWER)/cells.v tb/models/fakeram_256x128.v
+mask_sources = $(if $(filter final,$(MASK_FROM)),$(MASK_NETLIST),$(addprefix $(1)/,$(notdir $(RTL_FILES))) $(BENCH_MODELS))
+mask_build = printf '%s\n' +incdir+$(RTL_INCLUDE) +incdir+tb $(call mask_sources,$(2)) tb/ncp_rx_port_check.sv tb/ncp_rx_tb.sv \
+  > $(1)/files.f && verilator --binary --timing --timescale 1ps/1fs -Wno-fatal -Wno-lint -Wno-style --x-initial unique \
+  -j $(THREADS) --build-jobs $(THREADS) $(if $(filter final,$(MASK_FROM)),-MAKEFLAGS "OPT_SLOW=-O0") --top-module ncp_rx_tb \
+  -Mdir $(1)/obj -o bench -f $(1)/files.f > $(1)/build.log 2>&1
+mask_run = $(1)/obj/bench +test=workload +cases=$(MASK_CASES) +case=$(2) +period_ns=0.8138 +verilator+seed+1 +verilator+rand+reset+2
+
+.PHONY: check-mask check-mask-test
+check-mask: $(if $(filter final,$(MASK_FROM)),$(MASK_NETLIST))
+	@rm -rf $(MASK) && mkdir -p $(MASK)
+	@test -n "$(MASK_NAMES)" || { echo "no case in $(MASK_CASES)"; exit 1; }
+	@$(call mask_build,$(MASK),rtl) || { tail -20 $(MASK)/build.log; exit 1; }
+	@failed=; for name in $(MASK_NAMES); do \
+	  $(call mask_run,$(MASK),$$name) > $(MASK)/$$name.log 2>&1; status=$$?; \
+	  if [ $$status = 0 ] && grep -q "^BENCH PASS" $(MASK)/$$name.log; then result=pass; else result=FAIL; failed=1; fi; \
+	  printf '%-6s %-20s %s\n' $$result $$name "$$(grep -h '^BENCH' $(MASK)/$$name.log | tail -1)"; \
+	done; test -z "$$failed"
+
+# the fault holds the extractor's branch off while the subscription mask register is empty, as a
+# gate keyed on the live mask would, and must fail every case
+mask_fault = sed -i "s/^  assign ext_req = ncp_pq_valid | ext_busy;/  assign ext_req = (ncp_pq_valid | ext_busy) \& (cfg_sub_mask != 4'd0);/" $(1)/ncp_rx.sv
+
+check-mask-test:
+	@dir=$(CHECKS)/mask_fault; rm -rf $$dir && mkdir -p $$dir/rtl; \
+	  cp $(RTL_FILES) $(RTL_HEADERS) $$dir/rtl/ && $(call mask_fault,$$dir/rtl); \
+	  if diff -q rtl $$dir/rtl > /dev/null; then echo "mask fault not planted"; exit 1; fi; \
+	  $(call mask_build,$$dir,$$dir/rtl) || { tail -20 $$dir/build.log; exit 1; }; \
+	  for name in $(MASK_NAMES); do \
+	    if $(call mask_run,$$dir,$$name) > $$dir/$$name.log 2>&1 && grep -q "^BENCH PASS" $$dir/$$name.log; then \
+	      echo "check-mask passed $$name with the live-mask fault"; exit 1; fi; \
+	    echo "check-mask fails $$name with the live-mask fault, as it must: $$(grep -h '^BENCH' $$dir/$$name.log | tail -1)"; \
+	  done
 
 # hand-off views: LEF abstract, a timing model for each functional mode and
 # corner, the constraints of each mode as the timer resolved them, and the
