@@ -6,7 +6,6 @@
     "rtl/cell_clock_and2.sv",
     "rtl/cell_clock_gate.sv",
     "rtl/cell_clock_or3.sv",
-    "rtl/cell_isolate.sv",
     "rtl/cell_sync_flop.sv",
     "rtl/clock_reset.sv",
     "rtl/clock_switch_side.sv",

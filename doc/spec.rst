@@ -100,8 +100,7 @@ u_cfg                      config_unit          packet parser, registers,
 
 Every SRAM sits behind ``sram_256x128``, which registers its inputs beside the
 macro and gates the macro's clock with the registered chip enable. Clock
-cells, synchronizer flip-flops and the write data gates of the banks sit
-behind the ``cell_*`` wrappers.
+cells and synchronizer flip-flops sit behind the ``cell_*`` wrappers.
 
 Top-level ports
 ---------------
@@ -707,11 +706,6 @@ register. Priority on a bank: writer, then decoder, then extractor. The
 extractor's read return runs on ``gclk_ext``, which has an edge in every cycle
 from a request to its data, because the extractor stays busy while a read is
 in flight.
-
-Each bank's write data passes a gate of its own (``cell_isolate``) that is
-open only in the bank's write cycle, so a word changes the wires to its own
-bank alone. Synthesis keeps these gates as cells. They serve only if they are
-placed beside the writer's word register, ahead of the wires to the banks.
 
 Pointer queue (``u_ncp`` to ``u_extract``): ``ncp_pq_valid``,
 ``ncp_pq_entry[51:0]``, ``ext_pq_pop``. An entry leaves in a cycle with valid

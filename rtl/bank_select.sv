@@ -23,7 +23,7 @@ module bank_select (
   output logic [7:0]    buf_ce,
   output logic [7:0]    buf_we,
   output logic [63:0]   buf_addr,
-  output logic [1023:0] buf_wd,
+  output logic [127:0]  buf_wd,
   input  logic [1023:0] buf_rd
 );
 
@@ -42,6 +42,8 @@ module bank_select (
   assign ext_take = ext_rd_req & bank_ext_rd_ready;
 
   // bank ports, registered again inside each wrapper
+  assign buf_wd = writer_wr_data;
+
   always_comb begin
     for (int b = 0; b < 8; b++) begin
       buf_we[b] = writer_wr_bank[b];
@@ -52,19 +54,6 @@ module bank_select (
         buf_addr[8*b +: 8] = ncp_rd_word[10:3];
       else
         buf_addr[8*b +: 8] = ext_rd_word[10:3];
-    end
-  end
-
-  // each bank sees the write data only in the cycle of its own write, so a word toggles the wires
-  // to one bank and not to all eight. The gates are cells of their own, since synthesis would fold
-  // a plain AND into the wrapper's load enable beside the macro, behind the shared wires.
-  for (genvar b = 0; b < 8; b++) begin : g_write
-    for (genvar i = 0; i < 128; i++) begin : g_bit
-      cell_isolate u_gate (
-        .a     (writer_wr_data[i]),
-        .enable(writer_wr_bank[b]),
-        .y     (buf_wd[128*b + i])
-      );
     end
   end
 

@@ -74,7 +74,7 @@ module ncp_rx #(
   logic [7:0]    buf_ce;
   logic [7:0]    buf_we;
   logic [63:0]   buf_addr;
-  logic [1023:0] buf_wd;
+  logic [127:0]  buf_wd;
   logic [1023:0] buf_rd;
 
   // decoder and extractor
@@ -221,7 +221,7 @@ module ncp_rx #(
       .ce         (buf_ce[b]),
       .we         (buf_we[b]),
       .addr       (buf_addr[8*b +: 8]),
-      .wd         (buf_wd[128*b +: 128]),
+      .wd         (buf_wd),
       .rd         (buf_rd[128*b +: 128]),
       .test_enable(scan_en)
     );
