@@ -699,7 +699,13 @@ extractor (``ext_rd_*``) each drive ``req`` and ``word[10:0]`` and receive
 both high, and its data arrives on ``bank_*_rd_valid`` and
 ``bank_*_rd_data[127:0]`` exactly four cycles later. The writer's
 ``writer_wr_req``, ``writer_wr_word[10:0]`` and ``writer_wr_data[127:0]`` are
-always taken. Priority on a bank: writer, then decoder, then extractor.
+always taken. ``writer_wr_bank[7:0]`` is high for bank ``writer_wr_word[2:0]``
+in the cycle of ``writer_wr_req`` and 0 otherwise, and ``writer_wr_data`` is
+only valid in that cycle, because the writer packs the next word in the same
+register. Priority on a bank: writer, then decoder, then extractor. The
+extractor's read return runs on ``gclk_ext``, which has an edge in every cycle
+from a request to its data, because the extractor stays busy while a read is
+in flight.
 
 Pointer queue (``u_ncp`` to ``u_extract``): ``ncp_pq_valid``,
 ``ncp_pq_entry[51:0]``, ``ext_pq_pop``. An entry leaves in a cycle with valid

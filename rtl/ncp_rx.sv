@@ -47,6 +47,7 @@ module ncp_rx #(
   logic         writer_wr_req;
   logic [10:0]  writer_wr_word;
   logic [127:0] writer_wr_data;
+  logic [7:0]   writer_wr_bank;
   logic         writer_sym_valid;
   logic [11:0]  writer_sym_base;
   logic [12:0]  writer_sym_nsc;
@@ -168,6 +169,7 @@ module ncp_rx #(
     .writer_wr_req   (writer_wr_req),
     .writer_wr_word  (writer_wr_word),
     .writer_wr_data  (writer_wr_data),
+    .writer_wr_bank  (writer_wr_bank),
     .writer_sym_valid(writer_sym_valid),
     .writer_sym_base (writer_sym_base),
     .writer_sym_nsc  (writer_sym_nsc),
@@ -190,11 +192,12 @@ module ncp_rx #(
 
   bank_select u_bank (
     .clk              (clk_rx),
+    .gclk_ext         (gclk_ext),
     .test_enable      (scan_en),
     .dp_rst           (dp_rst),
-    .writer_wr_req    (writer_wr_req),
     .writer_wr_word   (writer_wr_word),
     .writer_wr_data   (writer_wr_data),
+    .writer_wr_bank   (writer_wr_bank),
     .ncp_rd_req       (ncp_rd_req),
     .ncp_rd_word      (ncp_rd_word),
     .bank_ncp_rd_ready(bank_ncp_rd_ready),
