@@ -597,6 +597,32 @@ idle-activity-test:
 	@grep "FAIL missing" $(ACTIVITY)/fault/activity.log
 	@echo "idle-activity fails on a missing input, as it must"
 
+# the decoder's cells, flip-flops and power by sub-block, from the routed netlist and the
+# reports that idle-power leaves; BREAKDOWN_NETLIST and BREAKDOWN_REPORT take another layout's
+BREAKDOWN_NETLIST ?= $(FINAL)/$(TOP).v
+BREAKDOWN_REPORT ?= $(POWER)/report
+DECODER_BREAKDOWN = cd tests/power && python3 decoder_breakdown.py $(foreach lib,$(call CORNER_LIBS,SS),--lib $(lib))
+
+.PHONY: decoder-breakdown decoder-breakdown-test
+decoder-breakdown:
+	@$(DECODER_BREAKDOWN) --netlist $(abspath $(BREAKDOWN_NETLIST)) \
+	  $(if $(BREAKDOWN_REPORT),--report $(abspath $(BREAKDOWN_REPORT))) --out $(CURDIR)/$(POWER)/decoder_breakdown.txt
+
+# a report folder without the idle report must stop it, and so must a limit of zero on the
+# share that no sub-block takes
+decoder-breakdown-test:
+	@mkdir -p $(POWER)/breakdown_fault/report
+	@cp $(BREAKDOWN_REPORT)/SS_workload.rpt.instances $(POWER)/breakdown_fault/report/
+	@if $(DECODER_BREAKDOWN) --netlist $(abspath $(BREAKDOWN_NETLIST)) --report $(CURDIR)/$(POWER)/breakdown_fault/report \
+	  --out $(CURDIR)/$(POWER)/breakdown_fault/missing.txt > $(CURDIR)/$(POWER)/breakdown_fault/missing.log 2>&1; then \
+	  echo "decoder_breakdown.py passed without the idle report"; exit 1; fi
+	@grep "FAIL missing" $(POWER)/breakdown_fault/missing.log
+	@if $(DECODER_BREAKDOWN) --netlist $(abspath $(BREAKDOWN_NETLIST)) --report $(abspath $(BREAKDOWN_REPORT)) \
+	  --unattributed 0 --out $(CURDIR)/$(POWER)/breakdown_fault/zero.txt > $(CURDIR)/$(POWER)/breakdown_fault/zero.log 2>&1; then \
+	  echo "decoder_breakdown.py passed with no share allowed unattributed"; exit 1; fi
+	@grep "FAIL" $(POWER)/breakdown_fault/zero.log
+	@echo "decoder-breakdown fails on a missing report and on an unattributed share over its limit, as it must"
+
 # hand-off views: LEF abstract, a timing model for each functional mode and
 # corner, the constraints of each mode as the timer resolved them, and the
 # final GDS, netlist and SPEF

@@ -1,0 +1,326 @@
+"""Cells, flip-flops and power of the decoder by sub-block.
+
+Every flip-flop and clock gate under u_ncp belongs to a sub-block by its register name.
+A cell without a unit name is shared among the sub-blocks of the registers, gates, macros and
+ports that its output reaches through logic, in proportion to its fan-out, and a clock buffer
+among the sub-blocks of the registers that it clocks. Power comes from the per-instance reports
+of the static timer at SS; without them only cells and flip-flops are counted.
+
+Fails, with a non-zero exit, on a missing or unreadable input, on a decoder register that no
+sub-block names, and when more than --unattributed of the decoder's power (or, without power
+reports, of its cells) goes to no sub-block.
+"""
+import argparse
+import gzip
+import os
+import re
+import sys
+from collections import defaultdict
+
+from power_report import read_instances
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--netlist", required=True)
+parser.add_argument("--lib", action="append", required=True, help="Liberty file, for pin directions")
+parser.add_argument("--report", help="folder with SS_idle.rpt.instances and SS_workload.rpt.instances")
+parser.add_argument("--engine-cycles", type=float, default=462, help="engine cycles a symbol in the idle run")
+parser.add_argument("--symbol-us", type=float, default=50304 / 1228.8, help="symbol length in the idle run, us")
+parser.add_argument("--unattributed", type=float, default=0.01, help="largest share that no sub-block takes")
+parser.add_argument("--out", required=True)
+args = parser.parse_args()
+
+
+def fail(message):
+    sys.exit(f"decoder_breakdown: FAIL {message}")
+
+
+paths = [args.netlist] + args.lib
+if args.report:
+    paths += [os.path.join(args.report, f"SS_{run}.rpt.instances") for run in ("idle", "workload")]
+for path in paths:
+    if not os.path.isfile(path) or os.path.getsize(path) == 0:
+        fail(f"missing or empty input {path}")
+
+
+def read_text(path):
+    opener = gzip.open if path.endswith(".gz") else open
+    with opener(path, "rt") as handle:
+        return handle.read()
+
+
+# output pins of every cell, and the clock pins of registers and gates
+outputs = defaultdict(set)
+clock_pins = defaultdict(set)
+SEQUENTIAL = set()
+for path in args.lib:
+    cell = None
+    pin = None
+    for line in read_text(path).splitlines():
+        m = re.match(r"\s*cell\s*\(\s*\"?([\w]+)\"?\s*\)", line)
+        if m:
+            cell, pin = m.group(1), None
+            continue
+        m = re.match(r"\s*pin\s*\(\s*\"?([\w\[\]]+)\"?\s*\)", line)
+        if m and cell:
+            pin = m.group(1)
+            continue
+        if cell and re.match(r"\s*(ff|latch|statetable)\s*\(", line):
+            SEQUENTIAL.add(cell)
+        if cell and pin and re.match(r"\s*direction\s*:\s*\"?output", line):
+            outputs[cell].add(pin)
+        if cell and pin and re.match(r"\s*clock\s*:\s*true", line):
+            clock_pins[cell].add(pin)
+        if cell and re.match(r"\s*memory\s*\(", line):
+            SEQUENTIAL.add(cell)
+if not outputs:
+    fail("no output pins in the Liberty files")
+
+
+# netlist connections
+def plain(name):
+    return name.replace("\\", "").strip()
+
+
+text = read_text(args.netlist)
+body = text[text.find(";") + 1:]
+instance = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.S | re.M)
+connection = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]*)\s*\)")
+master_of = {}
+drives = defaultdict(list)
+loads = defaultdict(list)
+for m in instance.finditer(body):
+    master, name = m.group(1), plain(m.group(2))
+    if master in ("module", "input", "output", "wire", "inout", "assign"):
+        continue
+    if master not in outputs:
+        fail(f"cell {master} of {name} is in no Liberty file")
+    master_of[name] = master
+    for pin, net in connection.findall(m.group(3)):
+        net = plain(net)
+        if not net or "'" in net:
+            continue
+        if pin in outputs[master]:
+            drives[name].append(net)
+        else:
+            loads[net].append((name, pin))
+if not master_of:
+    fail(f"no cells in {args.netlist}")
+for port in re.findall(r"^\s*output\s+(?:\[(\d+):(\d+)\]\s+)?(\w+)\s*;", text, re.M):
+    high, low, name = port
+    bits = [name] if not high else [f"{name}[{i}]" for i in range(int(low), int(high) + 1)]
+    for bit in bits:
+        loads[bit].append(("port", "PAD"))
+
+
+# sub-blocks by register name
+ENGINE = [
+    (r"g_post\[\d+\]\.column|\.post", "posterior columns"),
+    (r"\.rm_(fm1|fm2|idx|sgn|written)", "check-message store"),
+    (r"\.w_(fm1|fm2|idx|s)\b", "minimum search"),
+    (r"\.(c_q|d_post)\b", "update"),
+    (r"\.b_rot\b", "rotators"),
+    (r"\.(a_data|b_msg)\b", "read multiplexers"),
+    (r"\.(a_|b_|c_|d_|sched_|seq_|iter_|running|loading|done|converged|iterations|check_)", "control"),
+    (r"\.syn_ok\b", "parity check"),
+]
+UNITS = [
+    (r"^u_ncp\.u_engine\.(g_post\[\d+\]\.u_gate|u_\w+_gate)\.", "clock branches"),
+    (r"^u_ncp\.u_(jobs|pq)\.u_gate\.", "clock branches"),
+    (r"^u_ncp\.u_plc\.u_gate\.", "clock branches"),
+    (r"^u_ncp\.u_plc\.", "PLC gather"),
+    (r"^u_ncp\.u_(pq|jobs)\.", "pointer and job queues"),
+    (r"^u_ncp\.u_(parser|reader)\.", "parser and reader"),
+    (r"^u_ncp\.u_control\.", "control"),
+]
+ORDER = ["posterior columns", "check-message store", "minimum search", "update", "rotators",
+         "read multiplexers", "parity check", "control", "PLC gather", "pointer and job queues",
+         "parser and reader", "clock branches"]
+OUTSIDE = "(outside the decoder)"
+NONE = "(unattributed)"
+
+
+def group_of(name):
+    if name == "port":
+        return OUTSIDE
+    if not name.startswith("u_ncp."):
+        return OUTSIDE
+    for pattern, group in UNITS:
+        if re.search(pattern, name):
+            return group
+    if name.startswith("u_ncp.u_engine."):
+        for pattern, group in ENGINE:
+            if re.search(pattern, name):
+                return group
+    return NONE
+
+
+def is_named(name):
+    return "." in name and not re.match(r"^(clkbuf_|clknet_|hold|rebuffer|remap|load_slew|input|output)\d*", name)
+
+
+def is_clock_cell(name, master):
+    return name.startswith("clkbuf_") or master.startswith("ICG")
+
+
+# share of each sub-block in what a cell's output reaches
+shares = {}
+
+
+def endpoint(sink, pin):
+    master = master_of.get(sink, "")
+    if sink == "port":
+        return {OUTSIDE: 1.0}
+    if master in SEQUENTIAL or master.startswith("ICG") or (is_named(sink) and not master.startswith(("BUF", "INV", "HB"))):
+        return {group_of(sink): 1.0}
+    return None
+
+
+def reach(start):
+    stack = [start]
+    visiting = set()
+    while stack:
+        cell = stack[-1]
+        if cell in shares:
+            stack.pop()
+            continue
+        pending = []
+        for net in drives.get(cell, ()):
+            for sink, pin in loads.get(net, ()):
+                if endpoint(sink, pin) is None and sink not in shares and sink not in visiting:
+                    pending.append(sink)
+        if pending:
+            visiting.add(cell)
+            stack.extend(pending)
+            continue
+        total = defaultdict(float)
+        count = 0
+        for net in drives.get(cell, ()):
+            for sink, pin in loads.get(net, ()):
+                share = endpoint(sink, pin)
+                if share is None:
+                    share = shares.get(sink, {})
+                for group, weight in share.items():
+                    total[group] += weight
+                count += 1 if share else 0
+        shares[cell] = {g: w / count for g, w in total.items()} if count else {NONE: 1.0}
+        visiting.discard(cell)
+        stack.pop()
+    return shares[start]
+
+
+def clock_share(cell):
+    total = defaultdict(float)
+    count = 0
+    stack, seen = [cell], {cell}
+    while stack:
+        top = stack.pop()
+        for net in drives.get(top, ()):
+            for sink, pin in loads.get(net, ()):
+                master = master_of.get(sink, "")
+                if sink == "port":
+                    continue
+                if pin in clock_pins.get(master, ()) and master in SEQUENTIAL:
+                    group = group_of(sink)
+                    total["clock branches" if group not in (OUTSIDE, NONE) else group] += 1
+                    count += 1
+                elif sink not in seen and (is_clock_cell(sink, master) or master.startswith(("BUF", "INV", "HB"))):
+                    seen.add(sink)
+                    stack.append(sink)
+                elif master.startswith("fakeram") or sink not in seen:
+                    total[OUTSIDE] += 1
+                    count += 1
+    return {g: w / count for g, w in total.items()} if count else {NONE: 1.0}
+
+
+owner = {}
+for name, master in master_of.items():
+    if master.startswith("fakeram"):
+        owner[name] = {OUTSIDE: 1.0}
+    elif is_named(name) and group_of(name) != OUTSIDE:
+        owner[name] = {group_of(name): 1.0}
+    elif is_named(name):
+        owner[name] = {OUTSIDE: 1.0}
+    elif is_clock_cell(name, master):
+        owner[name] = clock_share(name)
+    else:
+        owner[name] = None
+for name in master_of:
+    if owner[name] is None:
+        owner[name] = reach(name)
+
+unknown = sorted({re.sub(r"\[\d+\]", "[*]", n) for n, m in master_of.items()
+                  if is_named(n) and group_of(n) == NONE})
+if unknown:
+    fail("decoder cells in no sub-block: " + ", ".join(unknown[:10]))
+
+# cells and flip-flops by majority, power by share
+power = {}
+if args.report:
+    for run in ("idle", "workload"):
+        power[run] = read_instances(os.path.join(args.report, f"SS_{run}.rpt.instances"), fail)
+        missing = [n for n in master_of if n not in power[run]]
+        if missing:
+            fail(f"{len(missing)} cells without power in the {run} report, such as {missing[0]}")
+
+rows = defaultdict(lambda: {"cells": 0, "flops": 0, "idle": [0.0, 0.0], "workload": [0.0, 0.0]})
+for name, share in owner.items():
+    group = max(share, key=share.get)
+    master = master_of[name]
+    row = rows[group]
+    row["cells"] += 1
+    if master in SEQUENTIAL and not master.startswith(("ICG", "fakeram")):
+        row["flops"] += 1
+    for run in power:
+        internal, switching, leakage = power[run][name]
+        for group_name, weight in share.items():
+            rows[group_name][run][0] += weight * (internal + switching)
+            rows[group_name][run][1] += weight * leakage
+
+decoder = [g for g in ORDER + [NONE] if g in rows]
+cells_total = sum(rows[g]["cells"] for g in decoder)
+flops_total = sum(rows[g]["flops"] for g in decoder)
+joules = args.symbol_us * 1e-6 / args.engine_cycles * 1e-3 * 1e12
+
+lines = [f"decoder by sub-block, {args.netlist}"]
+if power:
+    lines.append(f"power at SS, mW (dynamic is internal and switching); energy a cycle is the idle run's "
+                 f"dynamic power over {args.engine_cycles:.0f} engine cycles in {args.symbol_us:.2f} us, pJ")
+    lines.append(f"{'sub-block':<24} {'cells':>7} {'flops':>6} {'idle dyn':>9} {'idle leak':>9} "
+                 f"{'work dyn':>9} {'work leak':>9} {'pJ/cycle':>9}")
+else:
+    lines.append(f"{'sub-block':<24} {'cells':>7} {'flops':>6}")
+sums = [0.0] * 4
+for group in decoder:
+    row = rows[group]
+    if power:
+        values = row["idle"] + row["workload"]
+        sums = [a + b for a, b in zip(sums, values)]
+        lines.append(f"{group:<24} {row['cells']:>7,} {row['flops']:>6,} {values[0]:>9.4f} {values[1]:>9.4f} "
+                     f"{values[2]:>9.4f} {values[3]:>9.4f} {values[0] * joules:>9.2f}")
+    else:
+        lines.append(f"{group:<24} {row['cells']:>7,} {row['flops']:>6,}")
+if power:
+    lines.append(f"{'decoder':<24} {cells_total:>7,} {flops_total:>6,} {sums[0]:>9.4f} {sums[1]:>9.4f} "
+                 f"{sums[2]:>9.4f} {sums[3]:>9.4f} {sums[0] * joules:>9.2f}")
+    outside = rows[OUTSIDE]
+    lines.append(f"{'rest of the design':<24} {outside['cells']:>7,} {outside['flops']:>6,} "
+                 f"{outside['idle'][0]:>9.4f} {outside['idle'][1]:>9.4f} {outside['workload'][0]:>9.4f} "
+                 f"{outside['workload'][1]:>9.4f}")
+else:
+    lines.append(f"{'decoder':<24} {cells_total:>7,} {flops_total:>6,}")
+
+if power:
+    lost = rows[NONE]["idle"][0] + rows[NONE]["idle"][1] if NONE in rows else 0.0
+    share = lost / (sums[0] + sums[1]) if sums[0] + sums[1] else 1.0
+    basis = "idle power"
+else:
+    share = rows[NONE]["cells"] / cells_total if NONE in rows and cells_total else 0.0
+    basis = "cells"
+lines.append(f"unattributed: {share:.2%} of the decoder's {basis} (limit {args.unattributed:.2%})")
+
+os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
+with open(args.out, "w") as handle:
+    handle.write("\n".join(lines) + "\n")
+print("\n".join(lines))
+if share > args.unattributed or cells_total == 0:
+    fail(f"{share:.2%} of the decoder's {basis} is in no sub-block")
