@@ -98,6 +98,8 @@ module ncp_engine (
   logic [47:0][3:0] rm_fm2 [4];
   logic [47:0][2:0] rm_idx [4];
   logic [47:0][7:0] rm_sgn [4];
+  logic [47:0][7:0] rm_sgn_first;
+  logic [47:0][7:0] rm_sgn_rest [1:3];
   logic [3:0]       rm_written;
 
   // per check working state of the current layer
@@ -272,12 +274,26 @@ module ncp_engine (
       a_load <= load_valid && !running;
     end
     a_col <= running ? sched_col : load_col;
-    a_amount <= running ? sched_delta : load_offset(load_col);
     a_first <= !seq_pass2 && (seq_pos == 3'd0);
     a_pass2 <= seq_pass2;
     a_pos <= seq_pos;
     a_last <= seq_last;
     a_iter_end <= seq_last && seq_pass2 && (seq_layer == 2'd3);
+  end
+
+  // the wide stage registers load only for a circulant or a channel load, since the next
+  // stage reads them in no other cycle
+  logic stage_a_clk;
+
+  cell_clock_gate u_stage_a_gate (
+    .clk        (free_clk),
+    .enable     (on & (issue | (load_valid & ~running))),
+    .test_enable(test_enable),
+    .gclk       (stage_a_clk)
+  );
+
+  always_ff @(posedge stage_a_clk) begin
+    a_amount <= running ? sched_delta : load_offset(load_col);
     a_data <= a_read;
   end
 
@@ -310,6 +326,18 @@ module ncp_engine (
     b_pos <= a_pos;
     b_last <= a_last;
     b_iter_end <= a_iter_end;
+  end
+
+  logic stage_b_clk;
+
+  cell_clock_gate u_stage_b_gate (
+    .clk        (free_clk),
+    .enable     (on & (a_valid | a_load)),
+    .test_enable(test_enable),
+    .gclk       (stage_b_clk)
+  );
+
+  always_ff @(posedge stage_b_clk) begin
     b_rot <= a_rot;
     for (int j = 0; j < 48; j++) begin
       logic [3:0] mag;
@@ -356,6 +384,18 @@ module ncp_engine (
     c_pos <= b_pos;
     c_last <= b_last;
     c_iter_end <= b_iter_end;
+  end
+
+  logic stage_c_clk;
+
+  cell_clock_gate u_stage_c_gate (
+    .clk        (free_clk),
+    .enable     (on & b_valid),
+    .test_enable(test_enable),
+    .gclk       (stage_c_clk)
+  );
+
+  always_ff @(posedge stage_c_clk) begin
     c_q <= b_q;
   end
 
@@ -370,31 +410,53 @@ module ncp_engine (
     end
   end
 
+  // the signs of slot 0 are written in every second-pass cycle, the rest of the store only
+  // when a layer ends, so the two have gates of their own
   logic message_clk;
+  logic sign_clk;
 
   cell_clock_gate u_message_gate (
     .clk        (free_clk),
-    .enable     (on & (b_shift | b_sgn_write)),
+    .enable     (on & b_shift),
     .test_enable(test_enable),
     .gclk       (message_clk)
   );
 
+  cell_clock_gate u_sign_gate (
+    .clk        (free_clk),
+    .enable     (on & (b_shift | b_sgn_write)),
+    .test_enable(test_enable),
+    .gclk       (sign_clk)
+  );
+
+  // the gates' enables are the write conditions, so the registers need no hold path
   always_ff @(posedge message_clk) begin
+    for (int k = 0; k < 3; k++) begin
+      rm_fm1[k] <= rm_fm1[k+1];
+      rm_fm2[k] <= rm_fm2[k+1];
+      rm_idx[k] <= rm_idx[k+1];
+    end
+    for (int k = 1; k < 3; k++) begin
+      rm_sgn_rest[k] <= rm_sgn_rest[k+1];
+    end
+    rm_fm1[3] <= w_fm1;
+    rm_fm2[3] <= w_fm2;
+    rm_idx[3] <= w_idx;
+    rm_sgn_rest[3] <= b_sgn_merged;
+  end
+
+  always_ff @(posedge sign_clk) begin
     if (b_shift) begin
-      for (int k = 0; k < 3; k++) begin
-        rm_fm1[k] <= rm_fm1[k+1];
-        rm_fm2[k] <= rm_fm2[k+1];
-        rm_idx[k] <= rm_idx[k+1];
-        rm_sgn[k] <= rm_sgn[k+1];
-      end
-      rm_fm1[3] <= w_fm1;
-      rm_fm2[3] <= w_fm2;
-      rm_idx[3] <= w_idx;
-      rm_sgn[3] <= b_sgn_merged;
-    end else if (b_sgn_write) begin
-      rm_sgn[0] <= b_sgn_merged;
+      rm_sgn_first <= rm_sgn_rest[1];
+    end else begin
+      rm_sgn_first <= b_sgn_merged;
     end
   end
+
+  assign rm_sgn[0] = rm_sgn_first;
+  assign rm_sgn[1] = rm_sgn_rest[1];
+  assign rm_sgn[2] = rm_sgn_rest[2];
+  assign rm_sgn[3] = rm_sgn_rest[3];
 
   // stage c, minimum search in the first pass and posterior update in the second
   logic work_clk;
@@ -494,7 +556,7 @@ module ncp_engine (
     always_ff @(posedge column_clk) begin
       if (d_col[c]) begin
         column <= d_post;
-      end else if (b_load_col[c]) begin
+      end else begin
         column <= b_rot;
       end
     end
