@@ -134,7 +134,7 @@ UNITS = [
 ]
 ORDER = ["posterior columns", "check-message store", "minimum search", "update", "rotators",
          "read multiplexers", "parity check", "control", "PLC gather", "pointer and job queues",
-         "parser and reader", "clock branches"]
+         "parser and reader", "clock branches", "clock trunk, shared"]
 OUTSIDE = "(outside the decoder)"
 NONE = "(unattributed)"
 
@@ -229,6 +229,8 @@ def clock_share(cell):
                 elif master.startswith("fakeram") or sink not in seen:
                     total[OUTSIDE] += 1
                     count += 1
+    if total.get(OUTSIDE) and total.get("clock branches"):
+        total["clock trunk, shared"] = total.pop("clock branches")
     return {g: w / count for g, w in total.items()} if count else {NONE: 1.0}
 
 
