@@ -176,13 +176,33 @@ module ncp_plc_gather (
       chain_number[target] <= next_number;
       chain_iter[target] <= max_iter;
     end
-    for (int x = 0; x < 2; x++) begin
-      if (store && target == x[0]) begin
-        chain[x] <= {new_sc, chain[x][95:1]};
-      end else if (rotate && rd_sel == x[0]) begin
-        chain[x] <= {chain[x][0], chain[x][95:1]};
+  end
+
+  // each chain is clocked only when it shifts, not whenever the unit's gate is open, and is a
+  // register of its own, so that no array has writes on two clocks
+  for (genvar x = 0; x < 2; x++) begin : g_chain
+    logic              fill;
+    logic              chain_clk;
+    logic [95:0][19:0] entries;
+
+    assign fill = store && target == 1'(x);
+
+    cell_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (fill | (rotate && rd_sel == 1'(x))),
+      .test_enable(test_enable),
+      .gclk       (chain_clk)
+    );
+
+    always_ff @(posedge chain_clk) begin
+      if (fill) begin
+        entries <= {new_sc, entries[95:1]};
+      end else begin
+        entries <= {entries[0], entries[95:1]};
       end
     end
+
+    assign chain[x] = entries;
   end
 
 endmodule
