@@ -186,6 +186,8 @@ module ncp_decoder (
 
   ncp_reader u_reader (
     .clk          (gclk_ncp),
+    .free_clk     (clk_rx),
+    .test_enable  (test_enable),
     .rst          (dp_rst),
     .on           (on_ncp),
     .sym_start    (sym_start),

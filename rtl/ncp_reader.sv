@@ -1,5 +1,7 @@
 module ncp_reader (
   input  logic             clk,
+  input  logic             free_clk,
+  input  logic             test_enable,
   input  logic             rst,
   input  logic             on,
   input  logic             sym_start,
@@ -204,10 +206,13 @@ module ncp_reader (
       d2_valid <= d1_valid;
       d3_valid <= d2_valid;
     end
-    s0_zero <= emit_zero;
-    s0_i <= slot_bits[9:0];
-    s0_q <= slot_bits[19:10];
-    s0_rel <= slot_bits[23:20];
+    // the demappers see a new slot only when one is emitted
+    if (emit_sc || emit_zero) begin
+      s0_zero <= emit_zero;
+      s0_i <= slot_bits[9:0];
+      s0_q <= slot_bits[19:10];
+      s0_rel <= slot_bits[23:20];
+    end
   end
 
   ncp_demap u_demap_i (
@@ -228,11 +233,11 @@ module ncp_reader (
     .llr   (llr_q)
   );
 
-  // column assembly, LLRs enter at the top so the first of a column ends at index 0
+  // column assembly, each shift writes its LLRs in place from index asm_count up, so the first
+  // of a column sits at index 0
   logic             shift_in;
   logic [2:0]       shift_width;
   logic [5:0][4:0]  new_llr;
-  logic [47:0][4:0] asm_next;
 
   assign shift_in = mode_plc ? plc_take : d3_valid;
   assign shift_width = mode_plc ? 3'd4 : {bits, 1'b0};
@@ -257,11 +262,6 @@ module ncp_reader (
         end
       endcase
     end
-    case (shift_width)
-      3'd2:    asm_next = {new_llr[1:0], asm_llr[47:2]};
-      3'd4:    asm_next = {new_llr[3:0], asm_llr[47:4]};
-      default: asm_next = {new_llr[5:0], asm_llr[47:6]};
-    endcase
   end
 
   // data columns, 0, 6, 7 and 9 for the NCP and all but 1 and 8 for the PLC
@@ -371,8 +371,38 @@ module ncp_reader (
         end
       end
     end
-    if (shift_in) begin
-      asm_llr <= asm_next;
+  end
+
+  logic assembly_clk;
+
+  cell_clock_gate u_assembly_gate (
+    .clk        (free_clk),
+    .enable     (on & shift_in),
+    .test_enable(test_enable),
+    .gclk       (assembly_clk)
+  );
+
+  always_ff @(posedge assembly_clk) begin
+    for (int e = 0; e < 48; e++) begin
+      logic [5:0] first;
+      logic [2:0] lane;
+      case (shift_width)
+        3'd2: begin
+          first = 6'(e - e % 2);
+          lane = 3'(e % 2);
+        end
+        3'd4: begin
+          first = 6'(e - e % 4);
+          lane = 3'(e % 4);
+        end
+        default: begin
+          first = 6'(e - e % 6);
+          lane = 3'(e % 6);
+        end
+      endcase
+      if (asm_count == first) begin
+        asm_llr[e] <= new_llr[lane];
+      end
     end
   end
 
