@@ -23,6 +23,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--netlist", required=True)
 parser.add_argument("--lib", action="append", required=True, help="Liberty file, for pin directions")
 parser.add_argument("--report", help="folder with SS_idle.rpt.instances and SS_workload.rpt.instances")
+parser.add_argument("--runs", default="idle,workload", help="runs whose reports are read, idle first")
 parser.add_argument("--engine-cycles", type=float, default=462, help="engine cycles a symbol in the idle run")
 parser.add_argument("--symbol-us", type=float, default=50304 / 1228.8, help="symbol length in the idle run, us")
 parser.add_argument("--unattributed", type=float, default=0.01, help="largest share that no sub-block takes")
@@ -35,8 +36,11 @@ def fail(message):
 
 
 paths = [args.netlist] + args.lib
+runs = args.runs.split(",")
+if runs[0] != "idle":
+    fail("--runs must begin with idle")
 if args.report:
-    paths += [os.path.join(args.report, f"SS_{run}.rpt.instances") for run in ("idle", "workload")]
+    paths += [os.path.join(args.report, f"SS_{run}.rpt.instances") for run in runs]
 for path in paths:
     if not os.path.isfile(path) or os.path.getsize(path) == 0:
         fail(f"missing or empty input {path}")
@@ -258,7 +262,7 @@ if unknown:
 # cells and flip-flops by majority, power by share
 power = {}
 if args.report:
-    for run in ("idle", "workload"):
+    for run in runs:
         power[run] = read_instances(os.path.join(args.report, f"SS_{run}.rpt.instances"), fail)
         missing = [n for n in master_of if n not in power[run]]
         if missing:
@@ -284,32 +288,34 @@ flops_total = sum(rows[g]["flops"] for g in decoder)
 joules = args.symbol_us * 1e-6 / args.engine_cycles * 1e-3 * 1e12
 
 lines = [f"decoder by sub-block, {args.netlist}"]
+heads = ["cells", "flops"]
+for run in power:
+    heads += [f"{run[:4]} dyn", f"{run[:4]} leak"]
 if power:
+    heads.append("pJ/cycle")
     lines.append(f"power at SS, mW (dynamic is internal and switching); energy a cycle is the idle run's "
                  f"dynamic power over {args.engine_cycles:.0f} engine cycles in {args.symbol_us:.2f} us, pJ")
-    lines.append(f"{'sub-block':<24} {'cells':>7} {'flops':>6} {'idle dyn':>9} {'idle leak':>9} "
-                 f"{'work dyn':>9} {'work leak':>9} {'pJ/cycle':>9}")
-else:
-    lines.append(f"{'sub-block':<24} {'cells':>7} {'flops':>6}")
-sums = [0.0] * 4
+lines.append(f"{'sub-block':<24} " + " ".join(f"{h:>9}" for h in heads))
+
+
+def row_line(label, row):
+    fields = [f"{row['cells']:>9,}", f"{row['flops']:>9,}"]
+    for run in power:
+        fields += [f"{row[run][0]:>9.4f}", f"{row[run][1]:>9.4f}"]
+    if power and label != "rest of the design":
+        fields.append(f"{row['idle'][0] * joules:>9.2f}")
+    return f"{label:<24} " + " ".join(fields)
+
+
+total = {"cells": cells_total, "flops": flops_total,
+         "idle": [sum(rows[g]["idle"][k] for g in decoder) for k in (0, 1)],
+         "workload": [sum(rows[g]["workload"][k] for g in decoder) for k in (0, 1)]}
 for group in decoder:
-    row = rows[group]
-    if power:
-        values = row["idle"] + row["workload"]
-        sums = [a + b for a, b in zip(sums, values)]
-        lines.append(f"{group:<24} {row['cells']:>7,} {row['flops']:>6,} {values[0]:>9.4f} {values[1]:>9.4f} "
-                     f"{values[2]:>9.4f} {values[3]:>9.4f} {values[0] * joules:>9.2f}")
-    else:
-        lines.append(f"{group:<24} {row['cells']:>7,} {row['flops']:>6,}")
+    lines.append(row_line(group, rows[group]))
+lines.append(row_line("decoder", total))
 if power:
-    lines.append(f"{'decoder':<24} {cells_total:>7,} {flops_total:>6,} {sums[0]:>9.4f} {sums[1]:>9.4f} "
-                 f"{sums[2]:>9.4f} {sums[3]:>9.4f} {sums[0] * joules:>9.2f}")
-    outside = rows[OUTSIDE]
-    lines.append(f"{'rest of the design':<24} {outside['cells']:>7,} {outside['flops']:>6,} "
-                 f"{outside['idle'][0]:>9.4f} {outside['idle'][1]:>9.4f} {outside['workload'][0]:>9.4f} "
-                 f"{outside['workload'][1]:>9.4f}")
-else:
-    lines.append(f"{'decoder':<24} {cells_total:>7,} {flops_total:>6,}")
+    lines.append(row_line("rest of the design", rows[OUTSIDE]))
+sums = total["idle"]
 
 if power:
     lost = rows[NONE]["idle"][0] + rows[NONE]["idle"][1] if NONE in rows else 0.0
