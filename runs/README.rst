@@ -35,6 +35,7 @@ Run   Stage reached      Commit     WNS (ps)  TNS (ns)   Hold      Overflow  DRC
 25    release 1.1        8a9290f    +26.2     0          +6.7      149       0    90,853   `25_release.rst`
 26    threshold stage    d824881    +19.5     0          +9.0      --        --   90,853   `26_leakage.rst`
 27    release 1.2        63876e6    +17.0     0          +7.7      --        0    90,853   `27_release.rst`
+28    synthesis          8a84891    --        --         --        --        --   83,879   `28_decoder_breakdown.rst`
 ====  =================  =========  ========  =========  ========  ========  ===  =======  ==============================
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run
