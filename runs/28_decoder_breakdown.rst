@@ -168,7 +168,11 @@ item: lock 3 of 3, design 14, bench 17, coverage 3 and mutants 2. The
 mutant check left five survivors: run 24's six less its survivor 108, the
 PLC unit gate's enable stuck at 1. The bench's figures are
 unchanged: 462 decoder cycles in the idle and workload runs and 1,357
-pointer cycles in the workload run.
+pointer cycles in the workload run. ``make check-intent`` passed its 24
+runs, and ``make check-xreset`` passed in both functional modes. ``make
+check-equivalence`` (four threads, which redid synthesis to the same
+netlist and redid the placement) found the synthesized netlist equivalent
+to the RTL and the placed netlist to the synthesized one.
 
 Power before layout
 -------------------
@@ -234,9 +238,11 @@ Not run
 -------
 
 No clock tree or route was made of the changed RTL, so setup and hold with
-real clocks, the gates' enable slack after the tree, the clock check,
-equivalence, the intent, four-state reset and scan checks and the
-idle-power check were not run on it. The PLC chain gates' enables hold the
+real clocks, the gates' enable slack after the tree, the clock check, the
+scan check, the sign-off's gate-level simulation and the idle-power check
+on extracted parasitics were not run on it. The RTL's function was checked
+against the held bench and the unit bench, not proved equal to run 27's
+RTL. The PLC chain gates' enables hold the
 reader's ``plc_pop``, which was already in the unit gate's enable (35.2 ps
 of slack at the tree step in run 27), behind one more AND and OR, and the
 reader's assembly gate holds ``plc_take`` in the same way.
