@@ -234,15 +234,36 @@ engine stage gates' enable slack (a, b, c)     --          352.9 ps
 The one failing endpoint of the new placement is the port ``out_valid``.
 The decoder's worst path is the posterior update, which was not changed.
 
+``make cts`` (four threads, after the placement that ``make
+check-equivalence`` redid) and ``make check-clock`` on the tree step's
+database, with placement parasitics:
+
+=============================================  ==========  ==============
+Figure at the tree step                        Run 27      Commit 8a84891
+=============================================  ==========  ==============
+worst setup slack, SS                          +16.35 ps   +5.85 ps
+worst hold slack                               +3.15 ps    +5.84 ps
+skew, full rate (limit 80 ps, judged routed)   81.6 ps     88.0 ps
+``u_ncp.u_plc.u_gate`` enable slack            35.2 ps     24.7 ps
+PLC chain gates' enable slack                  --          32.8 ps
+engine stage and sign gates' enable slack      --          163.5 ps
+reader assembly gate's enable slack            --          147.8 ps
+=============================================  ==========  ==============
+
+Every gate's enable meets setup. The early end of the skew is the
+posterior column ``g_post[9]`` (217.1 ps), the late end the writer's port
+register ``u_writer.port_ready`` (346.3 ps), which also sits 59.9 ps from
+the mean port arrival, over its 30 ps limit. The tree step's setup slack is
+10.5 ps below run 27's; where the worst path lies was not read.
+
 Not run
 -------
 
-No clock tree or route was made of the changed RTL, so setup and hold with
-real clocks, the gates' enable slack after the tree, the clock check, the
-scan check, the sign-off's gate-level simulation and the idle-power check
-on extracted parasitics were not run on it. The RTL's function was checked
-against the held bench and the unit bench, not proved equal to run 27's
-RTL. The PLC chain gates' enables hold the
-reader's ``plc_pop``, which was already in the unit gate's enable (35.2 ps
-of slack at the tree step in run 27), behind one more AND and OR, and the
-reader's assembly gate holds ``plc_take`` in the same way.
+No route was made of the changed RTL, so routed timing, the clock check on
+the routed layout, the scan check, the sign-off's gate-level simulation and
+the idle-power check on extracted parasitics were not run on it. The RTL's
+function was checked against the held bench and the unit bench, not proved
+equal to run 27's RTL. The PLC chain gates' enables hold the reader's
+``plc_pop`` behind one more AND and OR than the unit gate's, and the
+reader's assembly gate holds ``plc_take`` in the same way, so their slack
+after routing is the figure to watch.
