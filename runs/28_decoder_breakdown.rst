@@ -254,7 +254,11 @@ Every gate's enable meets setup. The early end of the skew is the
 posterior column ``g_post[9]`` (217.1 ps), the late end the writer's port
 register ``u_writer.port_ready`` (346.3 ps), which also sits 59.9 ps from
 the mean port arrival, over its 30 ps limit. The tree step's setup slack is
-10.5 ps below run 27's; where the worst path lies was not read.
+10.5 ps below run 27's. A timing session on the tree step's database
+(propagated clocks, placement parasitics) puts the worst paths in the
+demappers' last stage, ``s2_high`` to ``llr`` (``u_ncp.u_plc.u_demap_i``
+at -2.4 ps, ``u_ncp.u_reader.u_demap_q`` at +5.9 ps), logic that was not
+changed, in a floorplan that shrank with the netlist.
 
 Not run
 -------
