@@ -628,6 +628,7 @@ idle-activity-test:
 # codewords that continue across a configuration packet that clears the subscription mask, on the
 # RTL or, with MASK_FROM=final, on the routed netlist
 MASK := $(CHECKS)/mask
+MASK_FROM ?= $(CHECK_FROM)
 MASK_CASES := tests/mask/cases
 MASK_NAMES = $(notdir $(wildcard $(MASK_CASES)/*))
 MASK_NETLIST := $(FINAL)/$(TOP).v $(POWER)/cells.v tb/models/fakeram_256x128.v
@@ -829,8 +830,8 @@ check-views-signoff-timer-test: $(VIEW_FILES) $(FINAL)/$(TOP).def $(call view_re
 # printed, and any failed step fails the target
 SIGNOFF_RUN_JOBS := 6
 SIGNOFF_CHECKS := check-views check-views-signoff-timer check-scan check-xreset check-mux check-clock-final check-slvt check-placed check-design \
-  idle-power idle-power-economy
-SIGNOFF_FIGURES := ^(SIGNOFF|insertion|skew|SRAM insertion|port registers|idle over|SS |TT |shift|chains?|minimum|worst|switch|min |SLVT|placed|design check|PASS|FAIL|clock check|view|LEF|Liberty|netlist)
+  check-mask idle-power idle-power-economy
+SIGNOFF_FIGURES := ^(SIGNOFF|pass |insertion|skew|SRAM insertion|port registers|idle over|SS |TT |shift|chains?|minimum|worst|switch|min |SLVT|placed|design check|PASS|FAIL|clock check|view|LEF|Liberty|netlist)
 STEPS := build/signoff/steps
 
 .PHONY: signoff signoff-run
