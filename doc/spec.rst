@@ -960,7 +960,12 @@ job and pointer queues, the configuration registers, the writer's port,
 state, data and word registers, the release pointer, the bank select's read
 return, the buffer banks' input registers, the tables' write assembly and,
 inside the engine, each posterior column, the check-message memory, the
-minimum search and the posterior update. A gate's enable covers a word or
+minimum search, the posterior update and the read, rotate and difference
+stage registers. The stage registers load only for a circulant or a channel
+load, and the check-message memory only when a layer ends. The PLC gather
+has a gate for each of its two codeword stores, open only while that store
+shifts or rotates, and the reader writes each column's LLRs in place under a
+gate that opens only for a shift. A gate's enable covers a word or
 beat offered to the group, a valid flag or pulse that must clear, and every
 reset. The always-on branch keeps the clock switch, the reset synchronizers,
 the root gates' request registers and the soft-reset pulse, which must clear
@@ -980,23 +985,37 @@ Clock insertion
 
 Insertion delay is measured from the source gates' inputs to every register
 and SRAM clock pin, and must stay within 350 ps with a skew within 80 ps in
-both functional modes. The budget per stage is:
+both functional modes. The first budget, set before any tree existed, gave
+31 ps to the source gate, 45 to the OR, 63 to the root gate, 150 to three
+buffer levels and 40 to the wire, 329 ps in all. The routed tree of release
+1.2 (run 29) sets the budget now. The tree builder trades the trunk against
+the buffer levels, so the two are budgeted together, and the rows are those
+of the latest root gate's branch (``tab``):
 
-====================  ======
-Stage                 Budget
-====================  ======
-Source gate           31 ps
-OR                    45 ps
-Root gate             63 ps
-Three buffer levels   150 ps
-Wire                  40 ps
-Total                 329 ps
-====================  ======
+=====================================  ==========  ========
+Stage                                  Full rate   Economy
+=====================================  ==========  ========
+Source gate and OR                     54.5 ps     52.0 ps
+Trunk and buffer levels, registers     201.1 ps    201.1 ps
+Root gate                              24.7 ps     24.7 ps
+Leaf, registers                        42.9 ps     42.9 ps
+Register path                          323.2 ps    320.7 ps
+Trunk and buffer levels, SRAMs         164.4 ps    164.4 ps
+Leaf, SRAM gate, wire and pin          91.9 ps     91.9 ps
+SRAM path                              335.5 ps    333.1 ps
+=====================================  ==========  ========
 
-This leaves about 20 ps of the 350 ps. The clock cells are LVT or SLVT, and
-the trunk runs from the corridor's centre on M6 and M7 at double width and
-spacing. SRAM clock pins join the register tree after it is built. A trial
-tree on the first floorplan confirms the budget before the RTL is frozen.
+The table SRAMs set the margin of the whole tree, 14.5 ps in full rate. A
+unit gate in place of a buffer level costs about 13 ps more than the buffer
+it replaces, so a branch has at most one gate below its root gate, and a
+group under such a gate gets its enable two cycles ahead or through one more
+register stage, never through a further gate. Under the ``ncp``, ``ext`` and
+``out`` root gates a unit gate leaves 32 ps or more. Under ``tab`` it fits
+only for the registers. The clock cells are LVT. The buffer levels of gated
+branches stay LVT, and RVT is used only where a trial tree shows the slack.
+SRAM clock pins join the register tree after it is built, and the nets that
+take SRAM gates get a strong driver, so that the long wires to the gates do
+not delay the other branches of those nets.
 
 Paths
 ~~~~~
@@ -1041,8 +1060,7 @@ SRAMs fill 53% of it::
 
 The macros take 12 x 1,404.5 = 16,854 um2. The first estimate, a core of
 188 um x 244 um (45,872 um2), leaves 0.53 x 45,872 - 16,854 = 7,460 um2 for
-standard cells, about 0.15 um2 for each of 50,000 cells. The core is derived
-again from every synthesis.
+standard cells, about 0.15 um2 for each of 50,000 cells.
 
 The netlist at RTL freeze (run 14, synthesized from the frozen RTL) has
 91,465 standard cells, which take 15,911.5 um2 with every flip-flop counted as
@@ -1052,8 +1070,11 @@ its scan cell (the swap adds 1,739.8 um2 of that). With the macros that is
 whole rows and sites it is 218.16 um x 284.04 um (ratio 1.302, 52.9%
 utilization), inside a die of 220.32 um x 286.20 um (63,056 um2) with 1.08 um
 between core and die edge. The corridor is 116.0 um and each macro channel
-19.6 um. The floorplan step prints these figures into its own report, and
-derives them again from every synthesis.
+19.6 um. This core is frozen: every later netlist keeps it, so the hand-off
+outline does not move. The floorplan step derives from each synthesis the
+core that the netlist alone would need, prints it beside the frozen one, and
+stops if the netlist would need more. A smaller netlist fills the frozen core
+below 53% (the decoder's recovery after release 1.2 brings it to about 51%).
 
 The SRAMs stand upright (84 um tall) in two rows. The north row holds banks 0
 to 5 and the south row banks 6 and 7 at the west with the four bit-loading
