@@ -406,7 +406,7 @@ check-clock: $(RESULTS)/4_1_cts.odb $(if $(filter final,$(CLOCK_FROM)),$(FINAL)/
 	@failed=; for mode in full economy; do \
 	  log=$(FLOW_BUILD)/check_clock_$$mode.log; \
 	  CHECK_MODE=$$mode CHECK_REPORT=$(FLOW_BUILD)/check_clock_$$mode.txt $(CHECK_CLOCK) > $$log 2>&1 || failed=1; \
-	  grep -E "^(mode|insertion|skew|SRAM|port|gate enables|FAIL|Error|clock check)" $$log; \
+	  grep -E "^(mode|gate depth|insertion|skew|SRAM|port|gate enables|FAIL|Error|clock check)" $$log; \
 	  grep -q "^clock check $$mode: clean" $$log || failed=1; \
 	done; test -z "$$failed"
 

@@ -82,6 +82,46 @@ proc walk_tree {start_inst} {
   return [list $sinks $passed]
 }
 
+# clock gates from the OR's output to each register and SRAM clock pin
+proc gate_chains {or_inst} {
+  set pins {}
+  set queue {}
+  foreach output [clock_outputs $or_inst] {
+    lappend queue [list $output {}]
+  }
+  set seen [dict create]
+  while {[llength $queue]} {
+    set queue [lassign $queue entry]
+    lassign $entry driver chain
+    set net [$driver getNet]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if {[$master isBlock]} {
+        lappend pins [list [get_full_name $pin] macro $chain $iterm]
+      } elseif {[regexp {^ICG} [$master getName]]} {
+        if {[[$iterm getMTerm] getName] ne "CLK"} continue
+        foreach output [clock_outputs $inst] {
+          lappend queue [list $output [linsert $chain end [get_full_name [get_cells [$inst getName]]]]]
+        }
+      } elseif {[get_property $pin is_register_clock]} {
+        lappend pins [list [get_full_name $pin] register $chain $iterm]
+      } elseif {[regexp {^(BUF|INV|HB|OR|AND|CKINV)} [$master getName]]} {
+        foreach output [clock_outputs $inst] {
+          lappend queue [list $output $chain]
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+set or_name u_clk.u_rx_or.u_cell
+
 # self-test: a chain of four buffers in front of one register clock pin
 if {[info exists ::env(CHECK_FAULT)] && $::env(CHECK_FAULT) ne ""} {
   lassign [walk_tree $source_inst] sinks
@@ -126,6 +166,44 @@ if {![llength $sinks]} {
   fail "no sinks behind $source_name"
 }
 
+# a root gate and one unit gate at most between the OR and any clock pin; each further gate
+# costs about 13 ps of insertion against a margin of 14.5 ps
+set gate_limit 2
+set or_inst [$block findInst $or_name]
+if {$or_inst eq "NULL"} {
+  puts "FAIL no clock OR $or_name"
+  exit 1
+}
+set chains [lsort -index 0 [gate_chains $or_inst]]
+set depth_pins [dict create]
+set deepest {}
+set over 0
+foreach row $chains {
+  set depth [llength [lindex $row 2]]
+  dict incr depth_pins $depth
+  if {$depth > $gate_limit} {
+    incr over
+  }
+  if {![llength $deepest] || $depth > [llength [lindex $deepest 2]]} {
+    set deepest $row
+  }
+}
+foreach depth [lsort -integer [dict keys $depth_pins]] {
+  puts "gate depth $depth, clock pins [dict get $depth_pins $depth]"
+}
+if {[llength $chains] != [llength $sinks]} {
+  fail "gate depth traced for [llength $chains] clock pins from $or_name, [llength $sinks] behind $source_name"
+}
+if {![llength $deepest] || ![llength [lindex $deepest 2]]} {
+  fail "no clock gates between $or_name and the clock pins"
+} else {
+  lassign $deepest pin_name kind chain
+  puts "gate depth worst [llength $chain] at $pin_name: [join $chain { > }]"
+  if {$over} {
+    fail "gate depth [llength $chain] over $gate_limit at $pin_name, $over of [llength $chains] clock pins over"
+  }
+}
+
 # early and late arrival of a rising clock edge as a rising pin
 proc arrival {clock pin} {
   with_output_to_variable text { report_arrival -digits 3 $pin }
@@ -145,7 +223,7 @@ if {![llength $reference]} {
 lassign $reference reference_early reference_late
 
 # stage by stage along the root
-set stages [list $source_name [regsub {/CLK$} $source_name /GCLK] u_clk.u_rx_or.u_cell/Y]
+set stages [list $source_name [regsub {/CLK$} $source_name /GCLK] $or_name/Y]
 foreach gate {ncp ext out tab} {
   lappend stages u_clk.u_${gate}_gate.u_cell/GCLK
 }
