@@ -417,14 +417,28 @@ check-clock-final: $(FINAL)/$(TOP).spef
 # clock check on it, the congestion picture and the idle-power checks
 results: final views check-clock-final congestion idle-power idle-power-economy
 
-# four buffers ahead of one register must fail the skew limit
+# four buffers ahead of one register must fail the skew limit; a third gate ahead of a
+# register, an OR under another name and a tree without gates must fail the gate depth
 check-clock-test: $(RESULTS)/4_1_cts.odb
 	@log=$(FLOW_BUILD)/check_clock_fault.log; \
 	if CHECK_MODE=full CHECK_FAULT=leaf_delay $(CHECK_CLOCK) > $$log 2>&1; then \
 	  echo "check-clock passed with a delayed leaf"; exit 1; fi; \
 	grep -E "^(self-test|skew|FAIL)" $$log; \
 	grep -q "^FAIL skew" $$log || { echo "check-clock failed, but not on skew"; exit 1; }; \
-	echo "check-clock fails on a delayed leaf, as it must"
+	echo "check-clock fails on a delayed leaf, as it must"; \
+	for fault in gate_depth no_or no_gates; do \
+	  log=$(FLOW_BUILD)/check_clock_$$fault.log; \
+	  case $$fault in \
+	    gate_depth) says="gate depth 3 over 2";; \
+	    no_or) says="no clock OR";; \
+	    no_gates) says="no clock gates";; \
+	  esac; \
+	  if CHECK_MODE=full CHECK_FAULT=$$fault $(CHECK_CLOCK) > $$log 2>&1; then \
+	    echo "check-clock passed with the $$fault fault"; exit 1; fi; \
+	  grep -E "^(self-test|gate depth|FAIL)" $$log; \
+	  grep -q "^FAIL $$says" $$log || { echo "check-clock failed on the $$fault fault, but not on its gate depth"; exit 1; }; \
+	  echo "check-clock fails on the $$fault fault, as it must"; \
+	done
 
 # the placed netlist against the RTL, by way of the synthesized netlist
 .PHONY: check-equivalence check-equivalence-test

@@ -121,9 +121,10 @@ proc gate_chains {or_inst} {
 }
 
 set or_name u_clk.u_rx_or.u_cell
+set fault [expr {[info exists ::env(CHECK_FAULT)] ? $::env(CHECK_FAULT) : ""}]
 
 # self-test: a chain of four buffers in front of one register clock pin
-if {[info exists ::env(CHECK_FAULT)] && $::env(CHECK_FAULT) ne ""} {
+if {$fault eq "leaf_delay"} {
   lassign [walk_tree $source_inst] sinks
   set victim ""
   foreach sink $sinks {
@@ -139,6 +140,59 @@ if {[info exists ::env(CHECK_FAULT)] && $::env(CHECK_FAULT) ne ""} {
     set load [get_pins -of_objects $buffer -filter "direction == input"]
   }
   puts "self-test: four buffers ahead of [get_full_name $victim]"
+}
+
+# self-test: gates ahead of the register behind the most gates, until it is behind three
+if {$fault eq "gate_depth"} {
+  set victim {}
+  foreach row [gate_chains [$block findInst $or_name]] {
+    if {[lindex $row 1] ne "register"} continue
+    if {![llength $victim] || [llength [lindex $row 2]] > [llength [lindex $victim 2]]} {
+      set victim $row
+    }
+  }
+  set load [lindex $victim 3]
+  set gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_R]
+  set added 0
+  for {set depth [llength [lindex $victim 2]]} {$depth < 3} {incr depth} {
+    set gate [odb::dbInst_create $block $gate_master check_fault_gate_$depth]
+    $gate setLocation {*}[[$load getInst] getLocation]
+    $gate setPlacementStatus PLACED
+    set gated_net [odb::dbNet_create $block check_fault_gated_$depth]
+    [$gate findITerm CLK] connect [$load getNet]
+    $load disconnect
+    $load connect $gated_net
+    [$gate findITerm GCLK] connect $gated_net
+    set load [$gate findITerm CLK]
+    incr added
+  }
+  puts "self-test: $added gates ahead of [lindex $victim 0]"
+}
+
+# self-test: the OR under another name
+if {$fault eq "no_or"} {
+  [$block findInst $or_name] rename check_fault_or
+  puts "self-test: $or_name renamed"
+}
+
+# self-test: every gate after the source gates bypassed, its loads moved to its clock net
+if {$fault eq "no_gates"} {
+  set source_gates {}
+  dict for {name settings} $modes {
+    lappend source_gates [lindex [split [dict get $settings source] /] 0]
+  }
+  set bypassed 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^ICG} [[$inst getMaster] getName]] || [$inst getName] in $source_gates} continue
+    set clock_net [[$inst findITerm CLK] getNet]
+    foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {![$load isInputSignal]} continue
+      $load disconnect
+      $load connect $clock_net
+    }
+    incr bypassed
+  }
+  puts "self-test: $bypassed gates bypassed"
 }
 
 set ::clock_tree_built 1
