@@ -877,25 +877,34 @@ is therefore built from run 14's figures and the Liberty at SS.
 Idle power budget
 ~~~~~~~~~~~~~~~~~
 
-With E_load of about 1.8 mW the target needs the whole idle power,
-L + C + A + E_dec, below 0.176 x 1.8 = 0.32 mW at SS. It is split as follows.
+The allowance at idle is 0.15 / 0.85 of what full load adds to idle, taken
+from each run's own full load. Release 1.2's full load adds 1.973 mW at SS,
+which allows 0.348 mW. The decoder and the writer do the same work in both
+runs, so their savings lower idle and full load alike and leave the
+allowance where it is. Savings that only full load sees (the extractor,
+packer, output and table branches and their logic) lower the allowance by
+0.176 of what they save. The budget at SS is:
 
 ====================================================  ========  ==============================================================
 Share of idle power at SS                             Budget    Derivation
 ====================================================  ========  ==============================================================
-Standard-cell leakage                                 0.12 mW   about 12,000 storage flip-flops in the SRAM-threshold
-                                                                flavour at 0.8 nW (0.01 mW), 12,000 RVT flip-flops at
-                                                                3.7 nW (0.045 mW) and about 67,000 RVT gates at about
-                                                                1 nW (0.07 mW)
-Clock root, source gates, OR, trunk, always-on        0.07 mW   about 10 always-on flip-flops at 1.1 uW each, the clock pins
-registers                                                       of the first-level gates at about 1.2 uW each, and about
-                                                                240 um of trunk
-Decoder bursts (engine, demapper, gather, queue       0.08 mW   the engine's energy per cycle times D, below
-writes)
-Input register, writer, bank select, release and      0.05 mW   one subcarrier every six cycles into the writer, one
-buffer ports at the sample rate                                 buffer word every 24 cycles
-Total                                                 0.32 mW
+Standard-cell leakage                                 0.09 mW   storage in the SRAM flavour, the rest RVT where slack allows,
+                                                                and a smaller decoder
+Clock root, trunks and always-on registers            0.06 mW   the source gates, the OR, the trunks to the root and unit
+                                                                gates and the always-on registers' branch
+Gated trees while their groups work                   0.04 mW   the root and unit gates and every clock buffer below them
+Decoder                                               0.06 mW   the engine's energy per cycle times D, with the decoder's
+                                                                unnamed logic
+Writer and banks                                      0.06 mW   one subcarrier every six cycles into the writer, one buffer
+                                                                word every 30 cycles
+Total                                                 0.31 mW
 ====================================================  ========  ==============================================================
+
+The first budget (0.32 mW in four rows: leakage 0.12, clock 0.07, decoder
+bursts 0.08, writer 0.05) was set from run 14 against an allowance that
+assumed 1.8 mW of full load. It counted only the decoder's named cells in
+the decoder row, and held the whole clock tree, gated branches included, to
+0.07 mW.
 
 The figures per cell come from the Liberty at SS (0.63 V, 100 C). An
 ``SDFHx1`` leaks 3.7 nW in RVT, 25.3 nW in LVT, 162 nW in SLVT and 0.8 nW in
@@ -912,7 +921,7 @@ Decoder cycle limit
 The decoder row sets the limit on engine cycles a symbol. With P_dec the
 decoder's dynamic power while the engine runs, measured on the idle run as
 its average power times 50,304 / D, the row gives
-D_max = 0.08 mW x 50,304 / P_dec. The bench counts each symbol's engine
+D_max = 0.06 mW x 50,304 / P_dec (0.08 mW under the first budget). The bench counts each symbol's engine
 cycles from its status beat, at most 66 an iteration (62, and 4 a codeword
 of at least one iteration), and prints the worst symbol as ``FIGURE
 decoder_cycles``. The idle-power check derives D_max from its own
