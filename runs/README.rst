@@ -36,6 +36,8 @@ Run   Stage reached      Commit     WNS (ps)  TNS (ns)   Hold      Overflow  DRC
 26    threshold stage    d824881    +19.5     0          +9.0      --        --   90,853   `26_leakage.rst`
 27    release 1.2        63876e6    +17.0     0          +7.7      --        0    90,853   `27_release.rst`
 28    synthesis          8a84891    --        --         --        --        --   83,879   `28_decoder_breakdown.rst`
+29    clock tree         a2cebda    +41.9     --         +4.1      --        --   --       `29_*.rst` (three records)
+30    final database     45ab2ae+   +30.0     0          +6.3      --        --   84,012   `30_recovery_trial.rst`
 ====  =================  =========  ========  =========  ========  ========  ===  =======  ==============================
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run
