@@ -11,12 +11,12 @@ sub-block names, and when more than --unattributed of the decoder's power (or, w
 reports, of its cells) goes to no sub-block.
 """
 import argparse
-import gzip
 import os
 import re
 import sys
 from collections import defaultdict
 
+from fanout import BUFFERS, NONE, Netlist, Reach, is_named
 from power_report import read_instances
 
 parser = argparse.ArgumentParser()
@@ -46,74 +46,9 @@ for path in paths:
         fail(f"missing or empty input {path}")
 
 
-def read_text(path):
-    opener = gzip.open if path.endswith(".gz") else open
-    with opener(path, "rt") as handle:
-        return handle.read()
-
-
-# output pins of every cell, and the clock pins of registers and gates
-outputs = defaultdict(set)
-clock_pins = defaultdict(set)
-SEQUENTIAL = set()
-for path in args.lib:
-    cell = None
-    pin = None
-    for line in read_text(path).splitlines():
-        m = re.match(r"\s*cell\s*\(\s*\"?([\w]+)\"?\s*\)", line)
-        if m:
-            cell, pin = m.group(1), None
-            continue
-        m = re.match(r"\s*pin\s*\(\s*\"?([\w\[\]]+)\"?\s*\)", line)
-        if m and cell:
-            pin = m.group(1)
-            continue
-        if cell and re.match(r"\s*(ff|latch|statetable)\s*\(", line):
-            SEQUENTIAL.add(cell)
-        if cell and pin and re.match(r"\s*direction\s*:\s*\"?output", line):
-            outputs[cell].add(pin)
-        if cell and pin and re.match(r"\s*clock\s*:\s*true", line):
-            clock_pins[cell].add(pin)
-        if cell and re.match(r"\s*memory\s*\(", line):
-            SEQUENTIAL.add(cell)
-if not outputs:
-    fail("no output pins in the Liberty files")
-
-
-# netlist connections
-def plain(name):
-    return name.replace("\\", "").strip()
-
-
-text = read_text(args.netlist)
-body = text[text.find(";") + 1:]
-instance = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.S | re.M)
-connection = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]*)\s*\)")
-master_of = {}
-drives = defaultdict(list)
-loads = defaultdict(list)
-for m in instance.finditer(body):
-    master, name = m.group(1), plain(m.group(2))
-    if master in ("module", "input", "output", "wire", "inout", "assign"):
-        continue
-    if master not in outputs:
-        fail(f"cell {master} of {name} is in no Liberty file")
-    master_of[name] = master
-    for pin, net in connection.findall(m.group(3)):
-        net = plain(net)
-        if not net or "'" in net:
-            continue
-        if pin in outputs[master]:
-            drives[name].append(net)
-        else:
-            loads[net].append((name, pin))
-if not master_of:
-    fail(f"no cells in {args.netlist}")
-for port in re.findall(r"^\s*output\s+(?:\[(\d+):(\d+)\]\s+)?(\w+)\s*;", text, re.M):
-    high, low, name = port
-    bits = [name] if not high else [f"{name}[{i}]" for i in range(int(low), int(high) + 1)]
-    for bit in bits:
-        loads[bit].append(("port", "PAD"))
+netlist = Netlist(args.netlist, args.lib, fail)
+master_of, drives, loads = netlist.master_of, netlist.drives, netlist.loads
+clock_pins, SEQUENTIAL = netlist.clock_pins, netlist.sequential
 
 
 # sub-blocks by register name
@@ -140,7 +75,6 @@ ORDER = ["posterior columns", "check-message store", "minimum search", "update",
          "read multiplexers", "parity check", "control", "PLC gather", "pointer and job queues",
          "parser and reader", "clock branches", "clock trunk, shared"]
 OUTSIDE = "(outside the decoder)"
-NONE = "(unattributed)"
 
 
 def group_of(name):
@@ -158,58 +92,11 @@ def group_of(name):
     return NONE
 
 
-def is_named(name):
-    return "." in name and not re.match(r"^(clkbuf_|clknet_|hold|rebuffer|remap|load_slew|input|output)\d*", name)
-
-
 def is_clock_cell(name, master):
     return name.startswith("clkbuf_") or master.startswith("ICG")
 
 
-# share of each sub-block in what a cell's output reaches
-shares = {}
-
-
-def endpoint(sink, pin):
-    master = master_of.get(sink, "")
-    if sink == "port":
-        return {OUTSIDE: 1.0}
-    if master in SEQUENTIAL or master.startswith("ICG") or (is_named(sink) and not master.startswith(("BUF", "INV", "HB"))):
-        return {group_of(sink): 1.0}
-    return None
-
-
-def reach(start):
-    stack = [start]
-    visiting = set()
-    while stack:
-        cell = stack[-1]
-        if cell in shares:
-            stack.pop()
-            continue
-        pending = []
-        for net in drives.get(cell, ()):
-            for sink, pin in loads.get(net, ()):
-                if endpoint(sink, pin) is None and sink not in shares and sink not in visiting:
-                    pending.append(sink)
-        if pending:
-            visiting.add(cell)
-            stack.extend(pending)
-            continue
-        total = defaultdict(float)
-        count = 0
-        for net in drives.get(cell, ()):
-            for sink, pin in loads.get(net, ()):
-                share = endpoint(sink, pin)
-                if share is None:
-                    share = shares.get(sink, {})
-                for group, weight in share.items():
-                    total[group] += weight
-                count += 1 if share else 0
-        shares[cell] = {g: w / count for g, w in total.items()} if count else {NONE: 1.0}
-        visiting.discard(cell)
-        stack.pop()
-    return shares[start]
+reach = Reach(netlist, group_of)
 
 
 def clock_share(cell):
@@ -227,7 +114,7 @@ def clock_share(cell):
                     group = group_of(sink)
                     total["clock branches" if group not in (OUTSIDE, NONE) else group] += 1
                     count += 1
-                elif sink not in seen and (is_clock_cell(sink, master) or master.startswith(("BUF", "INV", "HB"))):
+                elif sink not in seen and (is_clock_cell(sink, master) or master.startswith(BUFFERS)):
                     seen.add(sink)
                     stack.append(sink)
                 elif master.startswith("fakeram") or sink not in seen:
