@@ -41,12 +41,48 @@ TT       idle       2.976       1.659     1.317
 
 Idle is **39.5%** of full load at SS and 34.0% at TT. The target is missed.
 
+Budget rows
+-----------
+
+``make idle-power`` splits the standard cells' power into the rows of the
+specification's idle budget. Leakage is its own row, and each of the other
+rows takes the internal and switching power of these cells:
+
+==========================================  =========  ===============================================================
+Row                                         Aim at SS  Cells
+==========================================  =========  ===============================================================
+Clock root, trunks and always-on registers  0.06 mW    the source gates, the clock and reset unit (``u_clk``) except
+                                                       its root gates, every clock buffer whose tree starts at a port
+                                                       or at the OR, and every register that no gate stops
+Gated trees                                 0.04 mW    the root and unit gates' own cells and every clock buffer
+                                                       below them
+Decoder                                     0.06 mW    ``u_ncp`` except its gates, and its share of the unnamed cells
+Writer and banks                            0.06 mW    ``u_writer``, ``u_bank`` and ``u_buf[*]`` except their gates,
+                                                       and their share of the unnamed cells
+Other units and repair buffers              --         every other cell, and the share of the unnamed cells that
+                                                       reaches other units, the clock and reset unit or the ports
+==========================================  =========  ===============================================================
+
+A gate is a source gate when its clock comes from a port. The tree of a
+clock buffer is traced back through buffers to the gate, the OR or the port
+that it starts from. An unnamed cell (synthesized logic and the ``hold``,
+``rebuffer``, ``remap``, ``load_slew``, ``input`` and ``output`` cells) is
+shared among the units of the registers, gates, SRAMs and output ports that
+its output reaches through logic, in proportion to its fan-out, as in the
+decoder's breakdown by sub-block. The always-on registers are counted whole,
+because the timer reports power by cell and not by pin. The rows must add up
+to the standard cells' power within 0.001 mW, or the check fails. The table
+also gives the allowance, 0.15 / 0.85 of what full load adds to idle.
+
+The tables of runs 25 to 27 below use the first budget's four rows, in which
+every unnamed cell went to other units and the gated trees to the clock row.
+
 By budget row
 -------------
 
-The specification's idle budget at SS splits the 0.32 mW that the target
-allows (0.176 x the full-load increment) into four rows. Leakage is its own
-row, the other rows are the dynamic power of the cells that each names.
+The first idle budget at SS split the 0.32 mW that the target allowed
+(0.176 x the full-load increment) into four rows. Leakage is its own row, the
+other rows are the dynamic power of the cells that each names.
 
 =====================================================  ========  ========  ========  ========  ========
 Row (mW)                                               SS full   SS idle   Budget    TT full   TT idle

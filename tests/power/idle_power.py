@@ -7,16 +7,24 @@ profile subscribed, over the same time), and compares the standard-cell power
 (the total less the SRAMs' own power) of the two. The target holds when idle
 is at most the limit's share of full load at the judging corner (SS).
 
+The standard cells' power is also split into the specification's budget rows.
+Clock buffers go to the clock root or to the gated trees by the root of their
+tree, and a cell without a unit name goes to the units whose registers, gates,
+macros and ports its output reaches, in proportion to its fan-out.
+
 Fails, with a non-zero exit, on a missing input, a timer error, a report that
-cannot be read, activity that reaches under the given share of the pins, or a
-ratio over the limit at the judging corner.
+cannot be read, activity that reaches under the given share of the pins, budget
+rows that do not add up to the standard cells' power, or a ratio over the
+limit at the judging corner.
 """
 import argparse
 import os
 import re
 import subprocess
 import sys
+from collections import defaultdict
 
+from fanout import Netlist, Reach, is_named
 from power_report import read_instances
 
 parser = argparse.ArgumentParser()
@@ -30,6 +38,8 @@ parser.add_argument("--corner", action="append", required=True,
                     help="NAME=LIB[,LIB...], the SRAM's Liberty last; repeated")
 parser.add_argument("--judge", default="SS", help="the corner that the limit is judged at")
 parser.add_argument("--limit", type=float, default=0.15)
+parser.add_argument("--row-tolerance", type=float, default=0.001,
+                    help="largest difference, mW, between the budget rows' sum and the standard cells' power")
 parser.add_argument("--min-annotated", type=float, default=0.95,
                     help="least share of pins that the activity files must reach")
 cycles_from = parser.add_mutually_exclusive_group(required=True)
@@ -164,26 +174,27 @@ def unit_of(name):
 
 
 # the specification's idle budget at SS, in mW; leakage is its own row, the other rows are
-# the dynamic power of the cells that each names
+# the dynamic power of the cells that each takes
 BUDGET = (
-    ("standard-cell leakage", 0.12),
-    ("clock root, gates, trunk and always-on registers", 0.07),
-    ("decoder bursts", 0.08),
-    ("input, writer, bank select, release and buffer ports", 0.05),
+    ("standard-cell leakage", 0.09),
+    ("clock root, trunks and always-on registers", 0.06),
+    ("gated trees", 0.04),
+    ("decoder", 0.06),
+    ("writer and banks", 0.06),
     ("other units and repair buffers", None),
 )
-CLOCK_NAME = re.compile(r"^(clkbuf_|sram_clock_delay|u_clk\.)")
-SAMPLE_RATE_NAME = re.compile(r"^(u_writer|u_bank|u_buf\[\d+\])\.")
+LEAKAGE, ROOT, GATED, DECODER, WRITER, OTHER = (row for row, _ in BUDGET)
+CLOCK_BUFFER = re.compile(r"^(clkbuf_|sram_clock_delay)")
+WRITER_NAME = re.compile(r"^(u_writer|u_bank|u_buf\[\d+\])\.")
 
 
-def budget_row(name, master):
-    if master.startswith("ICG") or CLOCK_NAME.match(name):
-        return BUDGET[1][0]
+def unit_row(name):
+    """Row of the logic of a named unit, or of the unit whose register, gate, macro or port a path ends at."""
     if name.startswith("u_ncp."):
-        return BUDGET[2][0]
-    if SAMPLE_RATE_NAME.match(name):
-        return BUDGET[3][0]
-    return BUDGET[4][0]
+        return DECODER
+    if WRITER_NAME.match(name):
+        return WRITER
+    return OTHER
 
 
 def flavour(master):
@@ -193,57 +204,90 @@ def flavour(master):
     return "macro" if master.startswith("fakeram") else "other"
 
 
-# clock branches: each clock cell's power goes to the gate, the OR or the port at the root of
-# its own tree, found by walking the netlist's buffers back from the cell's input
-INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\S+)\s*\((.*?)\);", re.M | re.S)
-PIN = re.compile(r"\.(\w+)\(\s*(\\\S+|[^()\s]*)\s*\)")
+class Clock:
+    """The clock network of the netlist: the root of each clock buffer's tree, the source gates, and
+    the registers that no gate stops."""
 
+    def __init__(self, netlist):
+        self.netlist = netlist
+        driver, self.inputs = {}, defaultdict(dict)
+        for cell, nets in netlist.drives.items():
+            for net in nets:
+                driver[net] = cell
+        for net, loads in netlist.loads.items():
+            for cell, pin in loads:
+                self.inputs[cell][pin] = net
+        self.driver = driver
+        self.roots = {name: self.root(self.inputs[name].get("A")) for name, master in netlist.master_of.items()
+                      if CLOCK_BUFFER.match(name) and re.match(r"(BUF|HB)\w*_ASAP7", master)}
+        if not self.roots:
+            sys.exit("idle_power: FAIL no clock buffers in the netlist")
+        # a source gate takes its clock from a port, every other gate from the OR or a gate below it
+        self.gates = {}
+        for name, master in netlist.master_of.items():
+            if master.startswith("ICG"):
+                unit = re.sub(r"\.u_cell$", "", name)
+                self.gates[unit] = ROOT if self.root(self.inputs[name].get("CLK")).startswith("port ") else GATED
+        self.always_on = set()
+        for name, master in netlist.master_of.items():
+            if master in netlist.sequential and not master.startswith(("ICG", "fakeram")):
+                for pin in netlist.clock_pins[master]:
+                    if self.gates.get(self.root(self.inputs[name].get(pin))) != GATED:
+                        self.always_on.add(name)
 
-def clock_roots(netlist):
-    """For every clock buffer, the name of the gate, OR or port that its tree starts from."""
-    drivers, inputs = {}, {}
-    for master, name, pins in INSTANCE.findall(open(netlist).read()):
-        name = name.lstrip("\\")
-        connections = {pin: net.strip().lstrip("\\") for pin, net in PIN.findall(pins)}
-        if master.startswith("ICG") and "GCLK" in connections:
-            drivers[connections["GCLK"]] = ("gate", re.sub(r"\.u_cell$", "", name))
-        elif master.startswith("OR") and name.startswith("u_clk."):
-            drivers[connections.get("Y")] = ("gate", re.sub(r"\.u_cell$", "", name))
-        elif re.match(r"(BUF|HB)\w*_ASAP7", master) and (name.startswith("clkbuf_") or name.startswith("sram_clock_delay")):
-            drivers[connections.get("Y")] = ("buffer", name)
-            inputs[name] = connections.get("A")
-    if not inputs:
-        sys.exit(f"idle_power: FAIL no clock buffers in {netlist}")
-    roots = {}
-    for name, net in inputs.items():
+    def root(self, net):
+        """The gate, the OR or the port that the tree above a net starts from."""
         seen = set()
-        while net in drivers and drivers[net][0] == "buffer" and net not in seen:
+        while net in self.driver and net not in seen:
             seen.add(net)
-            net = inputs[drivers[net][1]]
-        roots[name] = drivers[net][1] if net in drivers else f"port {net}"
-    return roots
+            cell = self.driver[net]
+            master = self.netlist.master_of[cell]
+            if CLOCK_BUFFER.match(cell) and re.match(r"(BUF|HB)\w*_ASAP7", master):
+                net = self.inputs[cell].get("A")
+                continue
+            if master.startswith("ICG") or (master.startswith("OR") and cell.startswith("u_clk.")):
+                return re.sub(r"\.u_cell$", "", cell)
+            break
+        return f"port {net}"
+
+    def gate_of(self, name):
+        """The gate whose own cells a cell is among, if any."""
+        unit = name.rsplit(".", 1)[0]
+        return unit if unit in self.gates else None
 
 
-def clock_branches(instances, masters, roots):
-    """Dynamic power of the clock row by the root of each cell's branch, in mW."""
+def budget_shares(name, clock, reach):
+    """Share of each budget row in the dynamic power of one cell."""
+    gate = clock.gate_of(name)
+    if gate:
+        return {clock.gates[gate]: 1.0}
+    if name in clock.roots:
+        root = clock.roots[name]
+        return {GATED if clock.gates.get(root) == GATED else ROOT: 1.0}
+    if name.startswith("u_clk.") or name in clock.always_on:
+        return {ROOT: 1.0}
+    if is_named(name):
+        return {unit_row(name): 1.0}
+    shares = defaultdict(float)
+    for row, weight in reach(name).items():
+        shares[row if row in (DECODER, WRITER) else OTHER] += weight
+    return shares
+
+
+def branch_of(name, clock):
+    """The branch of a clock row that a cell belongs to."""
+    if clock.gate_of(name):
+        return "source gates" if clock.gates[clock.gate_of(name)] == ROOT else "the gates' own cells"
+    if name in clock.roots:
+        return f"tree below {clock.roots[name]}"
+    if name.startswith("u_clk."):
+        return "clock and reset unit, other cells"
+    return "always-on registers in other units"
+
+
+def tables(instances, masters, clock, reach):
+    units, rows, leakage_flavour, leakage_unit = {}, {row: 0.0 for row, _ in BUDGET}, {}, {}
     branches, counts = {}, {}
-    for name, (internal, switching, leakage) in instances.items():
-        master = masters[name]
-        if budget_row(name, master) != BUDGET[1][0]:
-            continue
-        if master.startswith("ICG"):
-            key = "the gates' own cells"
-        elif name in roots:
-            key = f"tree below {roots[name]}"
-        else:
-            key = "clock and reset unit, other cells"
-        branches[key] = branches.get(key, 0.0) + internal + switching
-        counts[key] = counts.get(key, 0) + 1
-    return branches, counts
-
-
-def tables(instances, masters):
-    units, rows, leakage_flavour, leakage_unit = {}, {}, {}, {}
     for name, (internal, switching, leakage) in instances.items():
         master = masters[name]
         unit = unit_of(name)
@@ -253,18 +297,29 @@ def tables(instances, masters):
             continue
         leakage_flavour[kind] = leakage_flavour.get(kind, 0.0) + leakage
         leakage_unit[unit] = leakage_unit.get(unit, 0.0) + leakage
-        rows[BUDGET[0][0]] = rows.get(BUDGET[0][0], 0.0) + leakage
-        row = budget_row(name, master)
-        rows[row] = rows.get(row, 0.0) + internal + switching
-    return units, rows, leakage_flavour, leakage_unit
+        rows[LEAKAGE] += leakage
+        shares = budget_shares(name, clock, reach)
+        for row, weight in shares.items():
+            rows[row] += weight * (internal + switching)
+        if set(shares) & {ROOT, GATED}:
+            key = (next(iter(shares)), branch_of(name, clock))
+            branches[key] = branches.get(key, 0.0) + internal + switching
+            counts[key] = counts.get(key, 0) + 1
+    return units, rows, leakage_flavour, leakage_unit, (branches, counts)
 
 
 results = {}
 units = {}
 branches = {}
-roots = clock_roots(args.netlist)
 failed = []
 jobs = []
+
+# cells and clock network, with pin directions from the judging corner's Liberty
+judge_libs = dict(entry.partition("=")[::2] for entry in args.corner).get(args.judge) or args.corner[0].partition("=")[2]
+netlist = Netlist(args.netlist, [lib for lib in judge_libs.split(",") if lib],
+                  lambda message: sys.exit(f"idle_power: FAIL {message}"))
+clock = Clock(netlist)
+reach = Reach(netlist, lambda name: OTHER if name == "port" else unit_row(name))
 
 # a clock that stopped in the run draws what its simulated activity gives, not its rate
 clocks = sdc_clocks(args.sdc)
@@ -306,9 +361,15 @@ for corner, run, report, log, f, process in jobs:
     results[(corner, run)] = (total, macro, total - macro, share)
     instances = read_instances(report + ".instances", lambda message: sys.exit(f"idle_power: FAIL {message}"))
     masters = read_masters(report + ".masters", instances)
-    units[(corner, run)] = tables(instances, masters)
+    units[(corner, run)] = tables(instances, masters, clock, reach)
     if corner == args.judge:
-        branches[run] = clock_branches(instances, masters, roots)
+        branches[run] = units[(corner, run)][4]
+
+    # every share of a cell lands in exactly one row, so the rows add up to the report's standard cells
+    rows_total = sum(units[(corner, run)][1].values())
+    if abs(rows_total - (total - macro) * 1e3) > args.row_tolerance:
+        failed.append(f"{corner} {run}: budget rows add up to {rows_total:.4f} mW, "
+                      f"the standard cells draw {(total - macro) * 1e3:.4f} mW")
 
 lines = [f"corner  {'run':<{width}} total mW  SRAM mW  standard cells mW  annotated"]
 for (corner, run), (total, macro, cells, share) in results.items():
@@ -337,7 +398,7 @@ if not found or int(found[-1]) <= 0:
     failed.append(f"no decoder cycles in {args.idle_log or args.status_beats}")
 elif (args.judge, "idle") in units:
     cycles = int(found[-1])
-    row, budget = BUDGET[2]
+    row, budget = BUDGET[3]
     power = units[(args.judge, "idle")][1].get(row, 0.0)
     running = power * args.symbol_cycles / cycles
     limit = int(budget * args.symbol_cycles / running) if running > 0 else 0
@@ -354,12 +415,17 @@ for corner in dict.fromkeys(c for c, _ in results):
     for unit in sorted(full[0], key=lambda u: -full[0][u]):
         table.append(f"{unit:<32} {full[0][unit]:{width}.3f} {idle[0].get(unit, 0.0):{width}.3f}")
     table.append("")
-    table.append(f"standard-cell power by budget row at {corner}, mW (budget at SS)")
-    table.append(f"{'row':<54} {names['workload']:>{width}} {names['idle']:>{width}} {'budget':>7}")
+    judged = corner == args.judge
+    table.append(f"standard-cell power by budget row at {corner}, mW (aims at {args.judge})")
+    table.append(f"{'row':<54} {names['workload']:>{width}} {names['idle']:>{width}} {'aim':>7}")
     for row, budget in BUDGET:
-        limit = f"{budget:7.2f}" if budget is not None and corner == "SS" else f"{'':>7}"
-        table.append(f"{row:<54} {full[1].get(row, 0.0):{width}.3f} {idle[1].get(row, 0.0):{width}.3f} {limit}")
-    table.append(f"{'total':<54} {sum(full[1].values()):{width}.3f} {sum(idle[1].values()):{width}.3f}")
+        aim = f"{budget:7.2f}" if budget is not None and judged else f"{'':>7}"
+        table.append(f"{row:<54} {full[1][row]:{width}.3f} {idle[1][row]:{width}.3f} {aim}")
+    aims = f"{sum(b for _, b in BUDGET if b is not None):7.2f}" if judged else f"{'':>7}"
+    table.append(f"{'total':<54} {sum(full[1].values()):{width}.3f} {sum(idle[1].values()):{width}.3f} {aims}")
+    allowance = args.limit / (1 - args.limit) * (sum(full[1].values()) - sum(idle[1].values()))
+    table.append(f"{f'allowance, {args.limit:.2f} / {1 - args.limit:.2f} of full load less idle':<54} "
+                 f"{'':>{width}} {allowance:{width}.3f}")
     table.append("")
     table.append(f"standard-cell leakage by threshold at {corner}, mW ({names['idle']} run)")
     for kind in sorted(idle[2], key=lambda k: -idle[2][k]):
@@ -370,10 +436,12 @@ for corner in dict.fromkeys(c for c, _ in results):
     table.append("")
 if len(branches) == 2:
     (full, full_counts), (idle, _) = branches["workload"], branches["idle"]
-    table.append(f"clock row at {args.judge} by branch, mW: the tree below each gate, the OR or a port, and the gates' cells")
-    table.append(f"{'branch':<54} {'cells':>6} {names['workload']:>{width}} {names['idle']:>{width}}")
-    for key in sorted(full, key=lambda k: -idle.get(k, 0.0)):
-        table.append(f"{key:<54} {full_counts[key]:6d} {full[key]:{width}.3f} {idle.get(key, 0.0):{width}.3f}")
+    table.append(f"clock rows at {args.judge} by branch, mW: the tree below each gate, the OR or a port, the gates' "
+                 "cells and the always-on registers")
+    table.append(f"{'row':<43} {'branch':<40} {'cells':>6} {names['workload']:>{width}} {names['idle']:>{width}}")
+    for key in sorted(full, key=lambda k: (k[0] != ROOT, -idle.get(k, 0.0))):
+        table.append(f"{key[0]:<43} {key[1]:<40} {full_counts[key]:6d} {full[key]:{width}.3f} "
+                     f"{idle.get(key, 0.0):{width}.3f}")
     table.append("")
 else:
     failed.append(f"no clock row by branch at {args.judge}")
