@@ -516,7 +516,7 @@ ECONOMY_SIM := $(POWER)/economy_sim/obj_dir/power_sim
 ECONOMY_SCOPE := economy_top/u_tb/dut
 economy_stopped = grep -q "^economy_top: clk_pll stopped at" $(1) && ! grep -q "^economy_top: FAIL" $(1)
 
-.PHONY: idle-power idle-power-test idle-power-economy idle-power-economy-test idle-power-economy-stop-test
+.PHONY: idle-power idle-power-test idle-power-rows-test idle-power-economy idle-power-economy-test idle-power-economy-stop-test
 $(POWER)/cells.v: $(FINAL)/$(TOP).v tests/gate/liberty_models.py
 	@mkdir -p $(@D)
 	python3 tests/gate/liberty_models.py --netlist $< $(foreach lib,$(call CORNER_LIBS,SS),--lib $(lib)) \
@@ -579,6 +579,17 @@ idle-power-test: $(POWER)/workload.saif $(FINAL)/$(TOP).spef
 	@grep -E "^idle over|^FAIL" $(POWER)/fault.log
 	@grep -q "^FAIL SS: idle is 100.0% of full load" $(POWER)/fault.log
 	@echo "idle-power fails with full load as idle, as it must"
+
+# the budget rows must add up to the standard cells: the reports that idle-power left, replayed
+# with every tenth line of each per-instance list dropped, must fail on the rows' sum
+ROWS_REPORT ?= $(POWER)/report
+idle-power-rows-test: $(POWER)/workload.saif $(POWER)/idle.saif $(FINAL)/$(TOP).spef
+	@if REPLAY_FROM=$(abspath $(ROWS_REPORT)) REPLAY_DROP=10 $(IDLE_POWER) --sta tests/power/replay_reports.py \
+	  --workload $(POWER)/workload.saif --idle $(POWER)/idle.saif --out $(POWER)/rows_fault > $(POWER)/rows_fault.log 2>&1; then \
+	  echo "idle-power passed with a tenth of the cells left out"; exit 1; fi
+	@grep -E "^FAIL .*budget rows" $(POWER)/rows_fault.log
+	@grep -q "^FAIL SS idle: budget rows add up to" $(POWER)/rows_fault.log
+	@echo "idle-power fails when the budget rows miss part of the standard cells, as it must"
 
 # the same in economy: the economy case at full load, economy_idle at idle
 idle-power-economy: $(POWER)/economy.saif $(POWER)/economy_idle.saif $(FINAL)/$(TOP).spef

@@ -71,8 +71,10 @@ shared among the units of the registers, gates, SRAMs and output ports that
 its output reaches through logic, in proportion to its fan-out, as in the
 decoder's breakdown by sub-block. The always-on registers are counted whole,
 because the timer reports power by cell and not by pin. The rows must add up
-to the standard cells' power within 0.001 mW, or the check fails. The table
-also gives the allowance, 0.15 / 0.85 of what full load adds to idle.
+to the standard cells' power within 0.001 mW, or the check fails, and ``make
+idle-power-rows-test`` replays the reports of ``make idle-power`` with every
+tenth cell left out, which must fail. The table also gives the allowance,
+0.15 / 0.85 of what full load adds to idle.
 
 The tables of runs 25 to 27 below use the first budget's four rows, in which
 every unnamed cell went to other units and the gated trees to the clock row.
