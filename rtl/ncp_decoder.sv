@@ -186,7 +186,7 @@ module ncp_decoder (
 
   ncp_reader u_reader (
     .clk          (gclk_ncp),
-    .free_clk     (gclk_ncp),
+    .free_clk     (clk_rx),
     .test_enable  (test_enable),
     .rst          (dp_rst),
     .on           (on_ncp),
@@ -216,7 +216,7 @@ module ncp_decoder (
 
   ncp_engine u_engine (
     .clk        (gclk_ncp),
-    .free_clk   (gclk_ncp),
+    .free_clk   (clk_rx),
     .on         (on_ncp),
     .test_enable(test_enable),
     .rst        (dp_rst),
