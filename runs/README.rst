@@ -38,6 +38,7 @@ Run   Stage reached      Commit     WNS (ps)  TNS (ns)   Hold      Overflow  DRC
 28    synthesis          8a84891    --        --         --        --        --   83,879   `28_decoder_breakdown.rst`
 29    clock tree         a2cebda    +41.9     --         +4.1      --        --   --       `29_*.rst` (three records)
 30    final database     45ab2ae+   +30.0     0          +6.3      --        --   84,012   `30_recovery_trial.rst`
+32    final database     3089e64    +19.4     0          +2.1      --        --   --       `32_unit_gates.rst`
 ====  =================  =========  ========  =========  ========  ========  ===  =======  ==============================
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run
