@@ -109,8 +109,9 @@ Port budgets
 The budgets come from the mode constraints. Input and output delays count
 from the clock arrival at one register near the mean arrival of the block's
 port registers, which the hand-off constraints name with ``-reference_pin``
-(``u_writer.held[25]`` in full rate and economy, ``u_buf[6].u_sram.wd_q[17]``
-in shift). Minimum delays are 0 in every mode.
+(``u_bitload.g_tab[0].u_tab.wd_q[100]`` in every mode of the release 1.3
+layout, run 31). The flow picks this register again for each layout.
+Minimum delays are 0 in every mode.
 
 The stream inputs are ``in_valid``, ``in_type``, ``in_data`` and
 ``out_ready``, the stream outputs ``in_ready``, ``out_valid``, ``out_llr`` and
@@ -301,41 +302,40 @@ run 14 took the workload's power at SS in full rate and 3 mW for each SRAM
 The 3 mW is the specification's assumption for the SRAM, whose view gives
 about 0.14 mW a macro in the runs below.
 
-The standard-cell power of the release 1.2 layout (run 27), from ``make
+The standard-cell power of the release 1.3 layout (run 31), from ``make
 idle-power`` and ``make idle-power-economy`` on the final netlist, is given
 below. Full rate runs the bench's ``workload`` case (every profile
 subscribed) and its ``idle`` case (none subscribed) at the channel's real
 rate on ``clk_pll``. Economy runs the ``economy`` case (``clk_rx`` from
 ``clk_cnv``, NCP and PLC with profile B alone) and the ``economy_idle`` case
-(the same input with no profile subscribed), with the economy constraints.
-The idle power results document breaks each down by unit, by budget row, by
-threshold and by clock branch.
+(the same input with no profile subscribed), with the economy constraints,
+and stops ``clk_pll`` once the switch to ``clk_cnv`` has completed, as the
+chip powers the core PLL down in economy. The idle power results document
+breaks each down by unit, by budget row, by threshold and by clock branch.
 
 =======  ==========  ============  =========  ===========  ===================
 Mode     Corner      Run           Total mW   SRAMs mW     Standard cells mW
 =======  ==========  ============  =========  ===========  ===================
-full     SS          workload      4.885      1.758        3.127
-full     SS          idle          2.813      1.659        1.154
-full     TT          workload      5.490      1.758        3.732
-full     TT          idle          2.877      1.659        1.218
-economy  SS          economy       3.007      1.668        1.340
-economy  SS          economy_idle  2.568      1.647        0.921
-economy  TT          economy       3.139      1.668        1.471
-economy  TT          economy_idle  2.577      1.647        0.930
+full     SS          workload      4.678      1.758        2.920
+full     SS          idle          2.732      1.659        1.073
+full     TT          workload      5.252      1.758        3.494
+full     TT          idle          2.796      1.659        1.137
+economy  SS          economy       2.775      1.668        1.107
+economy  SS          economy_idle  2.361      1.647        0.714
+economy  TT          economy       2.868      1.668        1.200
+economy  TT          economy_idle  2.338      1.647        0.692
 =======  ==========  ============  =========  ===========  ===================
 
-Idle is 36.9% of full load at SS in full rate and 68.8% in economy, against
-a target of at most 15% in both; the floor that the function allows at the
-present energy a symbol is 25.9% and 56.5% (idle power results, Floor). The
-block's register groups are clocked only where work is, storage and every
-cell off the clock network with slack use the SRAM threshold flavour, but
-leakage (0.198 mW at SS), the always-on clock tree with its gates
-(0.518 mW in full rate) and the decoder's and writer's work on the NCP and
-PLC do not scale with traffic. In economy the bench keeps ``clk_pll``
-running, and its tree up to the shut source gate takes 0.079 mW; a chip
-that stops ``clk_pll`` in economy saves that. Leakage at SS is about eleven
-times that at TT. The IR figures above are of run 14, whose power was
-several times higher.
+Idle is 36.8% of full load at SS in full rate and 64.5% in economy, against
+a target of at most 15% in both. The block's register groups are clocked
+only where work is, and storage and every cell off the clock network with
+slack use the SRAM threshold flavour, but leakage (0.180 mW at SS), the
+always-on clock tree with its gates (0.564 mW in full rate) and the
+decoder's and writer's work on the NCP and PLC do not scale with traffic. A
+chip that keeps ``clk_pll`` running in economy adds the tree up to the shut
+source gate, about 0.08 mW at SS. Leakage at SS is about eleven times that
+at TT. The IR figures above are of run 14, whose power was several times
+higher.
 
 Views
 -----

@@ -38,11 +38,12 @@ Run   Stage reached      Commit     WNS (ps)  TNS (ns)   Hold      Overflow  DRC
 28    synthesis          8a84891    --        --         --        --        --   83,879   `28_decoder_breakdown.rst`
 29    clock tree         a2cebda    +41.9     --         +4.1      --        --   --       `29_*.rst` (three records)
 30    final database     45ab2ae+   +30.0     0          +6.3      --        --   84,012   `30_recovery_trial.rst`
+31    release 1.3        673d389    +0.9      0          +9.4      --        0    83,702   `31_release.rst`
 32    final database     3089e64    +19.4     0          +2.1      --        --   --       `32_unit_gates.rst`
 ====  =================  =========  ========  =========  ========  ========  ===  =======  ==============================
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run
-(run 27, the release 1.2 run); the sign-off command writes it with
+(run 31, the release 1.3 run); the sign-off command writes it with
 ``--record`` and compares later runs with it.
 
 Cells are those of the synthesized netlist, SRAMs included. A commit with a
