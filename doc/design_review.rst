@@ -8,7 +8,9 @@ the specification. After the first idle-power measurement (run 14) the
 specification's power section was revised and reviewed once more, against
 the budgets and at limits, errors and mode changes: rows P1 to P7. After release
 1.1 the idle-power section was revised a second time, and its review gave
-rows Q1 to Q4. Bench runs are named by their test name. The scripts are
+rows Q1 to Q4. After release 1.2 it was revised a third time, as a power
+and area recovery of the decoder and the writer, and its review gave rows
+S1 to S7. Bench runs are named by their test name. The scripts are
 the project's own checks of the targets that sign-off does not measure.
 
 .. list-table::
@@ -298,3 +300,98 @@ the project's own checks of the targets that sign-off does not measure.
      - done and failing: 71.0% at SS and 63.8% at TT on run 25's layout,
        68.8% and 63.2% on the release 1.2 layout (run 27), listed as pending
        with its floor
+   * - S1
+     - high
+     - The rows' aims summed to 0.35 mW, above the 0.348 mW allowance, and
+       the section let the allowance fall with the decoder's shrink,
+       although the decoder works in both runs.
+     - Aims reset to 0.09 leakage, 0.06 clock root, 0.04 gated trees, 0.06
+       decoder and 0.06 writer and banks (0.31 mW). Only savings that full
+       load alone sees lower the allowance, and each run's ratio uses its
+       own full load.
+     - the idle-power script's rows against the budget table in each run
+       record
+     - done: the idle-power script gives the five rows with their aims and
+       the allowance from the run's own full load, and fails when the rows
+       do not add up to the total (``make idle-power-rows-test``). On the
+       release 1.3 layout (run 31) they are 0.180, 0.443, 0.122, 0.138 and
+       0.174 mW against an allowance of 0.326 mW, and runs 30 and 31 are in
+       the budget table by run
+   * - S2
+     - high
+     - Symbols arrive at the same rate in both modes, so the decoder's and
+       writer's work takes the same power in economy, about twice economy's
+       0.074 mW allowance on its own.
+     - Economy's floor is the decoder, the writer, leakage and the
+       ``clk_cnv`` root together, and economy stays a listed miss with that
+       floor.
+     - the economy idle-power runs with ``clk_pll`` stopped after the
+       switch (``make idle-power-economy``), and the floor table in the
+       idle-power results
+     - done and failing: with ``clk_pll`` stopped, economy idle is 66.3% of
+       full load on run 27's layout (floor 61.0%) and 64.5% on release
+       1.3's (run 31), listed in ``signoff/pending`` with its floor
+   * - S3
+     - high
+     - The first stage budget (329 ps) is below the routed tree's 335.5 ps,
+       a unit gate costs about 13 ps more than the buffer level that it
+       replaces, and a leaf gate under a unit gate would pass 350 ps for
+       every register once the tree builder balances to it.
+     - The stage budget is measured on the routed tree before any RTL
+       change, a branch has at most one gate below its root gate, and
+       gated branches keep LVT buffer levels.
+     - the clock check's gate-depth item (``make check-clock``, at the tree
+       step and on the routed layout, with a three-gate fault that must
+       fail), insertion and skew at the tree step and on the routed layout
+       in both modes, and the enable slack of every gate
+     - done: the stage budget measured on release 1.2's routed tree (run 29)
+       is in the specification. The gate-depth item passes on run 27 and on
+       release 1.3 (run 31), where no register is behind more than one gate
+       and the table SRAMs are behind two. Run 32 hung the decoder's unit
+       gates below its root gate: the tree builder balanced the other
+       branches to it and insertion reached 362.8 ps, so the change was
+       taken back. The tree step's own check now reads within 7 ps of the
+       routed layout (run 29)
+   * - S4
+     - high
+     - Logic held still while nothing is subscribed, on the live mask
+       register, leaves the tail of a codeword that spans two symbols
+       unread when a configuration packet clears the mask between them.
+     - The hold-still condition is outstanding work, never the live mask.
+     - ``make check-mask`` on the cases of ``tests/mask/cases`` (a spanning
+       codeword of a subscribed profile, the mask cleared between the two
+       symbols, every LLR of the tail checked) on the RTL and the routed
+       netlist, and ``make check-mask-test`` with a gate keyed on the live
+       mask, which must fail both cases
+     - done: both cases pass on the RTL and on release 1.3's routed netlist
+       (run 31), and the live-mask fault fails both. No logic is held on the
+       mask: the extractor's branch opens for a queued entry or a busy
+       extractor, and an open codeword waits in its registers for its
+       continuation entry
+   * - S5
+     - medium
+     - Splitting the write bus by SRAM row saves little, since the north row
+       takes six words of every eight.
+     - The bus is isolated per bank at the bank select.
+     - the idle-activity table of the write bus before and after the change
+     - tried and stopped: kept gates for each bank at the bank select
+       (4df9663) stood beside the banks as placed and doubled the toggles on
+       the eight buses (run 30), so they were removed (232ffdd). The write
+       bus's source is now the writer's word register, packed in place,
+       0.030 mW at SS idle in run 30 against 0.035 mW in run 25. A hold
+       register for each bank, placed at the writer, stays open
+   * - S6
+     - low
+     - A sum mixed two runs' figures.
+     - The traced figures are given as run 25's (0.110 + 0.101 = 0.211 and
+       0.135 + 0.085 = 0.220 mW).
+     - none needed
+     - done in the specification's power section
+   * - S7
+     - low
+     - The attempts were counted twice in different ways.
+     - Four attempts have missed (release 1.1's three and release 1.2's
+       netlist-level recovery), and this revision works at the architecture
+       of the decoder and the writer.
+     - none needed
+     - done in the idle-power results (Attempts)

@@ -11,6 +11,49 @@ netlist of the release 1.1 run (run 25, commit 8a9290f): the bench's
 activity as SAIF, and the static timer reports power with the extracted
 parasitics at SS and TT. SRAM power is reported but is not part of the ratio.
 
+Release 1.3
+-----------
+
+On the release 1.3 layout (run 31, commit 673d389, ``make signoff`` on a
+clean checkout), ``make idle-power`` gave idle 1.073 mW and full load
+2.920 mW at SS, **36.8%** (32.5% at TT), and ``make idle-power-economy``,
+with ``clk_pll`` stopped after the switch, gave 0.714 and 1.107 mW,
+**64.5%** (57.6% at TT). Both modes miss the 15% target. The trial layout
+of run 30 gave 35.5%, the best full-rate figure so far. The decoder's and
+writer's recovery took 0.14 mW from idle in run 30, but the release's free
+clock rose to 42 buffers and 0.276 mW, and took most of it back.
+
+The release run judged the first budget's rows. The reset budget's rows
+(Budget rows) come from ``make idle-power`` at commit 52fe3f5, run after
+the release on its routed netlist, parasitics and activity files:
+
+==========================================  =========  =========  =========
+Row at SS (mW)                              Aim        Full load  Idle
+==========================================  =========  =========  =========
+Standard-cell leakage                       0.09       0.172      0.180
+Clock root, trunks and always-on registers  0.06       0.442      0.443
+Gated trees                                 0.04       0.477      0.122
+Decoder                                     0.06       0.138      0.138
+Writer and banks                            0.06       0.270      0.174
+Other units and repair buffers              --         1.421      0.017
+Total                                       0.31       2.920      1.073
+Allowance, 0.15 / 0.85 x (full - idle)      --         --         0.326
+==========================================  =========  =========  =========
+
+Every row is over its aim. The decoder's and writer's work (0.312 mW)
+nearly fills the allowance by itself, and the clock root row is the largest:
+the free clock below the OR (0.276 mW), the ``clk_pll`` and ``clk_cnv``
+pins' trees (0.084 and 0.035 mW, mostly the chains that delay the clock
+switch's registers) and the clock and reset unit. Under the reset budget's
+0.06 mW decoder row the limit on engine cycles is 201 against the worst
+symbol's 462 (442 under the first budget's 0.08 mW row). In economy the
+first budget's row allows 487 cycles, which the 462 meet.
+In economy the same script gives leakage 0.177, clock root and trunks
+0.141, gated trees 0.099, decoder 0.126 and writer and banks 0.154 mW at
+idle, against an allowance of 0.069 mW. The decoder's and writer's work
+(0.280 mW) is four times the allowance, as the floor foresaw, and the reset
+budget's 0.06 mW decoder row allows 220 engine cycles in economy.
+
 Release 1.2
 -----------
 
@@ -201,6 +244,10 @@ Run    Change                                                        Idle, SS   
        slack allows
 27     release 1.2: delay chains on the free clock below their       1.154 mW     36.9%
        gates
+30     trial: decoder and writer recovery, frozen core               1.017 mW     35.5%
+31     release 1.3: as run 30, without the per-bank write gates,     1.073 mW     36.8%
+       strong drivers on the SRAM gates' nets
+32     unit gates below the decoder's root gate (taken back)         1.020 mW     35.6%
 =====  ============================================================  ===========  ===========
 
 Budget table by run
@@ -210,18 +257,18 @@ The budget rows at idle, SS, from ``make idle-power`` on each run's final
 netlist, against the specification's budget and the floor of the budget
 rows' attribution (Floor above). Each ratio uses the run's own full load.
 
-=====================================================  ========  ========  ========  ========  ========
-Row at idle, SS (mW)                                   Budget    Run 25    Run 26    Run 27    Floor
-=====================================================  ========  ========  ========  ========  ========
-Standard-cell leakage                                  0.12      0.281     0.200     0.198     0.113
-Clock root, gates, trunk and always-on registers       0.07      0.583     0.582     0.518     0.070
-Decoder bursts                                         0.08      0.135     0.134     0.134     0.135
-Input, writer, bank select, release and buffer ports   0.05      0.110     0.108     0.108     0.110
-Other units and repair buffers                         --        0.204     0.198     0.196     0
-Total at idle                                          0.32      1.314     1.220     1.154     0.428
-Full load                                              --        3.326     3.195     3.127     2.440
-Idle over full load                                    15%       39.5%     38.2%     36.9%     17.5%
-=====================================================  ========  ========  ========  ========  ========
+=====================================================  ========  ========  ========  ========  ========  ========  ========
+Row at idle, SS (mW)                                   Budget    Run 25    Run 26    Run 27    Run 30    Run 31    Floor
+=====================================================  ========  ========  ========  ========  ========  ========  ========
+Standard-cell leakage                                  0.12      0.281     0.200     0.198     0.170     0.180     0.113
+Clock root, gates, trunk and always-on registers       0.07      0.583     0.582     0.518     0.512     0.564     0.070
+Decoder bursts                                         0.08      0.135     0.134     0.134     0.083     0.083     0.135
+Input, writer, bank select, release and buffer ports   0.05      0.110     0.108     0.108     0.097     0.094     0.110
+Other units and repair buffers                         --        0.204     0.198     0.196     0.154     0.153     0
+Total at idle                                          0.32      1.314     1.220     1.154     1.017     1.073     0.428
+Full load                                              --        3.326     3.195     3.127     2.864     2.920     2.440
+Idle over full load                                    15%       39.5%     38.2%     36.9%     35.5%     36.8%     17.5%
+=====================================================  ========  ========  ========  ========  ========  ========  ========
 
 Run 26 (runs/26) took leakage down by 0.081 mW, and run 27 (runs/27) the
 clock row by 0.064 mW, all of it in the free clock, which went from 50
