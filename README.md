@@ -85,7 +85,7 @@ Each figure names the run that made it; the run records are in `runs/`.
 | SLVT share of cells | <= 28% | 0.0% of 102,072 cells of the routed netlist (`make check-slvt CHECK_FROM=final`) | runs/31 | met |
 | Standard-cell idle power against full load, full rate | <= 15% at SS | 36.8% at SS, 32.5% at TT (`make idle-power`); 35.5% in the trial layout of runs/30 | runs/31 | **missed** |
 | Standard-cell idle power against full load, economy | <= 15% at SS | 64.5% at SS, 57.6% at TT with `clk_pll` stopped after the switch (`make idle-power-economy`); floor 61.0% from run 27's rows | runs/31 | **missed** |
-| Decoder engine cycles a symbol at idle | <= the decoder row's limit | 462 against 442 in full rate and 487 in economy under the first budget's 0.08 mW row; 201 in full rate under the reset budget's 0.06 mW row (`make idle-power` after the release, on its layout) | runs/31 | **missed** in full rate |
+| Decoder engine cycles a symbol at idle | <= the decoder row's limit | 462 against 442 in full rate and 487 in economy under the first budget's 0.08 mW row; 201 in full rate and 220 in economy under the reset budget's 0.06 mW row (`make idle-power` after the release, on its layout) | runs/31 | **missed** in full rate |
 | Static IR drop per rail | <= 3% | 1.06% (6.7 mV) on VDD, 0.84% on VSS, sign-off's ir check with 3 mW a SRAM | runs/31 | met |
 | Narrowest clk_rx pulse over 20 switches | >= 406.9 ps | 406.9 ps on the RTL and the routed netlist (`make check-mux`) | runs/31 | met |
 | Switch time | <= 14.6 ns | 12.6 ns from the final change of `clk_sel`, on the RTL and the routed netlist (`make check-mux`) | runs/31 | met |
