@@ -46,7 +46,12 @@ the free clock below the OR (0.276 mW), the ``clk_pll`` and ``clk_cnv``
 pins' trees (0.084 and 0.035 mW, mostly the chains that delay the clock
 switch's registers) and the clock and reset unit. Under the reset budget's
 0.06 mW decoder row the limit on engine cycles is 201 against the worst
-symbol's 462 (442 under the first budget's 0.08 mW row). In economy the
+symbol's 462 (442 under the first budget's 0.08 mW row). With the
+decoder's and writer's rows as measured and every other row at its aim,
+idle would be 0.502 mW and full load 2.365 mW (full load loses what idle
+loses in the clock root and leakage rows, and the gated trees keep their
+full-load increment), 21.2%, which is the full-rate floor of this layout's
+energy a symbol. In economy the
 first budget's row allows 487 cycles, which the 462 meet.
 In economy the same script gives leakage 0.177, clock root and trunks
 0.141, gated trees 0.099, decoder 0.126 and writer and banks 0.154 mW at

@@ -129,7 +129,10 @@ Open:
   0.326 mW. The decoder's and writer's work alone (0.312 mW) nearly fills
   the allowance, and the clock root row is the largest, nearly all of it
   the free clock (42 buffers, 0.276 mW) and the two source pins' trees.
-  These are the rows of `signoff/pending`.
+  With the decoder's and writer's work as it is and every other row at its
+  aim, idle would be 0.502 mW against 2.365 mW of full load, 21.2%, so 15%
+  also needs that work cut by about half. These are the rows of
+  `signoff/pending`.
 - Not done from the power plan's third revision: unit gates below the root
   gates (tried for the decoder in runs/32, where the tree builder balanced
   every branch to the deeper one and insertion reached 362.8 ps, so it was
