@@ -350,8 +350,9 @@ the project's own checks of the targets that sign-off does not measure.
        and the table SRAMs are behind two. Run 32 hung the decoder's unit
        gates below its root gate: the tree builder balanced the other
        branches to it and insertion reached 362.8 ps, so the change was
-       taken back. The tree step's own check now reads within 7 ps of the
-       routed layout (run 29)
+       taken back. The tree step's own check now reads within the limits,
+       6.8 ps above the routed insertion on run 29's tree and 10.5 ps above
+       it on release 1.3's
    * - S4
      - high
      - Logic held still while nothing is subscribed, on the live mask
