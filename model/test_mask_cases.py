@@ -11,6 +11,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import make_cases
 import make_mask_cases
 from ncp_rx_model import read_stim
+from test_model import assert_regenerates
 
 NAMES = sorted(make_mask_cases.BUILDERS)
 
@@ -22,12 +23,7 @@ def stored(name, file_name):
 
 @pytest.mark.parametrize("name", NAMES)
 def test_mask_cases_regenerate_identically(name, tmp_path):
-    channel, notes = make_mask_cases.BUILDERS[name]()
-    make_cases.write_case(name, channel, notes, str(tmp_path), make_mask_cases.HEADER)
-    for file_name in ("stim.hex", "expect.hex", "counts.hex", "info.txt"):
-        with open(os.path.join(tmp_path, name, file_name)) as fresh, \
-                open(os.path.join(make_mask_cases.CASES, name, file_name)) as stored_file:
-            assert fresh.read() == stored_file.read(), f"{name}: {file_name} differs"
+    assert_regenerates(make_mask_cases, name, tmp_path)
 
 
 @pytest.mark.parametrize("name", NAMES)

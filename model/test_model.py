@@ -475,24 +475,24 @@ def test_case_files_are_well_formed(name):
     assert [f"{tag << 200 | payload:054x}" for tag, payload in beats] == lines["expect.hex"]
 
 
-@pytest.mark.parametrize("name", CASE_NAMES)
-def test_cases_regenerate_identically(name, tmp_path):
-    channel, notes = make_cases.BUILDERS[name]()
-    make_cases.write_case(name, channel, notes, str(tmp_path))
+# a generator module's case, written again into tmp_path, against the committed one
+def assert_regenerates(generator, name, tmp_path):
+    channel, notes = generator.BUILDERS[name]()
+    make_cases.write_case(name, channel, notes, str(tmp_path), generator.HEADER)
     for file_name in ("stim.hex", "expect.hex", "counts.hex", "info.txt"):
         with open(os.path.join(tmp_path, name, file_name)) as fresh, \
-                open(os.path.join(make_cases.CASES, name, file_name)) as stored:
+                open(os.path.join(generator.CASES, name, file_name)) as stored:
             assert fresh.read() == stored.read(), f"{name}: {file_name} differs"
+
+
+@pytest.mark.parametrize("name", CASE_NAMES)
+def test_cases_regenerate_identically(name, tmp_path):
+    assert_regenerates(make_cases, name, tmp_path)
 
 
 @pytest.mark.parametrize("name", sorted(make_power_cases.BUILDERS))
 def test_power_cases_regenerate_identically(name, tmp_path):
-    channel, notes = make_power_cases.BUILDERS[name]()
-    make_cases.write_case(name, channel, notes, str(tmp_path), make_power_cases.HEADER)
-    for file_name in ("stim.hex", "expect.hex", "counts.hex", "info.txt"):
-        with open(os.path.join(tmp_path, name, file_name)) as fresh, \
-                open(os.path.join(make_power_cases.CASES, name, file_name)) as stored:
-            assert fresh.read() == stored.read(), f"{name}: {file_name} differs"
+    assert_regenerates(make_power_cases, name, tmp_path)
 
 
 def test_economy_idle_differs_from_economy_in_the_mask_alone():
