@@ -181,8 +181,9 @@ Both synthesized netlists, run 27's and commit 8a84891's, ran the bench's
 idle case in a gate-level simulation (the Makefile's power-simulation
 commands and cell models, two-state, with the synthesized netlist in place
 of the routed one), and both passed it (``BENCH PASS``, 462
-decoder cycles). ``tests/power/netlist_power.tcl`` then gave each cell's
-power at SS from that activity, without parasitics or a clock tree, and the
+decoder cycles). The power script then gave each cell's power at SS from
+that activity, without parasitics or a clock tree (``tests/power/report_power.tcl``
+with ``POWER_SPEF=none``; the run itself used a copy of it, since merged), and the
 breakdown script split it. The figures are below those of the routed
 layout and leave out the clock buffers, so they compare the two netlists
 and nothing more. Dynamic power at idle in mW, and pJ an engine cycle:
