@@ -48,45 +48,13 @@ proc clock_outputs {inst} {
   return $outputs
 }
 
+# each sink: pin name, kind, STA pin, the clock gates passed after the start (the source gate, so
+# those after the OR) and the database pin
 proc walk_tree {start_inst} {
   set sinks {}
   set passed 0
-  set queue [clock_outputs $start_inst]
-  set seen [dict create]
-  while {[llength $queue]} {
-    set queue [lassign $queue driver]
-    set net [$driver getNet]
-    if {[dict exists $seen [$net getName]]} continue
-    dict set seen [$net getName] 1
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
-      set pin [get_pins $pin_name]
-      if {[$master isBlock]} {
-        lappend sinks [list [get_full_name $pin] macro $pin]
-        continue
-      }
-      set forward [expr {[regexp {^(BUF|INV|HB|ICG|OR|AND|CKINV)} [$master getName]]}]
-      if {[get_property $pin is_register_clock] && ![regexp {^ICG} [$master getName]]} {
-        lappend sinks [list [get_full_name $pin] register $pin]
-      } elseif {$forward} {
-        incr passed
-        lappend queue {*}[clock_outputs $inst]
-      } else {
-        fail "clock reaches a logic pin $pin_name"
-      }
-    }
-  }
-  return [list $sinks $passed]
-}
-
-# clock gates from the OR's output to each register and SRAM clock pin
-proc gate_chains {or_inst} {
-  set pins {}
   set queue {}
-  foreach output [clock_outputs $or_inst] {
+  foreach output [clock_outputs $start_inst] {
     lappend queue [list $output {}]
   }
   set seen [dict create]
@@ -100,24 +68,31 @@ proc gate_chains {or_inst} {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
       set master [$inst getMaster]
-      set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+      set pin [get_pins $pin_name]
       if {[$master isBlock]} {
-        lappend pins [list [get_full_name $pin] macro $chain $iterm]
-      } elseif {[regexp {^ICG} [$master getName]]} {
-        if {[[$iterm getMTerm] getName] ne "CLK"} continue
+        lappend sinks [list [get_full_name $pin] macro $pin $chain $iterm]
+        continue
+      }
+      set gate [regexp {^ICG} [$master getName]]
+      if {$gate && [[$iterm getMTerm] getName] eq "CLK"} {
+        incr passed
         foreach output [clock_outputs $inst] {
           lappend queue [list $output [linsert $chain end [get_full_name [get_cells [$inst getName]]]]]
         }
-      } elseif {[get_property $pin is_register_clock]} {
-        lappend pins [list [get_full_name $pin] register $chain $iterm]
-      } elseif {[regexp {^(BUF|INV|HB|OR|AND|CKINV)} [$master getName]]} {
+      } elseif {!$gate && [get_property $pin is_register_clock]} {
+        lappend sinks [list [get_full_name $pin] register $pin $chain $iterm]
+      } elseif {!$gate && [regexp {^(BUF|INV|HB|OR|AND|CKINV)} [$master getName]]} {
+        incr passed
         foreach output [clock_outputs $inst] {
           lappend queue [list $output $chain]
         }
+      } else {
+        fail "clock reaches a logic pin $pin_name"
       }
     }
   }
-  return $pins
+  return [list $sinks $passed]
 }
 
 set or_name u_clk.u_rx_or.u_cell
@@ -145,16 +120,17 @@ if {$fault eq "leaf_delay"} {
 # self-test: gates ahead of the register behind the most gates, until it is behind three
 if {$fault eq "gate_depth"} {
   set victim {}
-  foreach row [gate_chains [$block findInst $or_name]] {
+  lassign [walk_tree $source_inst] sinks
+  foreach row $sinks {
     if {[lindex $row 1] ne "register"} continue
-    if {![llength $victim] || [llength [lindex $row 2]] > [llength [lindex $victim 2]]} {
+    if {![llength $victim] || [llength [lindex $row 3]] > [llength [lindex $victim 3]]} {
       set victim $row
     }
   }
-  set load [lindex $victim 3]
+  set load [lindex $victim 4]
   set gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_R]
   set added 0
-  for {set depth [llength [lindex $victim 2]]} {$depth < 3} {incr depth} {
+  for {set depth [llength [lindex $victim 3]]} {$depth < 3} {incr depth} {
     set gate [odb::dbInst_create $block $gate_master check_fault_gate_$depth]
     $gate setLocation {*}[[$load getInst] getLocation]
     $gate setPlacementStatus PLACED
@@ -228,33 +204,29 @@ if {$or_inst eq "NULL"} {
   puts "FAIL no clock OR $or_name"
   exit 1
 }
-set chains [lsort -index 0 [gate_chains $or_inst]]
 set depth_pins [dict create]
 set deepest {}
 set over 0
-foreach row $chains {
-  set depth [llength [lindex $row 2]]
+foreach row [lsort -index 0 $sinks] {
+  set depth [llength [lindex $row 3]]
   dict incr depth_pins $depth
   if {$depth > $gate_limit} {
     incr over
   }
-  if {![llength $deepest] || $depth > [llength [lindex $deepest 2]]} {
+  if {![llength $deepest] || $depth > [llength [lindex $deepest 3]]} {
     set deepest $row
   }
 }
 foreach depth [lsort -integer [dict keys $depth_pins]] {
   puts "gate depth $depth, clock pins [dict get $depth_pins $depth]"
 }
-if {[llength $chains] != [llength $sinks]} {
-  fail "gate depth traced for [llength $chains] clock pins from $or_name, [llength $sinks] behind $source_name"
-}
-if {![llength $deepest] || ![llength [lindex $deepest 2]]} {
+if {![llength $deepest] || ![llength [lindex $deepest 3]]} {
   fail "no clock gates between $or_name and the clock pins"
 } else {
-  lassign $deepest pin_name kind chain
+  lassign $deepest pin_name kind pin chain
   puts "gate depth worst [llength $chain] at $pin_name: [join $chain { > }]"
   if {$over} {
-    fail "gate depth [llength $chain] over $gate_limit at $pin_name, $over of [llength $chains] clock pins over"
+    fail "gate depth [llength $chain] over $gate_limit at $pin_name, $over of [llength $sinks] clock pins over"
   }
 }
 
