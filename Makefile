@@ -625,7 +625,8 @@ idle-power-economy-stop-test: $(ECONOMY_SIM) tests/cases/throughput/stim.hex
 ACTIVITY := build/power/activity
 ACTIVITY_NETS = ACTIVITY_LIBS="$(call CORNER_LIBS,SS)" ACTIVITY_DB=$(RESULTS)/6_final.odb \
   ACTIVITY_SPEF=$(FINAL)/$(TOP).spef ACTIVITY_SDC=constraints/full.sdc
-IDLE_ACTIVITY = python3 tests/power/idle_activity.py --saif $(POWER)/idle.saif --scope power_top/u_tb/dut
+IDLE_ACTIVITY = python3 tests/power/idle_activity.py --saif $(POWER)/idle.saif --scope power_top/u_tb/dut \
+  --netlist $(FINAL)/$(TOP).v $(foreach lib,$(call CORNER_LIBS,SS),--lib $(lib))
 
 .PHONY: idle-activity idle-activity-test
 idle-activity:

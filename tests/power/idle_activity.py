@@ -2,11 +2,13 @@
 
 Takes the per-instance power reports that idle_power.py leaves (internal and
 switching power of each cell, the switching power being that of the net it
-drives), the idle run's activity and the connections, routed lengths and
-clock arrivals that idle_nets.tcl writes from the routed database. Writes the
-idle power by cell class and unit, the nets behind the row of other units and
-repair buffers with the register or port that each comes from, and the free
-clock buffer by buffer, from the clock OR to the gates and registers.
+drives), the idle run's activity, the connections, routed lengths and clock
+arrivals that idle_nets.tcl writes from the routed database, and the final
+netlist, from which each cell gets its budget row as in the idle-power check.
+Writes the idle power by cell class and budget row, the nets behind the row of
+other units and repair buffers with the register or port that each comes
+from, and the free clock buffer by buffer, from the clock OR to the gates and
+registers.
 
 Fails, with a non-zero exit, on a missing, empty or unreadable input.
 """
@@ -16,12 +18,16 @@ import re
 import sys
 from collections import defaultdict
 
+from budget import BUDGET, OTHER, Clock, budget_shares, unit_row
+from fanout import Netlist, Reach
 from power_report import read_instances
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--layout", required=True, help="folder with pins.tsv, nets.tsv and arrivals.tsv")
 parser.add_argument("--report", required=True, help="folder of idle_power.py's reports")
 parser.add_argument("--saif", required=True, help="activity file of the idle run")
+parser.add_argument("--netlist", required=True, help="the final netlist, for the budget rows")
+parser.add_argument("--lib", action="append", required=True, help="Liberty of the judging corner; repeated")
 parser.add_argument("--scope", required=True, help="the design's instance path in the activity file")
 parser.add_argument("--corner", default="SS")
 parser.add_argument("--period", type=float, default=813.8, help="clk_pll period, ps")
@@ -42,6 +48,7 @@ inputs = {
     "nets": os.path.join(args.layout, "nets.tsv"),
     "arrivals": os.path.join(args.layout, "arrivals.tsv"),
     "saif": args.saif,
+    "netlist": args.netlist,
 }
 for run in ("idle", "workload"):
     for kind in ("instances", "masters"):
@@ -155,7 +162,7 @@ def rate(net):
 
 
 # classes and units
-CLOCK_NAME = re.compile(r"^(clkbuf_|sram_clock_delay|u_clk\.)")
+CLOCK_NAME = re.compile(r"^(clkbuf_|sram_clock_|u_clk\.)")
 SEQUENTIAL = re.compile(r"^(DFF|SDF|ICG|DHL|DLL|fakeram)")
 BUFFER_LIKE = re.compile(r"^(BUF|HB|INV|CKINV)")
 
@@ -172,14 +179,16 @@ def cell_class(name, master):
     return "synthesized logic"
 
 
-def budget_row(name, master):
-    if master.startswith("ICG") or CLOCK_NAME.match(name):
-        return "clock"
-    if name.startswith("u_ncp."):
-        return "decoder"
-    if re.match(r"^(u_writer|u_bank|u_buf\[(\d+|\*)\])\.", name):
-        return "input"
-    return "other"
+# budget rows as the idle-power check gives them
+netlist = Netlist(args.netlist, args.lib, fail)
+row_reach = Reach(netlist, lambda name: OTHER if name == "port" else unit_row(name))
+clock = Clock(netlist, fail)
+ROW_NAMES = {row: label for row, label in zip((row for row, _ in BUDGET),
+                                               ("leakage", "clock", "gated", "decoder", "writer", "other"))}
+
+
+def row_shares(name):
+    return budget_shares(name, clock, row_reach)
 
 
 def unit_of(name):
@@ -321,27 +330,36 @@ lines.append("")
 table = defaultdict(lambda: [0.0, 0.0, 0])
 for name in cells:
     master = masters[name]
-    key = (cell_class(name, master), budget_row(name, master))
-    row = table[key]
-    row[0] += dynamic("idle", name)
-    row[1] += dynamic("workload", name)
-    row[2] += 1
-lines.append(f"idle power by cell class and budget row at {scale}")
+    for budget, share in row_shares(name).items():
+        row = table[(cell_class(name, master), ROW_NAMES[budget])]
+        row[0] += share * dynamic("idle", name)
+        row[1] += share * dynamic("workload", name)
+        row[2] += 1
+lines.append(f"idle power by cell class and budget row at {scale}; a cell shared by fan-out counts in each "
+             "row it serves, with its share of the power")
 lines.append(f"{'class':<20} {'row':<9} {'cells':>7} {'workload':>9} {'idle':>8}")
 for key in sorted(table, key=lambda k: -table[k][0]):
     idle, full, count = table[key]
     lines.append(f"{key[0]:<20} {key[1]:<9} {count:7d} {full:9.3f} {idle:8.3f}")
-lines.append(f"{'total':<30} {sum(r[2] for r in table.values()):7d} "
+lines.append(f"{'total':<30} {len(cells):7d} "
              f"{sum(r[1] for r in table.values()):9.3f} {sum(r[0] for r in table.values()):8.3f}")
 lines.append("")
 
-# the row of other units and repair buffers, by class and by the unit that a cell serves
-others = [n for n in cells if budget_row(n, masters[n]) == "other" and dynamic("idle", n) > 0]
+# the row of other units and repair buffers, by class and by the unit that a cell serves; a cell
+# shared by fan-out brings its share of this row
+other_share = {n: row_shares(n).get(OTHER, 0.0) for n in cells}
+others = [n for n in cells if other_share[n] > 0 and dynamic("idle", n) > 0]
+
+
+def other_power(run, name):
+    return other_share[name] * dynamic(run, name)
+
+
 by_unit = defaultdict(lambda: [0.0, 0.0, 0])
 for name in others:
     key = (owner(name), cell_class(name, masters[name]))
-    by_unit[key][0] += dynamic("idle", name)
-    by_unit[key][1] += dynamic("workload", name)
+    by_unit[key][0] += other_power("idle", name)
+    by_unit[key][1] += other_power("workload", name)
     by_unit[key][2] += 1
 lines.append(f"row of other units and repair buffers by the unit served (the unit of a named cell, else "
              f"the units whose registers its output reaches) at {scale}, rows of 0.001 mW or more")
@@ -358,23 +376,6 @@ lines.append(f"{'row total':<61} {sum(r[2] for r in by_unit.values()):6d} "
              f"{sum(r[1] for r in by_unit.values()):9.3f} {sum(r[0] for r in by_unit.values()):8.3f}")
 lines.append("")
 
-# the same row given to the budget row of the units it serves
-served_rows = defaultdict(lambda: [0.0, 0.0, 0])
-for name in others:
-    units = {unit_of(name)} if is_named(name) and not CLOCK_NAME.match(name) else reach(name)
-    rows = {budget_row(unit + ".x", "") for unit in units if unit != "port"}
-    key = rows.pop() if len(rows) == 1 else "several rows" if rows else "ports or nothing"
-    served_rows[key][0] += dynamic("idle", name)
-    served_rows[key][1] += dynamic("workload", name)
-    served_rows[key][2] += 1
-lines.append(f"row of other units and repair buffers by the budget row of the units served, at {scale}")
-lines.append(f"{'budget row served':<20} {'cells':>6} {'workload':>9} {'idle':>8}")
-for key in sorted(served_rows, key=lambda k: -served_rows[k][0]):
-    idle, full, count = served_rows[key]
-    lines.append(f"{key:<20} {count:6d} {full:9.3f} {idle:8.3f}")
-lines.append("")
-
-
 def net_of(name):
     outs = outputs_of.get(name, [])
     return outs[0] if outs else None
@@ -390,7 +391,7 @@ for name in others:
     signal, kind = source_of(net)
     sources[name] = (signal, kind)
     row = by_signal[(signal_group(signal), kind)]
-    row[0] += dynamic("idle", name)
+    row[0] += other_power("idle", name)
     row[1] += 1
     row[2].add(cell_class(name, masters[name]))
     row[3] = max(row[3], rate(net) or 0.0)
@@ -407,11 +408,11 @@ lines.append("")
 # the largest single drivers in the row
 lines.append(f"largest drivers in the row of other units and repair buffers, at {scale}, top {args.top}")
 lines.append(f"{'driver':<34} {'cell':<22} {'fanout':>6} {'wire um':>8} {'rate':>7} {'idle':>8}  source; units served")
-for name in sorted(others, key=lambda n: -dynamic("idle", n))[:args.top]:
+for name in sorted(others, key=lambda n: -other_power("idle", n))[:args.top]:
     net = net_of(name)
     signal, kind = sources.get(name, ("", ""))
     lines.append(f"{name[:34]:<34} {masters[name]:<22} {len(loads.get(net, [])):6d} "
-                 f"{length.get(net, 0.0):8.1f} {rate(net) or 0.0:7.4f} {dynamic('idle', name):8.4f}  "
+                 f"{length.get(net, 0.0):8.1f} {rate(net) or 0.0:7.4f} {other_power('idle', name):8.4f}  "
                  f"{signal[:70]}; {unit_label(reach(name)) if not is_named(name) else unit_of(name)}")
 lines.append("")
 
