@@ -691,6 +691,37 @@ check-mask-test:
 	    echo "check-mask fails $$name with the live-mask fault, as it must: $$(grep -h '^BENCH' $$dir/$$name.log | tail -1)"; \
 	  done
 
+# words in the first cycle after rst_n, after a soft reset and after an idle gap, a clock switch while
+# the writer is idle, and the first write into each gated group after its root has been off, on the
+# RTL or, with WAKE_FROM=final, on the routed netlist; each case's plusargs are line 2 of its run.txt
+WAKE := $(CHECKS)/wake
+WAKE_FROM ?= $(CHECK_FROM)
+WAKE_THREADS := 4
+WAKE_CASES := tests/wake/cases
+WAKE_NAMES = $(notdir $(wildcard $(WAKE_CASES)/*))
+WAKE_NETLIST := $(FINAL)/$(TOP).v $(POWER)/cells.v tb/models/fakeram_256x128.v
+wake_sources = $(if $(filter final,$(WAKE_FROM)),+define+NETLIST $(WAKE_NETLIST),$(addprefix $(1)/,$(notdir $(RTL_FILES))) $(BENCH_MODELS))
+wake_build = printf '%s\n' +incdir+$(RTL_INCLUDE) +incdir+tb $(call wake_sources,$(2)) tb/ncp_rx_port_check.sv tb/ncp_rx_tb.sv \
+  tests/wake/wake_top.sv > $(1)/files.f && verilator --binary --timing --timescale 1ps/1fs -Wno-fatal -Wno-lint -Wno-style \
+  --x-initial unique -j $(WAKE_THREADS) --build-jobs $(WAKE_THREADS) $(if $(filter final,$(WAKE_FROM)),-MAKEFLAGS "OPT_SLOW=-O0") \
+  --top-module wake_top -Mdir $(1)/obj -o bench -f $(1)/files.f > $(1)/build.log 2>&1
+wake_run = $(1)/obj/bench $$(sed -n 2p $(2)/$(3)/run.txt) +cases=$(2) +case=$(3) +period_ns=0.8138 \
+  +verilator+seed+1 +verilator+rand+reset+2
+
+.PHONY: check-wake
+check-wake: $(if $(filter final,$(WAKE_FROM)),$(WAKE_NETLIST))
+	@rm -rf $(WAKE) && mkdir -p $(WAKE)
+	@test -n "$(WAKE_NAMES)" || { echo "no case in $(WAKE_CASES)"; exit 1; }
+	@$(call wake_build,$(WAKE),rtl) || { tail -20 $(WAKE)/build.log; exit 1; }
+	@failed=; for name in $(WAKE_NAMES); do \
+	  start=$$(date +%s); log=$(WAKE)/$$name.log; \
+	  if test -s $(WAKE_CASES)/$$name/run.txt; then $(call wake_run,$(WAKE),$(WAKE_CASES),$$name) > $$log 2>&1; status=$$?; \
+	  else echo "BENCH FAIL no run.txt in $(WAKE_CASES)/$$name" > $$log; status=1; fi; \
+	  if [ $$status = 0 ] && grep -q "^BENCH PASS" $$log; then result=pass; else result=FAIL; failed=1; fi; \
+	  printf '%-6s %-16s %3d s  %s\n' $$result $$name $$(( $$(date +%s) - start )) "$$(grep -h '^BENCH' $$log | tail -1)"; \
+	  grep -h "^wake" $$log | sed 's/^/         /'; \
+	done; test -z "$$failed"
+
 # the decoder's cells, flip-flops and power by sub-block, from the routed netlist and the
 # reports that idle-power leaves; BREAKDOWN_NETLIST and BREAKDOWN_REPORT take another layout's
 BREAKDOWN_NETLIST ?= $(FINAL)/$(TOP).v
