@@ -708,7 +708,7 @@ wake_build = printf '%s\n' +incdir+$(RTL_INCLUDE) +incdir+tb $(call wake_sources
 wake_run = $(1)/obj/bench $$(sed -n 2p $(2)/$(3)/run.txt) +cases=$(2) +case=$(3) +period_ns=0.8138 \
   +verilator+seed+1 +verilator+rand+reset+2
 
-.PHONY: check-wake
+.PHONY: check-wake check-wake-test
 check-wake: $(if $(filter final,$(WAKE_FROM)),$(WAKE_NETLIST))
 	@rm -rf $(WAKE) && mkdir -p $(WAKE)
 	@test -n "$(WAKE_NAMES)" || { echo "no case in $(WAKE_CASES)"; exit 1; }
@@ -721,6 +721,61 @@ check-wake: $(if $(filter final,$(WAKE_FROM)),$(WAKE_NETLIST))
 	  printf '%-6s %-16s %3d s  %s\n' $$result $$name $$(( $$(date +%s) - start )) "$$(grep -h '^BENCH' $$log | tail -1)"; \
 	  grep -h "^wake" $$log | sed 's/^/         /'; \
 	done; test -z "$$failed"
+
+# each fault, planted in a copy of the RTL, must fail the cases listed for it. port takes the input
+# register's gate enable from the registered in_symbol in place of in_valid (Q1), and switch drops in_ready
+# through a register on the port's gated clock, which stands still while the writer is idle. plc and tab
+# move the PLC gather and the table write assembly onto their roots' gated clocks, and ext and out take
+# their first entry or beat without the root's enable, so that the first write after the root has been
+# off comes on an edge that the group does not get (Q2). wake_gap with gaps of 50 cycles must miss its
+# wake-up points.
+WAKE_FAULTS := port switch plc ext out tab
+wake_fault_port = sed -i 's/(cfg_rst | in_valid | pop | (port_ready == skid_valid))/(cfg_rst | in_symbol | pop | (port_ready == skid_valid))/' \
+  $(1)/symbol_writer.sv
+wake_fault_switch = perl -0pi -e 's/  assign in_ready = port_ready & rst_rx_n & ~port_block & ~dp_rst;/  logic block_seen;\n\n  assign in_ready = port_ready & rst_rx_n & ~block_seen & ~dp_rst;/; \
+  s/(    \.gclk       \(port_clk\)\n  \);\n)/$$1\n  always_ff \@(posedge port_clk)\n    block_seen <= port_block;\n/' $(1)/symbol_writer.sv
+wake_fault_plc = perl -0pi -e 's/(ncp_plc_gather u_plc \(\n    \.clk           \()clk_rx/$$1gclk_ncp/' $(1)/ncp_decoder.sv
+wake_fault_ext = sed -i 's/assign pq_pop = room & on;/assign pq_pop = room;/' $(1)/extract_front.sv
+wake_fault_out = sed -i 's/_ready = on_out & fifo_space/_ready = fifo_space/' $(1)/output_merge.sv
+wake_fault_tab = perl -0pi -e 's/(u_assembly_gate \(\n    \.clk        \()clk_rx/$$1gclk_tab/' $(1)/bitload_tables.sv
+wake_fails_port := wake_rst_n wake_soft_reset wake_gap
+wake_fails_switch := wake_switch
+wake_fails_plc := wake_plc
+wake_fails_ext := wake_extract
+wake_fails_out := wake_output
+wake_fails_tab := wake_table
+
+check-wake-test: private WAKE_FROM :=
+check-wake-test:
+	@for fault in $(WAKE_FAULTS); do \
+	  dir=$(CHECKS)/wake_fault/$$fault; rm -rf $$dir && mkdir -p $$dir/rtl; \
+	  cp $(RTL_FILES) $(RTL_HEADERS) $$dir/rtl/; \
+	  case $$fault in \
+	    port) $(call wake_fault_port,$$dir/rtl); names="$(wake_fails_port)";; \
+	    switch) $(call wake_fault_switch,$$dir/rtl); names="$(wake_fails_switch)";; \
+	    plc) $(call wake_fault_plc,$$dir/rtl); names="$(wake_fails_plc)";; \
+	    ext) $(call wake_fault_ext,$$dir/rtl); names="$(wake_fails_ext)";; \
+	    out) $(call wake_fault_out,$$dir/rtl); names="$(wake_fails_out)";; \
+	    tab) $(call wake_fault_tab,$$dir/rtl); names="$(wake_fails_tab)";; \
+	  esac; \
+	  if diff -q rtl $$dir/rtl > /dev/null; then echo "wake fault $$fault not planted"; exit 1; fi; \
+	  $(call wake_build,$$dir,$$dir/rtl) || { tail -20 $$dir/build.log; exit 1; }; \
+	  for name in $$names; do \
+	    $(call wake_run,$$dir,$(WAKE_CASES),$$name) > $$dir/$$name.log 2>&1; \
+	    if grep -q "^BENCH PASS" $$dir/$$name.log || ! grep -q "^BENCH FAIL" $$dir/$$name.log; then \
+	      echo "check-wake passed $$name with the $$fault fault"; exit 1; fi; \
+	    echo "check-wake fails $$name with the $$fault fault, as it must: $$(grep -h '^BENCH' $$dir/$$name.log | tail -1)"; \
+	  done; \
+	done
+	@grep -q "^BENCH FAIL switch 1: in_ready high at a clk_pll edge that clk_rx does not carry" \
+	  $(CHECKS)/wake_fault/switch/wake_switch.log || { echo "the switch fault failed, but not on in_ready"; exit 1; }
+	@dir=$(CHECKS)/wake_fault/short; rm -rf $$dir && mkdir -p $$dir; \
+	  python3 model/make_wake_cases.py wake_gap --gap 50 --out $$dir/cases > $$dir/cases.log || exit 1; \
+	  $(call wake_build,$$dir,rtl) || { tail -20 $$dir/build.log; exit 1; }; \
+	  $(call wake_run,$$dir,$$dir/cases,wake_gap) > $$dir/wake_gap.log 2>&1; \
+	  if ! grep -q "^BENCH FAIL wake-up points not reached: gap" $$dir/wake_gap.log; then \
+	    echo "check-wake passed wake_gap with gaps of 50 cycles"; exit 1; fi; \
+	  echo "check-wake fails wake_gap with gaps of 50 cycles, as it must: $$(grep -h '^BENCH' $$dir/wake_gap.log | tail -1)"
 
 # the decoder's cells, flip-flops and power by sub-block, from the routed netlist and the
 # reports that idle-power leaves; BREAKDOWN_NETLIST and BREAKDOWN_REPORT take another layout's
