@@ -152,7 +152,7 @@ early: $(FLOW_BUILD)/placed.def
 # the test command of continuous integration; the routed layout and its checks are make signoff's
 ci: model-test function place check-design check-design-test check-placed check-placed-test check-equivalence check-equivalence-test \
   check-mux check-mux-test check-xreset check-xreset-test check-intent check-intent-test check-scan check-scan-test \
-  check-slvt check-slvt-test early
+  check-slvt check-slvt-test check-wake early
 
 # the small picture of the README, from the placed layout, or the routed one with LAYOUT=final
 PICTURE_FROM := $(if $(filter final,$(LAYOUT)),$(FLOW_BUILD)/final/$(TOP).def,$(FLOW_BUILD)/placed.def)
@@ -942,7 +942,7 @@ check-views-signoff-timer-test: $(VIEW_FILES) $(FINAL)/$(TOP).def $(call view_re
 # printed, and any failed step fails the target
 SIGNOFF_RUN_JOBS := 6
 SIGNOFF_CHECKS := check-views check-views-signoff-timer check-scan check-xreset check-mux check-clock-final check-slvt check-placed check-design \
-  check-mask idle-power idle-power-economy
+  check-mask check-wake idle-power idle-power-economy
 SIGNOFF_FIGURES := ^(SIGNOFF|pass |insertion|skew|SRAM insertion|port registers|idle over|SS |TT |shift|chains?|minimum|worst|switch|min |SLVT|placed|design check|PASS|FAIL|clock check|view|LEF|Liberty|netlist)
 STEPS := build/signoff/steps
 

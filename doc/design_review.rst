@@ -258,12 +258,19 @@ the project's own checks of the targets that sign-off does not measure.
        ``in_ready``.
      - The branch above the input register runs whenever the next
        ``in_ready`` is 1, and is counted in the clock row.
-     - bench words in the first cycle after ``rst_n``, after a soft reset
-       and after a symbol gap, and a switch requested while the writer is
-       idle, on the RTL and the final netlist
-     - open: no gate was moved under a unit root (run 27 moves only buffer
-       chains below gates that exist), so the case does not arise in this
-       design; the bench runs that it asks for were not written
+     - ``make check-wake``, cases wake_rst_n, wake_soft_reset, wake_gap
+       and wake_switch, on the RTL and with ``WAKE_FROM=final`` on the
+       routed netlist
+     - passes on the RTL: words are taken in the first cycle after
+       ``rst_n``, after five soft resets and after five gaps of 30,000
+       cycles with every root off, and in two clock switches requested
+       with the writer idle ``in_ready`` is low at every source edge that
+       ``clk_rx`` does not carry. An input register gated from the
+       registered ``in_symbol`` fails the three word cases, and an
+       ``in_ready`` dropped through a register on the port's gated clock
+       fails the switch case (``make check-wake-test``), which the bench's
+       own clock_switch run passes. The check has not yet run in a release
+       on the routed netlist.
    * - Q2
      - high
      - A child gate's enable register runs on its root's gated clock. With
@@ -272,10 +279,19 @@ the project's own checks of the targets that sign-off does not measure.
        write, so the subcarrier is lost.
      - The root opens one cycle before the child's first needed edge, or the
        write takes one more register stage.
-     - the first write into each gated group after its root has been off,
-       in the bench and the intent checks
-     - open: no child gate was put under a root, so the case does not arise
-       in this design; the tests were not written
+     - ``make check-wake``, cases wake_plc, wake_extract, wake_output and
+       wake_table
+     - passes on the RTL for the first write into each group after its
+       root has been off: three PLC subcarriers, three pointers (one the
+       continuation of a codeword held open through a gap), five output
+       beats and two table packets. The PLC gather or the table write
+       assembly moved onto its root's gated clock, and the extractor's first
+       entry or the output's first beat taken without the root's enable,
+       fail their cases (``make check-wake-test``). The intent checks were
+       not extended. These faults also fail the bench's own workload and
+       economy runs, so the cases add reach (the existing runs never reach
+       a soft reset, a table write or a switch with the writer idle) more
+       than new detection.
    * - Q3
      - high
      - The section aimed the whole clock row at 0.07 mW from 0.386 of its
