@@ -274,16 +274,19 @@ check-intent:
 	  done; \
 	done < $(INTENT)/runs.txt; test -z "$$failed"
 
-# each fault is one of the mutants of runs/21 that the ports cannot show, planted in a copy of the RTL,
-# and must fail its intent check in the run that reaches it
+# each fault is a mutant of the mutant check that the ports cannot show, planted in a copy of the RTL as
+# the check draws it, and must fail its intent check in the run that reaches it (runs/21, runs/34). The
+# reader's drawn mutant, its set-up's idle match stuck at 1 in the load of bits, equals the RTL, which
+# tests/intent/reader_bits_proof.sh proves, so the reader's fault loads bits in every idle cycle instead
 INTENT_FAULTS := engine control reader packer queue
 intent_fault_engine = sed -i '0,/if (rst || stop) begin/s//if (rst) begin/' $(1)/ncp_engine.sv
-intent_fault_control = sed -i '0,/^        IDLE: begin$$/s//        IDLE: begin\n          sym_mask <= job_mask;/' $(1)/ncp_control.sv
+intent_fault_control = perl -0pi -e 's/(            sym_base <= job_base;\n)            sym_mask <= job_mask;\n/$$1/; \
+  s/\n(      case \(state\)\n)/\n      if (job_valid) begin\n        sym_mask <= job_mask;\n      end\n$$1/' $(1)/ncp_control.sv
 intent_fault_reader = sed -i "0,/^        2'd0: begin$$/s//        2'd0: begin\n          bits <= (sym_bits == 2'd0) ? 2'd1 : sym_bits;/" $(1)/ncp_reader.sv
 intent_fault_queue = sed -i "s/assign full = (count + 5'(stage_valid) >= 5'd16);/assign full = (count + 5'd1 >= 5'd16);/" $(1)/ncp_ptr_queue.sv
 intent_fault_packer = perl -0pi -e 's/        symbol <= g_symbol;\n      end\n    end\n/      end\n    end\n    if (g_valid && g_start)\n      symbol <= g_symbol;\n/' $(1)/extract_pack.sv
 intent_run_engine := +test=workload
-intent_run_control := +test=workload
+intent_run_control := +test=resets
 intent_run_reader := +test=cross_16qam
 intent_run_packer := +test=backpressure +seed=3
 intent_run_queue := +test=fft4k
@@ -313,6 +316,7 @@ check-intent-test:
 	  grep -q "^BENCH PASS" $$dir/run.log || { echo "the $$fault fault failed the bench too"; exit 1; }; \
 	  echo "check-intent fails on the $$fault fault ($$run), as it must: $$says"; \
 	done
+	@tests/intent/reader_bits_proof.sh $(CHECKS)/reader_bits
 
 # clock tree with the repair after it, and global route
 LOGS := $(FLOW_BUILD)/orfs/logs/asap7/$(TOP)/base

@@ -31,8 +31,8 @@ module tb_intent;
   end
 
   // decoder control: the symbol's base and mask are taken when its job starts and then held, also
-  // while the control waits in IDLE with no job
-  int          control_idle = 0;
+  // while a job with another mask waits for the control or aborts its PLC decode
+  int          control_offered = 0;
   bit          control_seen = 1'b0;
   bit          control_loaded = 1'b0;
   logic [11:0] control_base;
@@ -46,9 +46,9 @@ module tb_intent;
     control_loaded = u_tb.dut.u_ncp.u_control.sym_start || u_tb.dut.u_ncp.u_control.rst;
     control_base = u_tb.dut.u_ncp.u_control.sym_base;
     control_mask = u_tb.dut.u_ncp.u_control.sym_mask;
-    if (!u_tb.dut.u_ncp.u_control.busy && !u_tb.dut.u_ncp.u_control.job_valid && !u_tb.dut.u_ncp.u_control.rst
+    if (u_tb.dut.u_ncp.u_control.busy && u_tb.dut.u_ncp.u_control.job_valid && !u_tb.dut.u_ncp.u_control.rst
         && u_tb.dut.u_ncp.u_control.job_mask !== control_mask)
-      control_idle++;
+      control_offered++;
   end
 
   // NCP reader: the demapper's bits are taken when a symbol starts and held for all its codewords
@@ -123,13 +123,13 @@ module tb_intent;
 
   final begin
     reached("workload", "an engine stop with stage a still fed", engine_stops);
-    reached("workload", "an idle control with another job mask", control_idle);
+    reached("resets", "a job with another mask offered to a busy control", control_offered);
     reached("backpressure", "a held first group of a new symbol in the packer", pack_held);
     reached("backpressure", "a held continuation step in the boundary stage", continuation_held);
     reached("cross_16qam", "an NCP modulation change with the reader clocked and idle", reader_idle);
     reached("cross_16qam", "a refused extractor read with room for another", refused_with_room);
     reached("fft4k", "a push into a pointer queue of 15 entries", queue_deep);
-    $display("intent: %0d failures; engine stops %0d, idle control %0d, idle reader %0d, held packer %0d, held continuation %0d, refused reads %0d, deep queue %0d",
-             failures, engine_stops, control_idle, reader_idle, pack_held, continuation_held, refused_with_room, queue_deep);
+    $display("intent: %0d failures; engine stops %0d, offered control %0d, idle reader %0d, held packer %0d, held continuation %0d, refused reads %0d, deep queue %0d",
+             failures, engine_stops, control_offered, reader_idle, pack_held, continuation_held, refused_with_room, queue_deep);
   end
 endmodule
