@@ -28,7 +28,7 @@ $(FLOW_BUILD)/lanes/%/counts.txt: $(RTL_FILES) $(RTL_HEADERS) $(SDC_FILES) tools
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_BUILD)/orfs \
   OPENROAD_EXE=$(LAYPNR) FLOW_NETLIST=$(NETLIST) FLOW_SDC=$(CURDIR)/$(SDC) \
-  FLOW_BUILD=$(FLOW_BUILD) FLOORPLAN_DIR=$(FLOORPLAN_DIR) FLOW_THREADS=$(THREADS) \
+  FLOW_BUILD=$(FLOW_BUILD) FLOORPLAN_DIR=$(FLOORPLAN_DIR) FLOW_THREADS=$(THREADS) FLOW_CLOCK_CLUSTER=$(CLOCK_CLUSTER) \
   DONT_USE_CELLS="$(DONT_USE)"
 
 # the router's databases open only in its own engine, so DEFs are written there
