@@ -1,12 +1,14 @@
 source $::env(FLOW_DIR)sram_clocks.tcl
+source $::env(FLOW_DIR)always_on_clocks.tcl
 
 # a net that took SRAM gates, directly or through the delay buffer ahead of an early gate, also
 # clocks other branches, which then wait for the long wires to the gates, so its driver takes a
-# stronger buffer
+# stronger buffer; a gate beside the root has its long wire below it
 set block [ord::get_db_block]
 set stronger [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set upsized 0
 foreach entry $::sram_gates {
+  if {[lindex $entry 0] in $::cluster_sram_gates} continue
   set net [[[$block findInst [lindex $entry 0]] findITerm CLK] getNet]
   set driver [[net_driver $net] getInst]
   if {[string match sram_clock* [$driver getName]]} {
@@ -18,6 +20,15 @@ foreach entry $::sram_gates {
   }
 }
 puts "SRAM gate nets with a stronger driver: $upsized"
+
+# the switch's registers on their source gate's clock net
+set source_gates {clk_pll u_clk.u_pll_gate.u_cell clk_cnv u_clk.u_cnv_gate.u_cell}
+foreach entry $::switch_registers {
+  lassign $entry name port
+  set net [[[$block findInst [dict get $source_gates $port]] findITerm CLK] getNet]
+  [[$block findInst $name] findITerm CLK] connect $net
+}
+puts "switch registers on their source gate's clock net: [llength $::switch_registers]"
 
 source $::env(FLOW_DIR)port_clocks.tcl
 write_db $::env(RESULTS_DIR)/4_1_tree.odb

@@ -67,6 +67,7 @@ foreach {name column row} $root_places {
   lappend root_names $name
 }
 set group_gates {}
+set bank_gates {}
 foreach iterm [[[[$block findInst u_clk.u_rx_or.u_cell] findITerm Y] getNet] getITerms] {
   if {![$iterm isInputSignal]} continue
   set inst [$iterm getInst]
@@ -79,6 +80,8 @@ foreach iterm [[[[$block findInst u_clk.u_rx_or.u_cell] findITerm Y] getNet] get
   }
   if {!$drives_sram} {
     lappend group_gates [$inst getName]
+  } else {
+    lappend bank_gates [$inst getName]
   }
 }
 set slot 0
@@ -95,6 +98,104 @@ foreach name [lsort $group_gates] {
 puts "group gates beside the root: $slot"
 if {$slot > 60} {
   utl::error FLW 942 "$slot group gates do not fit beside the root"
+}
+
+# the clock structure of runs/33, with FLOW_CLOCK_CLUSTER=1 (make CLOCK_CLUSTER=1); without it the
+# tree is release 1.3's
+set ::cluster_sram_gates {}
+set ::switch_registers {}
+set ::always_on_registers {}
+if {[info exists ::env(FLOW_CLOCK_CLUSTER)] && $::env(FLOW_CLOCK_CLUSTER)} {
+  # registers clocked ahead of every gate: the always-on registers on clk_rx and the source switch's
+  # registers on each source pin. In one cluster beside their source the tree builder gives each
+  # group one short delay branch, where scattered they each took a long one that toggles in every
+  # cycle (runs/33)
+  # A register that starts a path to a stream or scan output stays where placement put it, by its
+  # port: the running flags reach in_ready and out_valid through the port block, and from the root
+  # that path missed by 38 ps after the tree's repair
+  set port_starts [dict create]
+  foreach pin [get_fanin -to [get_ports {in_ready out_valid out_llr* out_tag* scan_out*}] -startpoints_only] {
+    dict set port_starts [get_full_name [get_property $pin instance]] 1
+  }
+
+  proc net_registers {net port_starts} {
+    set names {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] ne "CLOCK"} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [regexp {^(ICG|BUF|OR3|AND2)} [$master getName]]} continue
+      if {[dict exists $port_starts [$inst getName]]} {
+        puts "by its port: [$inst getName]"
+        continue
+      }
+      lappend names [$inst getName]
+    }
+    return [lsort $names]
+  }
+
+  # names in rows from first_row outwards (step +1 or -1), at most per_row a row, each row centred on
+  # x_centre, rows counted from y_centre
+  proc cluster_rows {block names first_row step per_row x_centre y_centre row_height} {
+    set placed {}
+    for {set start 0} {$start < [llength $names]} {incr start $per_row} {
+      set row_names [lrange $names $start [expr {$start + $per_row - 1}]]
+      set width 0
+      foreach name $row_names {
+        incr width [[[$block findInst $name] getMaster] getWidth]
+      }
+      set x [expr {$x_centre - $width / 2}]
+      set y [expr {$y_centre + ($first_row + $step * ($start / $per_row)) * $row_height}]
+      foreach name $row_names {
+        set inst [$block findInst $name]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        incr x [[$inst getMaster] getWidth]
+        lappend placed $name
+      }
+    }
+    return $placed
+  }
+
+  set always_on [net_registers [[[$block findInst u_clk.u_rx_or.u_cell] findITerm Y] getNet] $port_starts]
+  set pll_side [net_registers [[$block findBTerm clk_pll] getNet] $port_starts]
+  set cnv_side [net_registers [[$block findBTerm clk_cnv] getNet] $port_starts]
+  if {![llength $always_on] || ![llength $pll_side] || ![llength $cnv_side]} {
+    utl::error FLW 943 "no registers on clk_rx, clk_pll or clk_cnv ahead of the gates"
+  }
+  set clustered {}
+  lappend clustered {*}[cluster_rows $block $always_on 5 1 8 $center_x $center_y $row_height]
+  lappend clustered {*}[cluster_rows $block $pll_side -5 -1 7 [expr {$center_x - 6 * $dbu}] $center_y $row_height]
+  lappend clustered {*}[cluster_rows $block $cnv_side -5 -1 7 [expr {$center_x + 6 * $dbu}] $center_y $row_height]
+  # the buffer banks' SRAM gates too: their clock pins then sit on the free clock's short wires, and
+  # the long wire to each SRAM lies below its gate, where it toggles only while the bank is clocked
+  # (runs/33). The hook after the tree puts a driver and any delay between gate and SRAM.
+  lappend clustered {*}[cluster_rows $block $bank_gates -7 -1 8 $center_x $center_y $row_height]
+  set ::cluster_sram_gates $bank_gates
+  foreach name $clustered {
+    lappend root_places $name 0 0
+  }
+  # the switch's registers off a port path come off the tree as well and are hung on their source
+  # gate's own clock net once it is built: they time only against each other and their gate's enable,
+  # and balanced to the registers they took a chain of ten buffers on each pin (runs/33)
+  set ::switch_registers {}
+  foreach {port names} [list clk_pll $pll_side clk_cnv $cnv_side] {
+    foreach name $names {
+      set clock_pin [[$block findInst $name] findITerm CLK]
+      lappend ::switch_registers [list $name $port]
+      $clock_pin disconnect
+    }
+  }
+
+  # the always-on registers too: after the tree they share one leaf buffer, hung where its arrival
+  # meets the registers' mean, in place of the builder's leaf and delay buffers for each few of them
+  set ::always_on_registers $always_on
+  foreach name $always_on {
+    [[$block findInst $name] findITerm CLK] disconnect
+  }
+
+  puts "registers beside the root: [llength $always_on] always-on, [llength $pll_side] on clk_pll,\
+    [llength $cnv_side] on clk_cnv; SRAM gates beside the root: [llength $bank_gates]"
 }
 
 detailed_placement
