@@ -292,29 +292,18 @@ proc clock_path_nets {inst} {
 # a swapped cell on a path under the floor goes back, until no such path is left; a floor set by
 # the layout's own worst path leaves that path, at the floor, alone. A path that holds no swapped
 # cell takes back the swapped loads of its nets and of its registers' clock path nets, and the
-# swapped drivers of its cells' side inputs. A path with none of these either, within half a
-# picosecond of the floor, is listed and left: run 33 had three such engine paths 0.3 to 0.4 ps
-# under a floor of 28.5 ps that its own worst path set.
-set ::settle_tolerance 0.5
+# swapped drivers of its cells' side inputs.
 proc settle {setup_floor hold_floor} {
-  set left [dict create]
   for {set round 1} {$round <= 10} {incr round} {
-    set ends {}
-    foreach {kind floor} [list max $setup_floor min $hold_floor] {
-      foreach end [find_timing_paths -path_delay $kind -slack_max [expr {$floor - 0.05}] -group_path_count 100000 \
-                     -endpoint_path_count 1] {
-        if {![dict exists $left "$kind [get_full_name [get_property $end endpoint]]"]} {
-          lappend ends $end $kind $floor
-        }
-      }
-    }
+    set ends [concat \
+      [find_timing_paths -path_delay max -slack_max [expr {$setup_floor - 0.05}] -group_path_count 100000 -endpoint_path_count 1] \
+      [find_timing_paths -path_delay min -slack_max [expr {$hold_floor - 0.05}] -group_path_count 100000 -endpoint_path_count 1]]
     if {![llength $ends]} {
       return
     }
     set undone [dict create]
     set by_load 0
-    set left_now 0
-    foreach {end kind floor} $ends {
+    foreach end $ends {
       set on_path {}
       set nearby {}
       foreach point [get_property $end points] {
@@ -350,14 +339,6 @@ proc settle {setup_floor hold_floor} {
         }
       }
       set chosen [expr {[llength $on_path] ? $on_path : $nearby}]
-      if {![llength $chosen] && [get_property $end slack] > $floor - $::settle_tolerance} {
-        puts [format "threshold: path %s to %s at %.2f ps, within %.1f ps of the floor with no swapped cell near it, left" \
-          [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]] \
-          [get_property $end slack] $::settle_tolerance]
-        dict set left "$kind [get_full_name [get_property $end endpoint]]" 1
-        incr left_now
-        continue
-      }
       if {![llength $on_path]} {
         # the slack property is in the constraints' time unit, picoseconds
         puts [format "threshold: path %s to %s at %.2f ps holds no swapped cell, %d swapped loads near it" \
@@ -373,9 +354,8 @@ proc settle {setup_floor hold_floor} {
         }
       }
     }
-    puts "threshold: round $round, [expr {[llength $ends] / 3}] paths under the floor, [dict size $undone] cells back,\
-      $by_load of them loads, $left_now left"
-    if {![dict size $undone] && !$left_now} {
+    puts "threshold: round $round, [llength $ends] paths under the floor, [dict size $undone] cells back, $by_load of them loads"
+    if {![dict size $undone]} {
       utl::error FLW 960 "paths under the floor hold no swapped cell, on them, on their nets, side inputs or clock path nets"
     }
   }
