@@ -338,6 +338,19 @@ proc settle {setup_floor hold_floor} {
           lappend nearby {*}[swapped_loads $net]
         }
       }
+      # with nothing swapped that near, the swapped loads of its cells' side inputs, which slow
+      # those inputs and so the cells' output slews
+      if {![llength $on_path] && ![llength $nearby]} {
+        foreach point [get_property $end points] {
+          set pin [get_property $point pin]
+          if {[get_property $pin is_port]} continue
+          foreach input [[[sta::sta_to_db_pin $pin] getInst] getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+              lappend nearby {*}[swapped_loads [$input getNet]]
+            }
+          }
+        }
+      }
       set chosen [expr {[llength $on_path] ? $on_path : $nearby}]
       if {![llength $on_path]} {
         # the slack property is in the constraints' time unit, picoseconds
