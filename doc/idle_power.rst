@@ -253,7 +253,16 @@ Run    Change                                                        Idle, SS   
 31     release 1.3: as run 30, without the per-bank write gates,     1.073 mW     36.8%
        strong drivers on the SRAM gates' nets
 32     unit gates below the decoder's root gate (taken back)         1.020 mW     35.6%
+33e    trial: always-on and switch registers beside the root, the    0.991 mW     34.4%
+       switch's off the tree, bank SRAM gates beside the root
+       (skew 89.0 ps, over the limit)
+33g    as 33e, SRAM gates aimed by wire length; the flow's option    0.992 mW     34.5%
+       ``CLOCK_CLUSTER=1``
 =====  ============================================================  ===========  ===========
+
+Run 33's seven trials are in its record. Only the last passes the clock
+check; it is the flow's option ``CLOCK_CLUSTER=1`` and has not been through
+a release.
 
 Budget table by run
 -------------------

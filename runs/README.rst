@@ -40,6 +40,8 @@ Run   Stage reached      Commit     WNS (ps)  TNS (ns)   Hold      Overflow  DRC
 30    final database     45ab2ae+   +30.0     0          +6.3      --        --   84,012   `30_recovery_trial.rst`
 31    release 1.3        673d389    +0.9      0          +9.4      --        0    83,702   `31_release.rst`
 32    final database     3089e64    +19.4     0          +2.1      --        --   --       `32_unit_gates.rst`
+33    final database     8aecb12    +28.5     0          +10.0     --        --   83,702   `33_clock_structure.rst`
+34    intent checks      e7c0fd7    --        --         --        --        --   --       `34_survivor_intent.rst`
 ====  =================  =========  ========  =========  ========  ========  ===  =======  ==============================
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run

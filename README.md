@@ -121,8 +121,9 @@ Open:
 - **Idle power is missed in both functional modes, and the design is not
   signed off on it.** Idle is 36.8% of full load at SS in full rate
   (1.073 against 2.920 mW) and 64.5% in economy on the release 1.3 layout,
-  from 88.9% in run 14. The best full-rate figure is the trial layout of
-  runs/30, 35.5%. Under the reset budget (`doc/idle_power.rst`, Release
+  from 88.9% in run 14. The best full-rate figure is 34.4%, a trial
+  layout of runs/33 that misses the clock skew limit; 34.5% with the clock
+  structure of `CLOCK_CLUSTER=1`, which meets it (runs/33). Under the reset budget (`doc/idle_power.rst`, Release
   1.3) the rows at idle are leakage 0.180, clock root and trunks 0.443,
   gated trees 0.122, decoder 0.138 and writer and banks 0.174 mW, against
   aims of 0.09, 0.06, 0.04, 0.06 and 0.06 mW and an allowance of
@@ -133,17 +134,27 @@ Open:
   aim, idle would be 0.502 mW against 2.365 mW of full load, 21.2%, so 15%
   also needs that work cut by about half. These are the rows of
   `signoff/pending`.
+- Built after the release but not released: the always-on registers in
+  one cluster on one leaf, the clock switch's registers beside their source
+  gates and on their gate's clock net, and the bank SRAM gates beside the
+  root with their long wires below them (runs/33). It is the flow's option
+  `make CLOCK_CLUSTER=1`; the default still builds release 1.3's tree. On
+  release 1.3's placement it took the clock root row from 0.443 to
+  0.334 mW and idle to 34.5% of full load (0.992 against 2.876 mW), with
+  insertion 325.8 ps and skew 64.9 ps; sign-off was run on its timing
+  group only. The free clock still pads the gated branches above their
+  gates (0.187 mW).
 - Not done from the power plan's third revision: unit gates below the root
   gates (tried for the decoder in runs/32, where the tree builder balanced
   every branch to the deeper one and insertion reached 362.8 ps, so it was
-  taken back), the always-on registers in one cluster with one delay
-  branch, strong trunk drivers on M6 and M7, the clock switch's registers
-  at their source gate's branch, a hold register for each bank at the
-  writer (the kept gates at the bank select did not pay, runs/30), the
+  taken back), strong trunk drivers on M6 and M7, a hold register for each
+  bank at the writer (the kept gates at the bank select did not pay,
+  runs/30), the
   clock tree's leaves in RVT (runs/29: setup fell below the threshold
   stage's floor), and the decoder's energy a cycle down to its aim (21.7 pJ
-  against about 5 pJ). Review rows Q1 and Q2 stay open, since no gate was
-  left below a root gate.
+  against about 5 pJ). Review rows Q1 and Q2 now have their bench cases
+  (`make check-wake`), which pass on the RTL; they have not yet run on a
+  release's routed netlist.
 - The full-rate setup margin is +0.9 ps, on a scan input's port path, so
   any change to the layout needs timing closure again.
 - The clock check at the tree step reads 10.5 ps more insertion and 11.2 ps
@@ -151,9 +162,12 @@ Open:
   that step.
 - The views leave out the exceptions with `-through` or `-to`
   (`doc/integration.rst`).
-- Four of the five mutant survivors rest on written arguments with the
-  internal checks, not on proofs, and those checks were not run again with
-  the mutants on the changed RTL of the engine and the reader (runs/24).
+- Of the five mutant survivors, the engine's, the control's and the
+  packer's are caught by `make check-intent` when planted as the mutant
+  check draws them on release 1.3's RTL, with the bench passing (runs/34).
+  The reader's changes nothing that any simulation can see and rests on a
+  proof of the control and reader alone (`tests/intent/reader_bits_proof.sh`),
+  and `seen_other` on its own proof.
 - The drawing check runs on the windows that sign-off draws (134 of 667),
   not on the whole die. Signal routing uses M2 to M7.
 - The power feed points in `signoff/ncp_rx.toml` are a copy of what the
@@ -189,8 +203,8 @@ hierarchy in its layout, so no flat timing across partitions is needed.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, sign-off's function checks (lock, design, bench, coverage, mutants), synthesis, floorplan, scan and placement with their gates, the placed-design check, equivalence of the placed netlist, the mux-switching, four-state reset, internal intent, scan shift and SLVT checks, and the early sign-off run |
-| `make signoff` | the release: the routed layout to GDS, the hand-off views, the whole sign-off with `--record`, and beside it every project check on that layout (views, views against OpenSTA, scan shift, four-state reset, mux switching, insertion and skew, SLVT share, placed design, design check, idle power in full rate and in economy); prints each verdict and figure and fails if any step fails |
+| `make ci` | the test command: model tests, sign-off's function checks (lock, design, bench, coverage, mutants), synthesis, floorplan, scan and placement with their gates, the placed-design check, equivalence of the placed netlist, the mux-switching, four-state reset, internal intent, scan shift, SLVT and wake checks, and the early sign-off run |
+| `make signoff` | the release: the routed layout to GDS, the hand-off views, the whole sign-off with `--record`, and beside it every project check on that layout (views, views against OpenSTA, scan shift, four-state reset, mux switching, insertion and skew, SLVT share, placed design, design check, mask and wake cases on the routed netlist, idle power in full rate and in economy); prints each verdict and figure and fails if any step fails |
 | `make place` | synthesis through detailed placement, each stage redone only when its inputs' content changes |
 | `make cts`, `make grt`, `make final` | clock tree, global route, detailed route, fill, the threshold stage and the final DEF, GDS, netlist and SPEF |
 | `make views` | the hand-off views in `build/views`: LEF abstract, timing views of full rate and economy at SS, TT and FF, each mode's constraints, and the final GDS, netlist and SPEF |
@@ -202,6 +216,7 @@ hierarchy in its layout, so no flat timing across partitions is needed.
 | `make check-mux`, `make check-xreset`, `make check-scan`, `make check-slvt` | clock switching, four-state reset, scan shift and SLVT share; `CHECK_FROM=final` reads the routed netlist |
 | `make check-intent` | the top-level bench with checks of internal registers whose wrong load no port shows |
 | `make check-mask` | the top-level bench on the cases of `tests/mask/cases` (`model/make_mask_cases.py`), in which a codeword of a subscribed profile continues into the next symbol after a register write has cleared the subscription mask; on the RTL, or on the routed netlist with `MASK_FROM=final` |
+| `make check-wake` | the top-level bench, in `tests/wake/wake_top.sv`, on the cases of `tests/wake/cases` (`model/make_wake_cases.py`): words in the first cycle after `rst_n`, after soft resets and after long gaps, a clock switch while the writer is idle, and the first write into each gated group after its root gate has been off; on the RTL, or on the routed netlist with `WAKE_FROM=final` |
 | `make idle-power` | standard-cell idle power against full load at SS and TT, by unit, by budget row and by threshold, the clock row by branch, and the decoder cycle limit (about half an hour) |
 | `make idle-power-economy` | the same in economy mode, from the economy case and the economy idle case of `tests/power/cases` (about half an hour once the simulation is built) |
 | `make decoder-breakdown` | the decoder's cells, flip-flops and power at SS by sub-block, from the routed netlist and the reports that `make idle-power` leaves |
