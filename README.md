@@ -141,8 +141,8 @@ Open:
   `make CLOCK_CLUSTER=1`; the default still builds release 1.3's tree. On
   release 1.3's placement it took the clock root row from 0.443 to
   0.334 mW and idle to 34.5% of full load (0.992 against 2.876 mW), with
-  insertion 325.8 ps and skew 64.9 ps; sign-off was run on its timing
-  group only. The free clock still pads the gated branches above their
+  insertion 325.8 ps and skew 64.9 ps. Sign-off was run on its timing
+  group only, which passed (setup +13.0 ps at SS, hold +9.8 ps at FF). The free clock still pads the gated branches above their
   gates (0.187 mW).
 - Not done from the power plan's third revision: unit gates below the root
   gates (tried for the decoder in runs/32, where the tree builder balanced
