@@ -198,10 +198,6 @@ foreach gate_name $cluster_gates {
 }
 estimate_parasitics -placement
 
-# up to four nets of each gate are tried, each time the likeliest one not yet tried, and the
-# nearest to the target is kept; the first guess takes 80 ps for the gate and its wire, later
-# guesses what the last try measured, and distance costs 0.3 ps/um, since a long wire also
-# slows the registers on the chosen net
 # the estimate puts the end of a gate's long wire later than the router does, by about 0.5 ps for
 # each micrometre over 90 (run 33: eight SRAMs 73 to 146 um from their gates beside the root), so
 # such a gate aims that much late
@@ -216,6 +212,10 @@ proc gate_target {block gate_name target cluster_gates} {
   return [expr {$target + 0.5 * ($distance - 90.0)}]
 }
 
+# up to four nets of each gate are tried, each time the likeliest one not yet tried, and the
+# nearest to the target is kept; the first guess takes 80 ps for the gate and its wire, later
+# guesses what the last try measured, and distance costs 0.3 ps/um, since a long wire also
+# slows the registers on the chosen net
 foreach entry $::sram_gates {
   set gate_name [lindex $entry 0]
   set gate_target [gate_target $block $gate_name $target $cluster_gates]
