@@ -22,30 +22,10 @@ if {[llength $::always_on_registers]} {
   $leaf setPlacementStatus PLACED
   set probe [sta_pin [[$block findInst [lindex $::always_on_registers 0]] findITerm CLK]]
 
-  proc hang_leaf {leaf net} {
-    set input [$leaf findITerm A]
-    if {[$input getNet] ne "NULL"} {
-      $input disconnect
-    }
-    $input connect $net
-  }
-
-  # candidates: the free clock's nets, each with its driver's arrival and distance
+  # candidates: the free clock's nets
   set free_net [[[$block findInst u_clk.u_rx_or.u_cell] findITerm Y] getNet]
   lassign [$leaf getLocation] leaf_x leaf_y
-  set candidates {}
-  foreach net [branch_nets $block [$free_net getName]] {
-    set driver [net_driver $net]
-    if {$driver eq ""} continue
-    set late [rise_arrival $clock [sta_pin $driver]]
-    if {$late eq ""} continue
-    set distance 1e9
-    foreach iterm [$net getITerms] {
-      lassign [[$iterm getInst] getLocation] x y
-      set distance [expr {min($distance, (abs($x - $leaf_x) + abs($y - $leaf_y)) / double($dbu))}]
-    }
-    lappend candidates [list $net $late $distance]
-  }
+  set candidates [tree_candidates $block $clock [$free_net getName] $leaf_x $leaf_y]
 
   # as for the SRAM gates: up to four nets, the likeliest first, the best kept
   set offset 30.0
@@ -54,29 +34,29 @@ if {[llength $::always_on_registers]} {
   for {set try 0} {$try < 4} {incr try} {
     set pick ""
     foreach candidate $candidates {
-      lassign $candidate net late distance
-      if {[$net getName] in $tried} continue
+      lassign $candidate net_name late distance
+      if {$net_name in $tried} continue
       set guess [expr {abs($late + $offset - $target) + 0.3 * $distance}]
       if {$pick eq "" || $guess < [lindex $pick 0]} {
-        set pick [list $guess $net $late $distance]
+        set pick [list $guess $net_name $late $distance]
       }
     }
     if {$pick eq ""} break
-    lassign $pick guess net late distance
-    lappend tried [$net getName]
-    hang_leaf $leaf $net
+    lassign $pick guess net_name late distance
+    lappend tried $net_name
+    reconnect [$leaf findITerm A] [$block findNet $net_name]
     estimate_parasitics -placement
     set arrival [rise_arrival $clock $probe]
     set offset [expr {$arrival - $late}]
     set cost [expr {abs($arrival - $target) + 0.3 * $distance}]
     if {$best eq "" || $cost < [lindex $best 0]} {
-      set best [list $cost $net $distance]
+      set best [list $cost $net_name $distance]
     }
   }
   if {$best eq ""} {
     utl::error FLW 956 "no free clock net for the always-on registers' leaf"
   }
-  hang_leaf $leaf [lindex $best 1]
+  reconnect [$leaf findITerm A] [$block findNet [lindex $best 1]]
   estimate_parasitics -placement
 
   # still early: delay ahead of the leaf, up to three buffers
@@ -87,6 +67,6 @@ if {[llength $::always_on_registers]} {
     estimate_parasitics -placement
   }
   puts [format "always-on registers: %d on one leaf on %s (%.0f um), at %.1f ps, %+.1f from the target" \
-    $count [[lindex $best 1] getName] [lindex $best 2] [rise_arrival $clock $probe] \
+    $count [lindex $best 1] [lindex $best 2] [rise_arrival $clock $probe] \
     [expr {[rise_arrival $clock $probe] - $target}]]
 }

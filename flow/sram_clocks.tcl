@@ -80,13 +80,10 @@ if {!$count} {
 }
 puts [format "SRAM gates: target arrival %.1f ps over %d registers" $target $count]
 
-# candidates of each gate: net, arrival at its driver, distance to its nearest pin
-set choices {}
-set hung [dict create]
-foreach entry $::sram_gates {
-  lassign $entry gate_name net_name
-  set gate [$block findInst $gate_name]
-  lassign [$gate getLocation] gate_x gate_y
+# nets of the tree below a net, each with the arrival at its driver and the distance from a
+# point to its nearest pin; always_on_clocks.tcl chooses from them too
+proc tree_candidates {block clock net_name x y} {
+  set dbu [$block getDbUnitsPerMicron]
   set candidates {}
   foreach net [branch_nets $block $net_name] {
     set driver [net_driver $net]
@@ -95,23 +92,36 @@ foreach entry $::sram_gates {
     if {$late eq ""} continue
     set distance 1e9
     foreach iterm [$net getITerms] {
-      lassign [[$iterm getInst] getLocation] x y
-      set distance [expr {min($distance, (abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu))}]
+      lassign [[$iterm getInst] getLocation] pin_x pin_y
+      set distance [expr {min($distance, (abs($pin_x - $x) + abs($pin_y - $y)) / double($dbu))}]
     }
     lappend candidates [list [$net getName] $late $distance]
   }
+  return $candidates
+}
+
+# candidates of each gate
+set choices {}
+set hung [dict create]
+foreach entry $::sram_gates {
+  lassign $entry gate_name net_name
+  lassign [[$block findInst $gate_name] getLocation] gate_x gate_y
+  set candidates [tree_candidates $block $clock $net_name $gate_x $gate_y]
   if {![llength $candidates]} {
     utl::error FLW 951 "no tree net below $net_name for $gate_name"
   }
   dict set choices $gate_name $candidates
 }
 
-proc hang {block gate_name net_name} {
-  set clock_pin [[$block findInst $gate_name] findITerm CLK]
-  if {[$clock_pin getNet] ne "NULL"} {
-    $clock_pin disconnect
+proc reconnect {iterm net} {
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
   }
-  $clock_pin connect [$block findNet $net_name]
+  $iterm connect $net
+}
+
+proc hang {block gate_name net_name} {
+  reconnect [[$block findInst $gate_name] findITerm CLK] [$block findNet $net_name]
 }
 
 proc macro_arrival {block clock gate_name} {
