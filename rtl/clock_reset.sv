@@ -29,7 +29,11 @@ module clock_reset (
 
   logic pll_enable;
   logic cnv_enable;
-  logic cnv_handed;
+  logic pll_phase;
+  logic cnv_phase;
+  logic cnv_started;
+  logic pll_ack;
+  logic cnv_ack;
   logic pll_running;
   logic cnv_running;
   logic pll_gclk;
@@ -37,29 +41,35 @@ module clock_reset (
   logic scan_gclk;
 
   // source switch
-  // clk_pll stays on for 16 of its cycles, so the slower side can see it before it leaves again
-  clock_switch_side #(.MIN_ON(15)) u_pll_side (
-    .clk     (clk_pll),
-    .clear_n (rst_n),
-    .want    (~clk_sel),
-    .other_on(cnv_enable),
-    .enable  (pll_enable),
-    .handed  (),
-    .running (pll_running)
+  // the clk_cnv side holds the token at reset, so a stopped clk_pll cannot hold back a start on clk_cnv
+  clock_switch_side #(.HOLDS_AT_RESET(1'b0)) u_pll_side (
+    .clk          (clk_pll),
+    .clear_n      (rst_n),
+    .want         (~clk_sel),
+    .other_phase  (cnv_phase),
+    .other_started(cnv_started),
+    .enable       (pll_enable),
+    .phase        (pll_phase),
+    .started      (),
+    .ack_toggle   (pll_ack),
+    .running      (pll_running)
   );
 
-  clock_switch_side #(.MIN_ON(3)) u_cnv_side (
-    .clk     (clk_cnv),
-    .clear_n (rst_n),
-    .want    (clk_sel),
-    .other_on(pll_enable),
-    .enable  (cnv_enable),
-    .handed  (cnv_handed),
-    .running (cnv_running)
+  clock_switch_side #(.HOLDS_AT_RESET(1'b1)) u_cnv_side (
+    .clk          (clk_cnv),
+    .clear_n      (rst_n),
+    .want         (clk_sel),
+    .other_phase  (pll_phase),
+    .other_started(1'b1),
+    .enable       (cnv_enable),
+    .phase        (cnv_phase),
+    .started      (cnv_started),
+    .ack_toggle   (cnv_ack),
+    .running      (cnv_running)
   );
 
-  // the handed flag rises before the cnv enable falls, so the ack holds until clk_pll is on
-  assign clk_sel_ack = cnv_enable | (cnv_handed & ~pll_enable);
+  // each side toggles its flag when its gate turns on, and only one side acts at a time
+  assign clk_sel_ack = cnv_ack ^ pll_ack;
   assign port_block = ~(pll_running | cnv_running);
 
   // source gates, scan clock and root

@@ -6,6 +6,7 @@ module ncp_control (
   input  logic         job_valid,
   input  logic [11:0]  job_base,
   input  logic [3:0]   job_mask,
+  input  logic [15:0]  job_lag,
   output logic         job_pop,
   input  logic         plc_avail,
   input  logic [10:0]  plc_number,
@@ -62,6 +63,9 @@ module ncp_control (
     P_BEAT1
   } state_t;
 
+  localparam logic [3:0] BUDGET_LIMIT = 4'd8;
+  localparam logic [15:0] PLC_WAIT = 16'd440;
+
   state_t      state;
   logic [7:0]  number;
   logic        crc_next;
@@ -95,8 +99,13 @@ module ncp_control (
   assign eng_start = ((state == S_READ) || (state == P_READ && !plc_abort)) && cw_done;
   assign plc_release = (state == P_BEAT1) && take;
 
-  // NCP work preempts a PLC decode, which starts again later from its gather chain
-  assign plc_abort = job_valid && ((state == P_READ) || (state == P_DEC && !eng_done));
+  // a symbol job preempts a PLC decode once it has waited long enough to put the pointer budget at
+  // risk; above the largest limit that keeps the budget a PLC decode is never preempted
+  // the PLC codeword then starts again later from its gather chain
+  logic job_late;
+
+  assign job_late = job_valid && (cfg_max_iter <= BUDGET_LIMIT) && (job_lag >= PLC_WAIT);
+  assign plc_abort = job_late && ((state == P_READ) || (state == P_DEC && !eng_done));
   assign block_valid = result;
   assign block_crc = crc_next;
   assign emit_start = (state == S_EMIT_GO);
@@ -134,7 +143,7 @@ module ncp_control (
             all_converged <= 1'b1;
             sym_discard <= 1'b0;
             engine_iterations <= 16'd0;
-            pointer_cycles <= 16'd1;
+            pointer_cycles <= (job_lag == 16'hffff) ? job_lag : job_lag + 16'd1;
           end else if (plc_avail) begin
             state <= P_READ;
             plc_index <= plc_number;

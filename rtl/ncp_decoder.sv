@@ -13,6 +13,7 @@ module ncp_decoder (
   input  logic [11:0]  writer_sym_base,
   input  logic [12:0]  writer_sym_nsc,
   input  logic [3:0]   writer_sym_mask,
+  input  logic [15:0]  writer_sym_lag,
   output logic         ncp_sym_ready,
   input  logic         writer_plc_valid,
   input  logic [23:0]  writer_plc_sc,
@@ -39,6 +40,7 @@ module ncp_decoder (
   logic [11:0] job_base;
   logic [12:0] job_nsc;
   logic [3:0]  job_mask;
+  logic [15:0] job_lag;
   logic        job_pop;
   logic        plc_avail;
   logic [3:0][4:0] plc_tail;
@@ -59,12 +61,14 @@ module ncp_decoder (
     .push_base (writer_sym_base),
     .push_nsc  (writer_sym_nsc),
     .push_mask (writer_sym_mask),
+    .push_lag  (writer_sym_lag),
     .ready     (ncp_sym_ready),
     .pop       (job_pop),
     .valid     (job_valid),
     .head_base (job_base),
     .head_nsc  (job_nsc),
-    .head_mask (job_mask)
+    .head_mask (job_mask),
+    .head_lag  (job_lag)
   );
 
   ncp_plc_gather u_plc (
@@ -144,6 +148,7 @@ module ncp_decoder (
     .job_valid      (job_valid),
     .job_base       (job_base),
     .job_mask       (job_mask),
+    .job_lag        (job_lag),
     .job_pop        (job_pop),
     .plc_avail      (plc_avail),
     .plc_number     (plc_number),

@@ -52,6 +52,7 @@ module ncp_rx #(
   logic [11:0]  writer_sym_base;
   logic [12:0]  writer_sym_nsc;
   logic [3:0]   writer_sym_mask;
+  logic [15:0]  writer_sym_lag;
   logic         ncp_sym_ready;
   logic         writer_plc_valid;
   logic [23:0]  writer_plc_sc;
@@ -174,6 +175,7 @@ module ncp_rx #(
     .writer_sym_base (writer_sym_base),
     .writer_sym_nsc  (writer_sym_nsc),
     .writer_sym_mask (writer_sym_mask),
+    .writer_sym_lag  (writer_sym_lag),
     .ncp_sym_ready   (ncp_sym_ready),
     .writer_plc_valid(writer_plc_valid),
     .writer_plc_sc   (writer_plc_sc),
@@ -239,6 +241,7 @@ module ncp_rx #(
     .writer_sym_base (writer_sym_base),
     .writer_sym_nsc  (writer_sym_nsc),
     .writer_sym_mask (writer_sym_mask),
+    .writer_sym_lag  (writer_sym_lag),
     .ncp_sym_ready   (ncp_sym_ready),
     .writer_plc_valid(writer_plc_valid),
     .writer_plc_sc   (writer_plc_sc),

@@ -20,6 +20,7 @@ module symbol_writer (
   output logic [11:0]  writer_sym_base,
   output logic [12:0]  writer_sym_nsc,
   output logic [3:0]   writer_sym_mask,
+  output logic [15:0]  writer_sym_lag,
   input  logic         ncp_sym_ready,
 
   output logic         writer_plc_valid,
@@ -247,6 +248,30 @@ module symbol_writer (
     end
   end
 
+  // cycles since the last subcarrier taken, for the symbol's pointer cycles
+  // it counts only while a symbol is open and stops at its maximum, so its clock rests between symbols
+  logic [15:0] sc_lag;
+  logic        lag_restart;
+  logic        lag_count;
+  logic        lag_clk;
+
+  assign lag_restart = accept & is_sc;
+  assign lag_count = in_symbol & (sc_lag != 16'hffff);
+
+  cell_clock_gate u_lag_gate (
+    .clk        (clk),
+    .enable     (dp_rst | (lag_restart & (sc_lag != 16'd0)) | (~lag_restart & lag_count)),
+    .test_enable(test_enable),
+    .gclk       (lag_clk)
+  );
+
+  always_ff @(posedge lag_clk) begin
+    if (dp_rst || lag_restart)
+      sc_lag <= 16'd0;
+    else
+      sc_lag <= sc_lag + 16'd1;
+  end
+
   // datapath registers without reset, clocked only for a taken word
   logic data_clk;
   logic word_load;
@@ -296,6 +321,7 @@ module symbol_writer (
       writer_sym_base <= sym_base;
       writer_sym_nsc <= sym_count;
       writer_sym_mask <= sym_mask;
+      writer_sym_lag <= (sc_lag == 16'hffff) ? sc_lag : sc_lag + 16'd1;
     end
 
     if (is_cfg)
