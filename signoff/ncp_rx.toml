@@ -116,8 +116,8 @@ reason = "source request from outside the block, taken by two flops on each side
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_clk.u_pll_side.u_enable.u_cell", "u_clk.u_cnv_side.u_enable.u_cell"]
-reason = "each side of the switch reads the other side's gate enable through two flops"
+from = ["u_clk.u_pll_side.u_phase.u_cell", "u_clk.u_cnv_side.u_phase.u_cell", "u_clk.u_cnv_side.u_started.u_cell"]
+reason = "each side of the switch reads the other side's token phase through two flops, and the clk_pll side reads whether the clk_cnv side has started through two more"
 
 [[crossing]]
 scheme = "other"
