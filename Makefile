@@ -214,6 +214,16 @@ check-mux: $(CHECK_NETLIST) $(CHECKS)/models.v
 	@echo "clock switch on the netlist $(CHECK_NETLIST)"
 	@$(call simulate_netlist,$(CHECKS)/mux/placed.f,tb_mux,1) > $(CHECKS)/mux/placed.log 2>&1; \
 	  $(call bench_result,$(CHECKS)/mux/placed.log,^switch )
+	@printf '%s\n' +incdir+$(RTL_INCLUDE) $(RTL_FILES) $(BENCH_MODELS) tests/clock/tb_switch_request.sv \
+	  > $(CHECKS)/mux/request_rtl.f
+	@printf '%s\n' +define+NETLIST $(CHECK_NETLIST) $(CHECKS)/models.v tb/models/fakeram_256x128.v \
+	  tests/clock/tb_switch_request.sv > $(CHECKS)/mux/request_placed.f
+	@echo "clock switch requests during a switch and after reset, on the RTL"
+	@$(call simulate_4state,$(CHECKS)/mux/request_rtl.f,tb_switch_request,1) > $(CHECKS)/mux/request_rtl.log 2>&1; \
+	  $(call bench_result,$(CHECKS)/mux/request_rtl.log,^case a:)
+	@echo "clock switch requests during a switch and after reset, on the netlist $(CHECK_NETLIST)"
+	@$(call simulate_netlist,$(CHECKS)/mux/request_placed.f,tb_switch_request,1) > $(CHECKS)/mux/request_placed.log 2>&1; \
+	  $(call bench_result,$(CHECKS)/mux/request_placed.log,^case a:)
 
 # the new side of the switch no longer waits for the old side's gate to close
 check-mux-test:

@@ -213,7 +213,7 @@ hierarchy in its layout, so no flat timing across partitions is needed.
 | `make check-placed`, `make check-design` | the placed design against the floorplan and scan targets; unconstrained endpoints, unmatched constraints, illegal macros and open supplies |
 | `make check-equivalence` | the synthesized and placed netlists against the RTL |
 | `make check-clock` | insertion delay and skew after the tree, in full rate and economy, the enable setup slack of every clock gate, and the clock gates between the OR and every clock pin (at most two); `CLOCK_FROM=final` (or `make check-clock-final`) on the routed layout with its extracted parasitics |
-| `make check-mux`, `make check-xreset`, `make check-scan`, `make check-slvt` | clock switching, four-state reset, scan shift and SLVT share; `CHECK_FROM=final` reads the routed netlist |
+| `make check-mux`, `make check-xreset`, `make check-scan`, `make check-slvt` | clock switching (switches under traffic, `clk_sel` changes during a switch and after `rst_n`), four-state reset, scan shift and SLVT share; `CHECK_FROM=final` reads the routed netlist |
 | `make check-intent` | the top-level bench with checks of internal registers whose wrong load no port shows |
 | `make check-mask` | the top-level bench on the cases of `tests/mask/cases` (`model/make_mask_cases.py`), in which a codeword of a subscribed profile continues into the next symbol after a register write has cleared the subscription mask; on the RTL, or on the routed netlist with `MASK_FROM=final` |
 | `make check-wake` | the top-level bench, in `tests/wake/wake_top.sv`, on the cases of `tests/wake/cases` (`model/make_wake_cases.py`): words in the first cycle after `rst_n`, after soft resets and after long gaps, a clock switch while the writer is idle, and the first write into each gated group after its root gate has been off; on the RTL, or on the routed netlist with `WAKE_FROM=final` |
