@@ -225,12 +225,13 @@ check-mux: $(CHECK_NETLIST) $(CHECKS)/models.v
 	@$(call simulate_netlist,$(CHECKS)/mux/request_placed.f,tb_switch_request,1) > $(CHECKS)/mux/request_placed.log 2>&1; \
 	  $(call bench_result,$(CHECKS)/mux/request_placed.log,^case a:)
 
-# the new side of the switch no longer waits for the old side's gate to close
+# the second side opens as soon as clk_sel selects it, without waiting for the token, and then
+# each side holds its clock for sixteen edges before it takes a request, like a minimum on-time
 check-mux-test:
 	@rm -rf $(CHECKS)/mux_fault && mkdir -p $(CHECKS)/mux_fault
 	@cp $(RTL_FILES) $(RTL_HEADERS) $(CHECKS)/mux_fault/
-	@sed -i 's/assign start = ~enable & ~other_sync & /assign start = ~enable \& /' $(CHECKS)/mux_fault/clock_switch_side.sv
-	@! cmp -s rtl/clock_switch_side.sv $(CHECKS)/mux_fault/clock_switch_side.sv || { echo "fault not planted"; exit 1; }
+	@sed -i 's/assign open = (~enable & token) | claim;/assign open = ~enable \& want_sync;/' $(CHECKS)/mux_fault/clock_switch_side.sv
+	@grep -q "assign open = ~enable & want_sync;" $(CHECKS)/mux_fault/clock_switch_side.sv || { echo "fault not planted"; exit 1; }
 	@printf '%s\n' +incdir+$(CHECKS)/mux_fault $(addprefix $(CHECKS)/mux_fault/,$(notdir $(RTL_FILES))) \
 	  $(BENCH_MODELS) tests/clock/tb_mux.sv > $(CHECKS)/mux_fault/files.f
 	@if $(call simulate_4state,$(CHECKS)/mux_fault/files.f,tb_mux,1) > $(CHECKS)/mux_fault/run.log 2>&1; then \
@@ -238,6 +239,23 @@ check-mux-test:
 	@grep "^minimum clk_rx pulse\|^FAIL" $(CHECKS)/mux_fault/run.log
 	@grep -q "^FAIL: clk_rx pulse narrower" $(CHECKS)/mux_fault/run.log
 	@echo "check-mux fails on a design that overlaps the sources, as it must"
+	@rm -rf $(CHECKS)/mux_request_fault && mkdir -p $(CHECKS)/mux_request_fault
+	@cp $(RTL_FILES) $(RTL_HEADERS) $(CHECKS)/mux_request_fault/
+	@sed -i -e "s/logic \[1:0\] count;/logic [3:0] count;/" -e "s/logic \[1:0\] count_next;/logic [3:0] count_next;/" \
+	  -e "s/(count == 2'd3);/(count >= 4'd3);/" \
+	  -e "s/assign leave = counted & ~want_sync;/assign leave = counted \& ~want_sync \& (count == 4'd15);/" \
+	  -e "s/2'd0 : (count == 2'd3 ? count : count + 2'd1)/4'd0 : (count == 4'd15 ? count : count + 4'd1)/" \
+	  -e "s/for (genvar i = 0; i < 2; i++) begin : u_count/for (genvar i = 0; i < 4; i++) begin : u_count/" \
+	  $(CHECKS)/mux_request_fault/clock_switch_side.sv
+	@test "$$(diff rtl/clock_switch_side.sv $(CHECKS)/mux_request_fault/clock_switch_side.sv | grep -c '^>')" = 6 \
+	  || { echo "fault not planted"; exit 1; }
+	@printf '%s\n' +incdir+$(CHECKS)/mux_request_fault $(addprefix $(CHECKS)/mux_request_fault/,$(notdir $(RTL_FILES))) \
+	  $(BENCH_MODELS) tests/clock/tb_switch_request.sv > $(CHECKS)/mux_request_fault/files.f
+	@if $(call simulate_4state,$(CHECKS)/mux_request_fault/files.f,tb_switch_request,1) > $(CHECKS)/mux_request_fault/run.log 2>&1; then \
+	  echo "check-mux passed with a side that holds its clock for sixteen edges"; exit 1; fi
+	@grep "^FAIL" $(CHECKS)/mux_request_fault/run.log
+	@grep -q "^FAIL: case a, [0-9]* runs failed, [1-9][0-9]* of them slow" $(CHECKS)/mux_request_fault/run.log
+	@echo "check-mux fails on a design that holds the old source before a pending request, as it must"
 
 .PHONY: check-xreset check-xreset-test
 check-xreset:
