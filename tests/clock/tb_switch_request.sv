@@ -490,7 +490,7 @@ module tb_switch_request;
 
   // case d: clk_sel changes after rst_n rises
   task automatic reset_case();
-    $display("case d: clk_sel changes 8 to 8.5 cycles of the selected source after rst_n rises");
+    $display("case d: clk_sel changes 4 to 4.5 cycles of the selected source after rst_n rises");
     $display("run  start    change (ps)  cycles  switches  to clk_rx (ps)  high (ps)  low (ps)  overlaps  result");
     for (int run = 0; run < RESET_RUNS; run++) begin
       logic settled;
@@ -499,7 +499,7 @@ module tb_switch_request;
       string result;
       from = 1'(run % 2);
       reset_block(from);
-      change = period_of(int'(from)) * random_time(8.0, 8.5);
+      change = period_of(int'(from)) * random_time(4.0, 4.5);
       #(change);
       set_select(~from);
       settle(settled);
