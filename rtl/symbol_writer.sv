@@ -268,8 +268,30 @@ module symbol_writer (
   always_ff @(posedge lag_clk) begin
     if (dp_rst || lag_restart)
       sc_lag <= 16'd0;
-    else
+    else if (lag_count)
       sc_lag <= sc_lag + 16'd1;
+  end
+
+  // a job held for a full job queue goes on counting
+  logic job_load;
+  logic job_wait;
+  logic job_clk;
+
+  assign job_load = accept & is_eos & in_symbol;
+  assign job_wait = writer_sym_valid & ~ncp_sym_ready & (writer_sym_lag != 16'hffff);
+
+  cell_clock_gate u_job_gate (
+    .clk        (clk),
+    .enable     (job_load | job_wait),
+    .test_enable(test_enable),
+    .gclk       (job_clk)
+  );
+
+  always_ff @(posedge job_clk) begin
+    if (job_load)
+      writer_sym_lag <= (sc_lag == 16'hffff) ? sc_lag : sc_lag + 16'd1;
+    else
+      writer_sym_lag <= writer_sym_lag + 16'd1;
   end
 
   // datapath registers without reset, clocked only for a taken word
@@ -321,7 +343,6 @@ module symbol_writer (
       writer_sym_base <= sym_base;
       writer_sym_nsc <= sym_count;
       writer_sym_mask <= sym_mask;
-      writer_sym_lag <= (sc_lag == 16'hffff) ? sc_lag : sc_lag + 16'd1;
     end
 
     if (is_cfg)
