@@ -542,12 +542,12 @@ reset or a write to register 1, the next PLC subcarrier starts a codeword.
 Each decoded codeword leaves as a PLC message when PLC decoding is enabled.
 NCP work has priority over PLC work on the decoder engine.
 
-The gather store holds two codewords, one being decoded and one filling. The
+The gather has two codeword stores, one being decoded and one filling. The
 channel carries at most 16 PLC subcarriers a symbol (8K FFT), so a codeword
 fills in six symbols at the least, far longer than any decode. A sender that
-packs PLC subcarriers denser than that can complete a third codeword before
-the first is decoded; that codeword is dropped, counted, and its number
-skipped.
+packs PLC subcarriers denser than that can start a codeword while both stores
+hold codewords whose messages have not left. That codeword is dropped at its
+first subcarrier, counted, and its number skipped.
 
 Release
 -------
