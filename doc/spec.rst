@@ -785,7 +785,7 @@ Term        Cycles
 ==========  ===================================================================
 c_rd        reading and demapping one NCP codeword's 192 bits from the buffer
             (at least 20 words at QPSK, 10 at 16-QAM, 7 at 64-QAM)
-c_layer(r)  one layer, r = 0 to 3, with 7, 8, 8 and 7 circulants
+c_layer(r)  one layer, r = 0 to 3, with 7, 8, 8 and 8 circulants
 c_chk       the parity check after an iteration, where it is not overlapped
 c_it        one iteration, c_layer(0) + c_layer(1) + c_layer(2) + c_layer(3)
             + c_chk
@@ -809,7 +809,7 @@ Iteration limit I      PLC codeword not preempted  PLC codeword preempted
 
 An engine that takes one circulant a cycle, with a read and a write pass per
 layer and the three-stage update between them, needs about
-2 x 30 + 4 x 3 + 4 = 76 cycles an iteration and meets the budget only with
+2 x 31 + 4 x 3 + 4 = 78 cycles an iteration and meets the budget only with
 preemption at the reset limit. An engine that takes a whole layer at once
 needs about 20 and meets it at every limit.
 
@@ -858,7 +858,7 @@ its NCP fields. Early stop ends each codeword at the first iteration whose check
 holds, usually the first, so at idle D is about 7 x (c_rd + c_it) plus a
 sixth of a PLC codeword (an 8K symbol carries 16 PLC subcarriers, and a PLC
 codeword takes 96). With the circulant schedule above that is about
-7 x 106 + 18 = 760 cycles, below the ceiling but not by much, and a second
+7 x 108 + 18 = 774 cycles, below the ceiling but not by much, and a second
 iteration would exceed it. A wider engine clocks more cells for fewer cycles,
 so its energy per iteration changes little, while the clock and control cost
 per cycle falls with the cycle count. The iteration limit bounds only the
