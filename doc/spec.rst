@@ -490,11 +490,14 @@ Bits      Data message block field
 [15:0]    reserved
 ========  ====================================================================
 
-The CRC block carries the CRC-24 in bits [47:24] and zero in [23:0]. The CRC
-is computed over the data message blocks in field order, bit 47 first, with
-the generator x^24 + x^23 + x^6 + x^5 + x + 1, register preset to all ones and
-no final inversion. The data blocks are read until one has L = 1 or six have
-been read; the next codeword is the CRC block.
+The CRC block carries the CRC-24 in bits [47:24] and zero in [23:0]. Bits
+[23:0] of the CRC block are not checked. The CRC is computed over the data
+message blocks in field order, bit 47 first, with the generator
+x^24 + x^23 + x^6 + x^5 + x + 1, register preset to all ones and no final
+inversion. The data blocks are read until one has L = 1 or six have been read;
+the next codeword is the CRC block. A codeword that does not converge does not
+end the field: L comes from its hard decisions, and the CRC is checked and
+reported as usual.
 
 A symbol is discarded when a codeword of its NCP field does not converge
 within the iteration limit or the CRC does not match. A discarded symbol
