@@ -74,8 +74,10 @@ Classes: 0 data, 1 PLC, 2 and 3 pilot or excluded. The sender delivers every
 subcarrier of a symbol in ascending index from 0, at most 7,680 of them, and
 then an end of symbol. An end of symbol with no subcarrier before it is
 dropped. The data-class subcarriers at the top of the symbol carry its NCP
-field, whose start indices must ascend and lie below the field itself. Longer
-symbols and other start indices are outside this description.
+field, whose start indices must ascend and lie below the field itself. A
+symbol too short for its NCP field is decoded with the missing bits as
+erasures (LLR 0), and does not affect later symbols. Longer symbols and other
+start indices are outside this description.
 
 Configuration packets
 ---------------------
@@ -84,7 +86,8 @@ A packet is a header word followed by ``count`` payload words, all with
 ``in_type`` 2. Packets apply in stream order: a configuration word is taken
 only when every subcarrier that entered before it has been released by the
 block, and ``in_ready`` stays low until then. A packet therefore applies to
-every subcarrier after it and to none before it.
+every subcarrier after it and to none before it. The block takes at most one
+configuration word every five cycles.
 
 ==========  ==============================
 Header bit  Field
@@ -100,7 +103,9 @@ Opcode  Operation         Payload
 1       register write    one word, written to register ``address``
 2       table write       ``count`` words. ``address[9:8]`` is the profile and
                           ``address[7:0]`` the first row. Payload word ``j``
-                          fills quarter ``j mod 4`` of row ``first + j / 4``
+                          fills quarter ``j mod 4`` of row ``first + j / 4``.
+                          Rows count modulo 256, and ``address[11:10]`` are
+                          ignored
 3       status request    none, and one configuration status beat is sent
 other   none              every payload word is skipped and counts one
                           configuration error
@@ -117,7 +122,8 @@ row that a subscribed profile uses must be written before the first symbol.
 A register write takes its first payload word and skips any others. A status
 request sends its beat when its header is taken and skips any payload words.
 Neither counts a configuration error, and a count of 0 makes the next
-configuration word a header.
+configuration word a header. A register write with a count of 0 writes
+nothing, restarts nothing and counts no error.
 
 A configuration word that arrives after a subcarrier of a symbol and before
 its end of symbol is dropped and counts one configuration error. The packet
