@@ -116,8 +116,8 @@ Quarter ``q`` of row ``n`` holds the bit-loading codes of subcarriers
 is written when its quarter 3 arrives, so a packet that ends inside a row
 leaves that row unchanged. A code ``b`` of 1 to 6 gives ``b`` bits per
 dimension (QPSK to 4096-QAM). Codes 0 and 7 to 15 carry no data, and such a
-subcarrier gives no LLR. The tables are not cleared by any reset, so every
-row that a subscribed profile uses must be written before the first symbol.
+subcarrier gives no LLR. Every row that a subscribed profile uses must be
+written before the first symbol.
 
 A register write takes its first payload word and skips any others. A status
 request sends its beat when its header is taken and skips any payload words.
@@ -177,9 +177,10 @@ PLC codeword number            PLC message tag   0          kept
 
 Counts saturate at their largest value, except the symbol number (mod 256)
 and the PLC codeword number (mod 2048). The first symbol after either reset
-has number 0. Every table-write payload word taken counts as a table word
-written. The PLC codeword number counts every PLC codeword gathered, whether
-its message is sent or not, and a register 1 write does not clear it.
+has number 0, and the first PLC codeword after ``rst_n`` has number 0. Every
+table-write payload word taken counts as a table word written. The PLC
+codeword number counts every PLC codeword gathered, whether its message is
+sent or not, and a register 1 write does not clear it.
 
 Output beats
 ------------
@@ -351,9 +352,12 @@ rst_n high                  The source that ``clk_sel`` selects starts alone,
                             source side, two of the block's reset and four
                             of the stretch).
 soft reset                  Acts when its word is taken, after every earlier
-                            subcarrier is released. ``in_ready`` is low for
-                            the four cycles of the reset that follows. The
-                            output goes on delivering every beat it holds.
+                            subcarrier is released. ``in_ready`` can be high
+                            in the cycle after the soft reset word. A word
+                            taken then is kept and handled after the reset.
+                            ``in_ready`` is then low for the four cycles of
+                            the reset. The output goes on delivering every
+                            beat it holds.
                             The buffer, the pointer queue, the extractor, the
                             symbol number and the discard counter are
                             cleared. Registers, tables, the PLC path and the
@@ -367,9 +371,10 @@ reset during a switch       The same as rst_n at any other time. The pending
 A codeword that is open across a symbol boundary when either reset acts never
 gets its last beat. The LDPC decoder drops a codeword whose next first beat
 arrives before its last. After ``rst_n`` the sender resumes at a symbol
-boundary and rewrites the tables it needs. The first word or beat may be
-transferred in the first cycle in which ``in_ready`` or ``out_valid`` is high
-after a reset.
+boundary. ``rst_n`` keeps every table row written before it. The rows of a
+table-write packet in progress when it falls may be lost. The first word or
+beat may be transferred in the first cycle in which ``in_ready`` or
+``out_valid`` is high after a reset.
 
 Integration notes
 -----------------
