@@ -174,25 +174,29 @@ The power manager drives ``clk_sel`` to the block and to both neighbours, the
 equalizer and the LDPC decoder, each with a mux of its own. The handshake is
 given in the interface description (section Clock switch). In short:
 
-#. A ``clk_sel`` that differs from ``clk_sel_ack`` is a request. The block
-   ignores ``clk_sel`` until ``clk_sel_ack`` follows.
+#. A ``clk_sel`` that differs from ``clk_sel_ack`` is a request. A
+   ``clk_sel`` change during a switch is taken as a new request when that
+   switch ends, four cycles of the new source after its first edge, and its
+   switch time counts from then.
 #. Within three cycles of the old source the block drops ``in_ready`` and
-   ``out_valid``, lets one more edge of the old source through and stops it.
+   ``out_valid``. It then lets one more edge of the old source through and
+   stops it.
 #. Within four cycles of the new source after that, the new source drives the
-   block and ``clk_sel_ack`` changes.
-#. ``in_ready`` and ``out_valid`` return four cycles of the new source after
-   it starts.
+   block. ``clk_sel_ack`` changes one cycle of the new source before its
+   first edge.
+#. ``in_ready`` and ``out_valid`` return after the fourth edge of the new
+   source, unless ``clk_sel`` no longer selects it.
 
 The equalizer must hold ``in_valid`` low and the LDPC decoder ``out_ready``
 low from one cycle before each sees ``clk_sel`` change until four cycles
 after ``clk_sel_ack`` follows. The old source must run until ``clk_sel_ack``
 has followed, so the power manager switches to ``clk_cnv`` before it stops
 ``clk_pll``. If the source in use stops first, only ``rst_n`` restarts the
-block. ``clk_sel`` must change cleanly, because a bounce can be missed by the
-synchronizers and the switch then counts from the last change.
+block. ``clk_sel`` must change cleanly, because a bounce that a
+synchronizer samples is a request of its own.
 
-Switch time counts from the final change of ``clk_sel`` to the first edge of
-the new source at ``clk_rx``.
+Switch time counts from the change of ``clk_sel`` to the first edge of the
+new source at ``clk_rx``.
 
 ==================================  ========================================
 Switch figure                       Value
@@ -221,13 +225,15 @@ Reset                  Effect, and the first access after it
                        clock edge, and ``clk_sel_ack`` goes to 0. Every word
                        and beat not yet sent is lost, and a codeword that was
                        leaving gets no last beat.
-``rst_n`` high         The source that ``clk_sel`` selects starts alone,
-                       whether or not the other one runs, and
-                       ``clk_sel_ack`` shows it. ``in_ready`` and
-                       ``out_valid`` stay low for at least eight cycles of
-                       that source. The first word may be sent in the first
-                       cycle with ``in_ready`` high, and the sender must start
-                       at a symbol boundary. Register 0 returns to no
+``rst_n`` high         The source that ``clk_sel`` selects starts, whether
+                       or not the other one runs, and ``clk_sel_ack`` shows
+                       it. It starts alone if ``clk_sel`` holds its value
+                       over ``rst_n`` rising for the time that the
+                       interface description gives (section Resets).
+                       ``in_ready`` and ``out_valid`` stay low for at least
+                       eight cycles of that source. The first word may be
+                       sent in the first cycle with ``in_ready`` high, and
+                       the sender must start at a symbol boundary. Register 0 returns to no
                        subscribed profile, QPSK NCP, an iteration limit of 8
                        and PLC decoding on, so no codeword leaves until a
                        register write subscribes a profile.
@@ -240,7 +246,7 @@ soft reset             Requested by a register 0 write with bit 31 set, it
                        Registers, tables, the PLC path and the configuration
                        counters are kept.
 reset during a switch  The same as ``rst_n`` at any other time, and the
-                       pending request is cleared.
+                       clock switch is cleared.
 =====================  ======================================================
 
 No reset clears the bit-loading tables, so every row that a subscribed

@@ -289,9 +289,10 @@ codeword                               it has, and its last beat is marked
 clock switch against traffic           No transfer during the switch window
                                        (see Clock switch). Every word and
                                        beat crosses exactly once.
-clk_sel change during a switch         Ignored until ``clk_sel_ack`` follows
-                                       the pending request, then taken as a
-                                       new request.
+clk_sel change during a switch         Taken as a new request when that
+                                       switch ends, four cycles of the new
+                                       source after its first edge. Its
+                                       switch time counts from then.
 rst_n against traffic                  Transfers end at once (see Resets).
 soft reset against traffic             Taken in stream order like any
                                        configuration word (see Resets).
@@ -308,14 +309,18 @@ The power manager drives ``clk_sel`` to the block and to its neighbours, the
 equalizer and the LDPC decoder, each with a mux of its own. A switch runs as
 follows:
 
-#. A ``clk_sel`` that differs from ``clk_sel_ack`` is taken as a request, and
-   ``clk_sel`` is ignored until ``clk_sel_ack`` follows it.
+#. A ``clk_sel`` that differs from ``clk_sel_ack`` is a request. A
+   ``clk_sel`` change during a switch is taken as a new request when that
+   switch ends, four cycles of the new source after its first edge, and its
+   switch time counts from then.
 #. Within three cycles of the old source, the block drops ``in_ready`` and
-   ``out_valid``, lets one more edge of the old source through and stops it.
+   ``out_valid``. It then lets one more edge of the old source through and
+   stops it.
 #. Within four cycles of the new source after that, the new source drives the
-   block and ``clk_sel_ack`` changes.
-#. ``in_ready`` and ``out_valid`` return to their registers' values four
-   cycles of the new source after it starts.
+   block. ``clk_sel_ack`` changes one cycle of the new source before its
+   first edge.
+#. ``in_ready`` and ``out_valid`` return to their registers' values after the
+   fourth edge of the new source, unless ``clk_sel`` no longer selects it.
 
 A switch takes at most 13.0 ns from a ``clk_sel`` change to the first edge of
 the new source, within 6 ``clk_cnv`` cycles (14.6 ns). No pulse of the
@@ -344,9 +349,15 @@ rst_n low                   ``in_ready`` and ``out_valid`` fall at once,
                             once the block's clock runs again, and the
                             buffer, the pointer queue and every beat not yet
                             sent are lost.
-rst_n high                  The source that ``clk_sel`` selects starts alone,
+rst_n high                  The source that ``clk_sel`` selects starts,
                             whether or not the other source runs, and
-                            ``clk_sel_ack`` shows it. ``in_ready`` and
+                            ``clk_sel_ack`` shows it. It starts alone if
+                            ``clk_sel`` holds its value from before
+                            ``rst_n`` rises until 8.2 ns (``clk_cnv``
+                            selected) or 4.9 ns (``clk_pll`` selected)
+                            after ``rst_n`` rises or that source's first
+                            edge, whichever is later. A change within that
+                            time can turn both sources on. ``in_ready`` and
                             ``out_valid`` stay low for at least eight cycles
                             of that source (two synchronizer cycles of the
                             source side, two of the block's reset and four
@@ -362,10 +373,8 @@ soft reset                  Acts when its word is taken, after every earlier
                             symbol number and the discard counter are
                             cleared. Registers, tables, the PLC path and the
                             configuration counters are kept.
-reset during a switch       The same as rst_n at any other time. The pending
-                            request is cleared without a clock edge, and the
-                            source that ``clk_sel`` selects after the reset
-                            starts alone.
+reset during a switch       The same as rst_n at any other time. The clock
+                            switch is cleared without a clock edge.
 ==========================  ==================================================
 
 A codeword that is open across a symbol boundary when either reset acts never

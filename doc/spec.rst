@@ -169,38 +169,58 @@ shift     1           both off                        scan_clk
 Clock switch
 ~~~~~~~~~~~~
 
+The switch has a side on each source, which runs on that source and samples
+``clk_sel`` through two flops of its own clock. The two sides pass one token.
+Each side has a phase flop, which the other side reads through two flops of
+its own clock, and a side holds the token when the phases say so: the
+``clk_cnv`` side when they are equal, the ``clk_pll`` side when they differ.
 A switch follows these steps:
 
-#. A value of ``clk_sel`` that differs from ``clk_sel_ack`` is latched as the
-   request. While a request is pending, ``clk_sel`` is ignored.
-#. The side of the current source synchronizes the request on its own clock,
-   asserts ``port_block`` (``in_ready`` and ``out_valid`` low), lets one more
-   clock edge through, and then turns its gate off.
-#. The side of the new source synchronizes the off state of the first side on
-   its own clock and turns its gate on. ``clk_sel_ack`` changes to the new
-   source.
-#. ``port_block`` falls after the fourth edge of the new clock on ``clk_rx``.
-#. If ``clk_sel`` now differs from ``clk_sel_ack``, the next request is
-   latched.
+#. The side that drives ``clk_rx`` takes a ``clk_sel`` that no longer selects
+   its source as a request, once it has counted four edges of its clock on
+   ``clk_rx`` since its gate turned on.
+#. On the edge after the request has passed its synchronizer, the side
+   asserts ``port_block`` (``in_ready`` and ``out_valid`` low). It lets one
+   more edge through, and on that edge turns its gate off and toggles its
+   phase, which hands the token to the other side.
+#. The other side sees the phase change through its two flops and sets its
+   gate's enable on the next edge, whatever ``clk_sel`` says by then,
+   because the request that it answers was taken by the first side.
+   ``clk_sel_ack`` changes on that edge, one cycle of the new source before
+   its first edge on ``clk_rx``.
+#. After the fourth edge of the new source on ``clk_rx``, ``port_block``
+   falls if the side's own synchronized ``clk_sel`` still selects it.
+#. If ``clk_sel`` selects the old source again by then, the new side takes
+   that as the next request at once, keeps ``port_block`` asserted and goes
+   on with step 2. A ``clk_sel`` change during a switch is taken as a new
+   request when that switch ends, four cycles of the new source after its
+   first edge, and its switch time counts from then.
+
+``clk_sel_ack`` is the XOR of two toggle flops, one on each side. A side
+toggles its flop when it turns its gate on, the ``clk_pll`` side only once it
+has seen the ``clk_cnv`` side on since ``rst_n``, so ``clk_sel_ack`` is 0
+after ``rst_n`` until ``clk_cnv`` first starts.
 
 Each gate changes its enable only while its clock is low, and the new side
-waits for the old side's gate to be off, so ``clk_rx`` has no pulse narrower
-than a full phase of either source and the two sources never overlap on the
-OR. The specification's mux-switching limit is half a ``clk_pll`` period
-(406.9 ps).
+turns its gate on only after the token has left the old side on the edge
+that turns the old gate off. Once a source has started after ``rst_n`` (see
+Resets), ``clk_rx`` therefore has no pulse narrower than a full phase of
+either source, and the two sources never overlap on the OR. The
+specification's mux-switching limit is half a ``clk_pll`` period (406.9 ps).
 
-The old side needs at most three of its own cycles from the request to its
-gate going off, and the new side at most four of its own from then to its
-first edge on ``clk_rx``. The switch time is therefore at most:
+The old side needs at most three of its own cycles from the first edge that
+samples the request to its gate going off, and the new side at most four of
+its own from the hand-over to its first edge on ``clk_rx`` (two synchronizer
+edges, the enable register, then the gate). The switch time is therefore at
+most:
 
 - ``clk_pll`` to ``clk_cnv``: 4 x 2441.4 + 3 x 813.8 = 12.2 ns
 - ``clk_cnv`` to ``clk_pll``: 4 x 813.8 + 3 x 2441.4 = 10.6 ns
 
-against the limit of 6 ``clk_cnv`` cycles (14.6 ns). These counts start at the
-first edge that samples the request. The asynchronous arrival of ``clk_sel``
-adds up to one cycle of the old clock, which gives 13.0 ns in either direction
-at worst, still within the limit. The clock_switch run measures the switch
-time.
+against the limit of 6 ``clk_cnv`` cycles (14.6 ns). The asynchronous
+arrival of ``clk_sel`` adds up to one cycle of the old clock, which gives
+13.0 ns in either direction at worst, still within the limit. The
+clock_switch run measures the switch time.
 
 The equalizer and the LDPC decoder switch their own muxes on the same
 ``clk_sel``, a cycle earlier or later than this block. Each must hold its
@@ -229,19 +249,37 @@ configuration register. What each does:
 ===============================  ==============================================
 Event                            Effect
 ===============================  ==============================================
-rst_n falls                      The switch's synchronizer and enable flops are
-                                 cleared asynchronously, so both source gates
+rst_n falls                      Every flop of the switch is cleared
+                                 asynchronously, so both source gates
                                  turn off and ``clk_rx`` stops at once.
                                  ``rst_rx_n`` falls with it, and ``in_ready``
                                  and ``out_valid`` are forced low without a
                                  register. ``clk_sel_ack`` is cleared to 0.
-rst_n rises                      Each source side samples ``clk_sel`` through
-                                 two flops on its own clock. The side that
-                                 ``clk_sel`` selects turns its gate on alone,
-                                 because the other side is already off, so a
-                                 stopped ``clk_pll`` cannot hold back a start
-                                 on ``clk_cnv``. ``clk_sel_ack`` then shows
-                                 that source.
+rst_n rises                      Both phases are 0, so the ``clk_cnv`` side
+                                 holds the token. Each side samples ``clk_sel``
+                                 through its two flops, so it can start on its
+                                 third edge. The ``clk_cnv`` side turns its
+                                 gate on if ``clk_sel`` selects ``clk_cnv`` and
+                                 it still holds the token. The ``clk_pll`` side
+                                 turns its gate on if ``clk_sel`` selects
+                                 ``clk_pll`` and it has not seen the
+                                 ``clk_cnv`` side on, and takes the token by
+                                 toggling its phase on the same edge. Neither
+                                 waits for the other's clock, so a stopped
+                                 source cannot hold back a start on the other,
+                                 and ``clk_sel_ack`` shows the source that
+                                 starts. The two decide apart, so only one
+                                 starts if ``clk_sel`` holds its value from
+                                 before ``rst_n`` rises until the other side
+                                 has sampled the start. That takes at most
+                                 3 x 2441.4 + 813.8 ps (within 8.2 ns) with
+                                 ``clk_cnv`` selected and
+                                 3 x 813.8 + 2441.4 ps (within 4.9 ns) with
+                                 ``clk_pll`` selected, from ``rst_n`` rising
+                                 or the selected source's first edge,
+                                 whichever is later. A change within that
+                                 time can turn both gates on, and a change
+                                 after it is an ordinary request.
 clk_rx starts                    ``rst_rx_n`` rises after two ``clk_rx`` edges
                                  and ``dp_rst`` and ``cfg_rst`` stay asserted
                                  four cycles more. Every root gate is forced on
@@ -264,9 +302,9 @@ symbol boundary, because the rest of a symbol would be taken as a short
 symbol whose start indices no longer match its subcarriers.
 
 A reset that arrives while ``clk_rx`` is stopped in the middle of a switch
-behaves in the same way. The pending request and both sides are cleared
-without a clock edge, and after the reset the side that ``clk_sel`` selects
-starts alone. The datapath is reset synchronously once that clock runs.
+behaves in the same way. Every flop of both sides is cleared without a
+clock edge, and the switch starts again as after any ``rst_n``. The datapath
+is reset synchronously once that clock runs.
 
 Every register apart from the switch's and the reset synchronizers' flops
 uses a synchronous reset, because no ASAP7 scan flip-flop has an asynchronous
