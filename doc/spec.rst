@@ -581,14 +581,23 @@ PLC subcarriers (class 1) are demapped as 16-QAM (k = 2) with their
 reliability and gathered 96 to a codeword (384 bits) in arrival order. After
 reset or a write to register 1, the next PLC subcarrier starts a codeword.
 Each decoded codeword leaves as a PLC message when PLC decoding is enabled.
-NCP work has priority over PLC work on the decoder engine.
+NCP work has priority over PLC work on the decoder engine, so a waiting symbol
+job is taken before a complete PLC codeword. A PLC decode that is running when
+a symbol job arrives finishes first. The one exception keeps the pointer
+budget: at an iteration limit of 8 or less, once 440 cycles have passed since
+the waiting symbol's last subcarrier, the PLC decode is abandoned, and its
+codeword is decoded again from its store when the engine is next free.
 
 The gather has two codeword stores, one being decoded and one filling. The
 channel carries at most 16 PLC subcarriers a symbol (8K FFT), so a codeword
 fills in six symbols at the least, far longer than any decode. A sender that
 packs PLC subcarriers denser than that can start a codeword while both stores
 hold codewords whose messages have not left. That codeword is dropped at its
-first subcarrier, counted, and its number skipped.
+first subcarrier, counted, and its number skipped. The same happens at 16 PLC
+subcarriers a symbol when NCP work alone keeps the engine busy for longer than
+a codeword takes to fill, which needs symbols far shorter than the channel's,
+for example 300 to 700 subcarriers whose NCP handling takes about 400 cycles
+each, with PLC codewords that run to the limit 15.
 
 Release
 -------
@@ -818,53 +827,34 @@ cycle in which N's NCP handling is complete, at most 5,000 ``clk_rx`` cycles in
 either mode. Its reason is the economy margin above.
 
 The worst field has six data blocks and the CRC block, seven codewords, each
-running to the iteration limit ``I``. The engine's schedule enters through
-these terms:
+running to the iteration limit ``I``, at QPSK. The decoder's schedule gives
+these terms, read from the control's state changes in a simulation of the
+``pointer_budget`` case of ``make check-pointer-cycles``:
 
 ==========  ===================================================================
 Term        Cycles
 ==========  ===================================================================
-c_rd        reading and demapping one NCP codeword's 192 bits from the buffer
-            (at least 20 words at QPSK, 10 at 16-QAM, 7 at 64-QAM)
-c_layer(r)  one layer, r = 0 to 3, with 7, 8, 8 and 8 circulants
-c_chk       the parity check after an iteration, where it is not overlapped
-c_it        one iteration, c_layer(0) + c_layer(1) + c_layer(2) + c_layer(3)
-            + c_chk
-c_plc       a PLC codeword that the engine finishes before it takes the NCP
-            job, c_rd + I x c_it at most, or 0 if NCP work preempts it
-c_end       the CRC check, queueing up to seven entries and the status beat
+c_wait      from the last subcarrier until the control takes the symbol job:
+            a few cycles for the end of symbol, and at most 441 behind a PLC
+            decode at limits up to 8, where the late job preempts it
+c_start     21, from the symbol job to the first read
+c_rd        103, reading and demapping one NCP codeword's 192 bits (20 words)
+c_it        62, one iteration over the four layers of 7, 8, 8 and 8 circulants
+c_chk       7 for each codeword, the last parity check and the result
+c_end       116, the CRC check, queueing seven entries and the status beat
 ==========  ===================================================================
 
 The worst pointer time is::
 
-    T_ptr = c_plc + 7 x (c_rd + I x c_it) + c_end  <=  5,000
+    T_ptr = c_wait + c_start + 7 x (c_rd + I x c_it + c_chk) + c_end
 
-With the estimates c_rd = 30 and c_end = 20, c_it may be at most:
-
-=====================  ==========================  ==========================
-Iteration limit I      PLC codeword not preempted  PLC codeword preempted
-=====================  ==========================  ==========================
-8 (reset value)        (5,000 - 260) / 64 = 74     (5,000 - 230) / 56 = 85
-15 (largest)           (5,000 - 260) / 120 = 39    (5,000 - 230) / 105 = 45
-=====================  ==========================  ==========================
-
-An engine that takes one circulant a cycle, with a read and a write pass per
-layer and the three-stage update between them, needs about
-2 x 31 + 4 x 3 + 4 = 78 cycles an iteration and meets the budget only with
-preemption at the reset limit. An engine that takes a whole layer at once
-needs about 20 and meets it at every limit.
-
-The largest limit that keeps the budget is::
-
-    I_max = floor((5,000 - c_end - n x c_rd) / (n x c_it))
-
-with n = 8 when the engine finishes a PLC codeword first and n = 7 when NCP
-work preempts it. The decoder unit's own c_rd, c_it and c_end, its worst
-T_ptr and I_max are set here when the unit is written. I_max must be at least
-8. A larger limit is accepted but voids the budget, and the writer then stops
-the input rather than overwrite. The figure is to be confirmed by the bench's
-``pointer_cycles`` on a field of six data blocks whose codewords all run to
-the limit.
+At the reset limit of 8 this is 441 + 21 + 7 x 606 + 116 = 4,820 cycles, and
+the ``pointer_budget`` case, whose PLC decode is preempted, reports 4,822. At
+9 the NCP field alone takes about 4,815 cycles, but a PLC decode at that limit
+is never preempted and adds about 600, so the largest limit that keeps the
+budget, ``I_max``, is 8. With PLC decoding off, the budget also holds at 9. A
+larger limit is accepted but voids the budget, and the writer then stops the
+input rather than overwrite.
 
 Engine cycles at idle
 ~~~~~~~~~~~~~~~~~~~~~
