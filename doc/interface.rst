@@ -349,15 +349,15 @@ rst_n low                   ``in_ready`` and ``out_valid`` fall at once,
                             once the block's clock runs again, and the
                             buffer, the pointer queue and every beat not yet
                             sent are lost.
-rst_n high                  The source that ``clk_sel`` selects starts,
-                            whether or not the other source runs, and
-                            ``clk_sel_ack`` shows it. It starts alone if
-                            ``clk_sel`` holds its value from before
+rst_n high                  ``clk_sel`` must hold its value from before
                             ``rst_n`` rises until 8.2 ns (``clk_cnv``
                             selected) or 4.9 ns (``clk_pll`` selected)
-                            after ``rst_n`` rises or that source's first
-                            edge, whichever is later. A change within that
-                            time can turn both sources on. ``in_ready`` and
+                            after ``rst_n`` rises or after that source's
+                            first edge, whichever is later, because a
+                            change within that time can turn both sources
+                            on. The source that ``clk_sel`` selects then
+                            starts alone, whether or not the other source
+                            runs, and ``clk_sel_ack`` shows it. ``in_ready`` and
                             ``out_valid`` stay low for at least eight cycles
                             of that source (two synchronizer cycles of the
                             source side, two of the block's reset and four
