@@ -74,8 +74,10 @@ Classes: 0 data, 1 PLC, 2 and 3 pilot or excluded. The sender delivers every
 subcarrier of a symbol in ascending index from 0, at most 7,680 of them, and
 then an end of symbol. An end of symbol with no subcarrier before it is
 dropped. The data-class subcarriers at the top of the symbol carry its NCP
-field, whose start indices must ascend and lie below the field itself. Longer
-symbols and other start indices are outside this description.
+field, whose start indices must ascend and lie below the field itself. A
+symbol too short for its NCP field is decoded with the missing bits as
+erasures (LLR 0), and does not affect later symbols. Longer symbols and other
+start indices are outside this description.
 
 Configuration packets
 ---------------------
@@ -84,7 +86,8 @@ A packet is a header word followed by ``count`` payload words, all with
 ``in_type`` 2. Packets apply in stream order: a configuration word is taken
 only when every subcarrier that entered before it has been released by the
 block, and ``in_ready`` stays low until then. A packet therefore applies to
-every subcarrier after it and to none before it.
+every subcarrier after it and to none before it. The block takes at most one
+configuration word every five cycles.
 
 ==========  ==============================
 Header bit  Field
@@ -100,7 +103,9 @@ Opcode  Operation         Payload
 1       register write    one word, written to register ``address``
 2       table write       ``count`` words. ``address[9:8]`` is the profile and
                           ``address[7:0]`` the first row. Payload word ``j``
-                          fills quarter ``j mod 4`` of row ``first + j / 4``
+                          fills quarter ``j mod 4`` of row ``first + j / 4``.
+                          Rows count modulo 256, and ``address[11:10]`` are
+                          ignored
 3       status request    none, and one configuration status beat is sent
 other   none              every payload word is skipped and counts one
                           configuration error
@@ -111,13 +116,14 @@ Quarter ``q`` of row ``n`` holds the bit-loading codes of subcarriers
 is written when its quarter 3 arrives, so a packet that ends inside a row
 leaves that row unchanged. A code ``b`` of 1 to 6 gives ``b`` bits per
 dimension (QPSK to 4096-QAM). Codes 0 and 7 to 15 carry no data, and such a
-subcarrier gives no LLR. The tables are not cleared by any reset, so every
-row that a subscribed profile uses must be written before the first symbol.
+subcarrier gives no LLR. Every row that a subscribed profile uses must be
+written before the first symbol.
 
 A register write takes its first payload word and skips any others. A status
 request sends its beat when its header is taken and skips any payload words.
 Neither counts a configuration error, and a count of 0 makes the next
-configuration word a header.
+configuration word a header. A register write with a count of 0 writes
+nothing, restarts nothing and counts no error.
 
 A configuration word that arrives after a subcarrier of a symbol and before
 its end of symbol is dropped and counts one configuration error. The packet
@@ -171,9 +177,10 @@ PLC codeword number            PLC message tag   0          kept
 
 Counts saturate at their largest value, except the symbol number (mod 256)
 and the PLC codeword number (mod 2048). The first symbol after either reset
-has number 0. Every table-write payload word taken counts as a table word
-written. The PLC codeword number counts every PLC codeword gathered, whether
-its message is sent or not, and a register 1 write does not clear it.
+has number 0, and the first PLC codeword after ``rst_n`` has number 0. Every
+table-write payload word taken counts as a table word written. The PLC
+codeword number counts every PLC codeword gathered, whether its message is
+sent or not, and a register 1 write does not clear it.
 
 Output beats
 ------------
@@ -282,9 +289,10 @@ codeword                               it has, and its last beat is marked
 clock switch against traffic           No transfer during the switch window
                                        (see Clock switch). Every word and
                                        beat crosses exactly once.
-clk_sel change during a switch         Ignored until ``clk_sel_ack`` follows
-                                       the pending request, then taken as a
-                                       new request.
+clk_sel change during a switch         Taken as a new request when that
+                                       switch ends, four cycles of the new
+                                       source after its first edge. Its
+                                       switch time counts from then.
 rst_n against traffic                  Transfers end at once (see Resets).
 soft reset against traffic             Taken in stream order like any
                                        configuration word (see Resets).
@@ -301,14 +309,18 @@ The power manager drives ``clk_sel`` to the block and to its neighbours, the
 equalizer and the LDPC decoder, each with a mux of its own. A switch runs as
 follows:
 
-#. A ``clk_sel`` that differs from ``clk_sel_ack`` is taken as a request, and
-   ``clk_sel`` is ignored until ``clk_sel_ack`` follows it.
+#. A ``clk_sel`` that differs from ``clk_sel_ack`` is a request. A
+   ``clk_sel`` change during a switch is taken as a new request when that
+   switch ends, four cycles of the new source after its first edge, and its
+   switch time counts from then.
 #. Within three cycles of the old source, the block drops ``in_ready`` and
-   ``out_valid``, lets one more edge of the old source through and stops it.
+   ``out_valid``. It then lets one more edge of the old source through and
+   stops it.
 #. Within four cycles of the new source after that, the new source drives the
-   block and ``clk_sel_ack`` changes.
-#. ``in_ready`` and ``out_valid`` return to their registers' values four
-   cycles of the new source after it starts.
+   block. ``clk_sel_ack`` changes one cycle of the new source before its
+   first edge.
+#. ``in_ready`` and ``out_valid`` return to their registers' values after the
+   fourth edge of the new source, unless ``clk_sel`` no longer selects it.
 
 A switch takes at most 13.0 ns from a ``clk_sel`` change to the first edge of
 the new source, within 6 ``clk_cnv`` cycles (14.6 ns). No pulse of the
@@ -337,33 +349,41 @@ rst_n low                   ``in_ready`` and ``out_valid`` fall at once,
                             once the block's clock runs again, and the
                             buffer, the pointer queue and every beat not yet
                             sent are lost.
-rst_n high                  The source that ``clk_sel`` selects starts alone,
-                            whether or not the other source runs, and
-                            ``clk_sel_ack`` shows it. ``in_ready`` and
+rst_n high                  ``clk_sel`` must hold its value from before
+                            ``rst_n`` rises until 8.2 ns (``clk_cnv``
+                            selected) or 4.9 ns (``clk_pll`` selected)
+                            after ``rst_n`` rises or after that source's
+                            first edge, whichever is later, because a
+                            change within that time can turn both sources
+                            on. The source that ``clk_sel`` selects then
+                            starts alone, whether or not the other source
+                            runs, and ``clk_sel_ack`` shows it. ``in_ready`` and
                             ``out_valid`` stay low for at least eight cycles
                             of that source (two synchronizer cycles of the
                             source side, two of the block's reset and four
                             of the stretch).
 soft reset                  Acts when its word is taken, after every earlier
-                            subcarrier is released. ``in_ready`` is low for
-                            the four cycles of the reset that follows. The
-                            output goes on delivering every beat it holds.
+                            subcarrier is released. ``in_ready`` can be high
+                            in the cycle after the soft reset word. A word
+                            taken then is kept and handled after the reset.
+                            ``in_ready`` is then low for the four cycles of
+                            the reset. The output goes on delivering every
+                            beat it holds.
                             The buffer, the pointer queue, the extractor, the
                             symbol number and the discard counter are
                             cleared. Registers, tables, the PLC path and the
                             configuration counters are kept.
-reset during a switch       The same as rst_n at any other time. The pending
-                            request is cleared without a clock edge, and the
-                            source that ``clk_sel`` selects after the reset
-                            starts alone.
+reset during a switch       The same as rst_n at any other time. The clock
+                            switch is cleared without a clock edge.
 ==========================  ==================================================
 
 A codeword that is open across a symbol boundary when either reset acts never
 gets its last beat. The LDPC decoder drops a codeword whose next first beat
 arrives before its last. After ``rst_n`` the sender resumes at a symbol
-boundary and rewrites the tables it needs. The first word or beat may be
-transferred in the first cycle in which ``in_ready`` or ``out_valid`` is high
-after a reset.
+boundary. ``rst_n`` keeps every table row written before it. The rows of a
+table-write packet in progress when it falls may be lost. The first word or
+beat may be transferred in the first cycle in which ``in_ready`` or
+``out_valid`` is high after a reset.
 
 Integration notes
 -----------------

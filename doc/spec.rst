@@ -169,38 +169,58 @@ shift     1           both off                        scan_clk
 Clock switch
 ~~~~~~~~~~~~
 
+The switch has a side on each source, which runs on that source and samples
+``clk_sel`` through two flops of its own clock. The two sides pass one token.
+Each side has a phase flop, which the other side reads through two flops of
+its own clock, and a side holds the token when the phases say so: the
+``clk_cnv`` side when they are equal, the ``clk_pll`` side when they differ.
 A switch follows these steps:
 
-#. A value of ``clk_sel`` that differs from ``clk_sel_ack`` is latched as the
-   request. While a request is pending, ``clk_sel`` is ignored.
-#. The side of the current source synchronizes the request on its own clock,
-   asserts ``port_block`` (``in_ready`` and ``out_valid`` low), lets one more
-   clock edge through, and then turns its gate off.
-#. The side of the new source synchronizes the off state of the first side on
-   its own clock and turns its gate on. ``clk_sel_ack`` changes to the new
-   source.
-#. ``port_block`` falls after the fourth edge of the new clock on ``clk_rx``.
-#. If ``clk_sel`` now differs from ``clk_sel_ack``, the next request is
-   latched.
+#. The side that drives ``clk_rx`` takes a ``clk_sel`` that no longer selects
+   its source as a request, once it has counted four edges of its clock on
+   ``clk_rx`` since its gate turned on.
+#. On the edge after the request has passed its synchronizer, the side
+   asserts ``port_block`` (``in_ready`` and ``out_valid`` low). It lets one
+   more edge through, and on that edge turns its gate off and toggles its
+   phase, which hands the token to the other side.
+#. The other side sees the phase change through its two flops and sets its
+   gate's enable on the next edge, whatever ``clk_sel`` says by then,
+   because the request that it answers was taken by the first side.
+   ``clk_sel_ack`` changes on that edge, one cycle of the new source before
+   its first edge on ``clk_rx``.
+#. After the fourth edge of the new source on ``clk_rx``, ``port_block``
+   falls if the side's own synchronized ``clk_sel`` still selects it.
+#. If ``clk_sel`` selects the old source again by then, the new side takes
+   that as the next request at once, keeps ``port_block`` asserted and goes
+   on with step 2. A ``clk_sel`` change during a switch is taken as a new
+   request when that switch ends, four cycles of the new source after its
+   first edge, and its switch time counts from then.
+
+``clk_sel_ack`` is the XOR of two toggle flops, one on each side. A side
+toggles its flop when it turns its gate on, the ``clk_pll`` side only once it
+has seen the ``clk_cnv`` side on since ``rst_n``, so ``clk_sel_ack`` is 0
+after ``rst_n`` until ``clk_cnv`` first starts.
 
 Each gate changes its enable only while its clock is low, and the new side
-waits for the old side's gate to be off, so ``clk_rx`` has no pulse narrower
-than a full phase of either source and the two sources never overlap on the
-OR. The specification's mux-switching limit is half a ``clk_pll`` period
-(406.9 ps).
+turns its gate on only after the token has left the old side on the edge
+that turns the old gate off. Once a source has started after ``rst_n`` (see
+Resets), ``clk_rx`` therefore has no pulse narrower than a full phase of
+either source, and the two sources never overlap on the OR. The
+specification's mux-switching limit is half a ``clk_pll`` period (406.9 ps).
 
-The old side needs at most three of its own cycles from the request to its
-gate going off, and the new side at most four of its own from then to its
-first edge on ``clk_rx``. The switch time is therefore at most:
+The old side needs at most three of its own cycles from the first edge that
+samples the request to its gate going off, and the new side at most four of
+its own from the hand-over to its first edge on ``clk_rx`` (two synchronizer
+edges, the enable register, then the gate). The switch time is therefore at
+most:
 
 - ``clk_pll`` to ``clk_cnv``: 4 x 2441.4 + 3 x 813.8 = 12.2 ns
 - ``clk_cnv`` to ``clk_pll``: 4 x 813.8 + 3 x 2441.4 = 10.6 ns
 
-against the limit of 6 ``clk_cnv`` cycles (14.6 ns). These counts start at the
-first edge that samples the request. The asynchronous arrival of ``clk_sel``
-adds up to one cycle of the old clock, which gives 13.0 ns in either direction
-at worst, still within the limit. The clock_switch run measures the switch
-time.
+against the limit of 6 ``clk_cnv`` cycles (14.6 ns). The asynchronous
+arrival of ``clk_sel`` adds up to one cycle of the old clock, which gives
+13.0 ns in either direction at worst, still within the limit. The
+clock_switch run measures the switch time.
 
 The equalizer and the LDPC decoder switch their own muxes on the same
 ``clk_sel``, a cycle earlier or later than this block. Each must hold its
@@ -229,19 +249,37 @@ configuration register. What each does:
 ===============================  ==============================================
 Event                            Effect
 ===============================  ==============================================
-rst_n falls                      The switch's synchronizer and enable flops are
-                                 cleared asynchronously, so both source gates
+rst_n falls                      Every flop of the switch is cleared
+                                 asynchronously, so both source gates
                                  turn off and ``clk_rx`` stops at once.
                                  ``rst_rx_n`` falls with it, and ``in_ready``
                                  and ``out_valid`` are forced low without a
                                  register. ``clk_sel_ack`` is cleared to 0.
-rst_n rises                      Each source side samples ``clk_sel`` through
-                                 two flops on its own clock. The side that
-                                 ``clk_sel`` selects turns its gate on alone,
-                                 because the other side is already off, so a
-                                 stopped ``clk_pll`` cannot hold back a start
-                                 on ``clk_cnv``. ``clk_sel_ack`` then shows
-                                 that source.
+rst_n rises                      Both phases are 0, so the ``clk_cnv`` side
+                                 holds the token. Each side samples ``clk_sel``
+                                 through its two flops, so it can start on its
+                                 third edge. The ``clk_cnv`` side turns its
+                                 gate on if ``clk_sel`` selects ``clk_cnv`` and
+                                 it still holds the token. The ``clk_pll`` side
+                                 turns its gate on if ``clk_sel`` selects
+                                 ``clk_pll`` and it has not seen the
+                                 ``clk_cnv`` side on, and takes the token by
+                                 toggling its phase on the same edge. Neither
+                                 waits for the other's clock, so a stopped
+                                 source cannot hold back a start on the other,
+                                 and ``clk_sel_ack`` shows the source that
+                                 starts. The two decide apart, so only one
+                                 starts if ``clk_sel`` holds its value from
+                                 before ``rst_n`` rises until the other side
+                                 has sampled the start. That takes at most
+                                 3 x 2441.4 + 813.8 ps (within 8.2 ns) with
+                                 ``clk_cnv`` selected and
+                                 3 x 813.8 + 2441.4 ps (within 4.9 ns) with
+                                 ``clk_pll`` selected, from ``rst_n`` rising
+                                 or the selected source's first edge,
+                                 whichever is later. A change within that
+                                 time can turn both gates on, and a change
+                                 after it is an ordinary request.
 clk_rx starts                    ``rst_rx_n`` rises after two ``clk_rx`` edges
                                  and ``dp_rst`` and ``cfg_rst`` stay asserted
                                  four cycles more. Every root gate is forced on
@@ -264,9 +302,9 @@ symbol boundary, because the rest of a symbol would be taken as a short
 symbol whose start indices no longer match its subcarriers.
 
 A reset that arrives while ``clk_rx`` is stopped in the middle of a switch
-behaves in the same way. The pending request and both sides are cleared
-without a clock edge, and after the reset the side that ``clk_sel`` selects
-starts alone. The datapath is reset synchronously once that clock runs.
+behaves in the same way. Every flop of both sides is cleared without a
+clock edge, and the switch starts again as after any ``rst_n``. The datapath
+is reset synchronously once that clock runs.
 
 Every register apart from the switch's and the reset synchronizers' flops
 uses a synchronous reset, because no ASAP7 scan flip-flop has an asynchronous
@@ -490,11 +528,14 @@ Bits      Data message block field
 [15:0]    reserved
 ========  ====================================================================
 
-The CRC block carries the CRC-24 in bits [47:24] and zero in [23:0]. The CRC
-is computed over the data message blocks in field order, bit 47 first, with
-the generator x^24 + x^23 + x^6 + x^5 + x + 1, register preset to all ones and
-no final inversion. The data blocks are read until one has L = 1 or six have
-been read; the next codeword is the CRC block.
+The CRC block carries the CRC-24 in bits [47:24] and zero in [23:0]. Bits
+[23:0] of the CRC block are not checked. The CRC is computed over the data
+message blocks in field order, bit 47 first, with the generator
+x^24 + x^23 + x^6 + x^5 + x + 1, register preset to all ones and no final
+inversion. The data blocks are read until one has L = 1 or six have been read;
+the next codeword is the CRC block. A codeword that does not converge does not
+end the field: L comes from its hard decisions, and the CRC is checked and
+reported as usual.
 
 A symbol is discarded when a codeword of its NCP field does not converge
 within the iteration limit or the CRC does not match. A discarded symbol
@@ -540,14 +581,23 @@ PLC subcarriers (class 1) are demapped as 16-QAM (k = 2) with their
 reliability and gathered 96 to a codeword (384 bits) in arrival order. After
 reset or a write to register 1, the next PLC subcarrier starts a codeword.
 Each decoded codeword leaves as a PLC message when PLC decoding is enabled.
-NCP work has priority over PLC work on the decoder engine.
+NCP work has priority over PLC work on the decoder engine, so a waiting symbol
+job is taken before a complete PLC codeword. A PLC decode that is running when
+a symbol job arrives finishes first. The one exception keeps the pointer
+budget: at an iteration limit of 8 or less, once 440 cycles have passed since
+the waiting symbol's last subcarrier, the PLC decode is abandoned, and its
+codeword is decoded again from its store when the engine is next free.
 
-The gather store holds two codewords, one being decoded and one filling. The
+The gather has two codeword stores, one being decoded and one filling. The
 channel carries at most 16 PLC subcarriers a symbol (8K FFT), so a codeword
 fills in six symbols at the least, far longer than any decode. A sender that
-packs PLC subcarriers denser than that can complete a third codeword before
-the first is decoded; that codeword is dropped, counted, and its number
-skipped.
+packs PLC subcarriers denser than that can start a codeword while both stores
+hold codewords whose messages have not left. That codeword is dropped at its
+first subcarrier, counted, and its number skipped. The same happens at 16 PLC
+subcarriers a symbol when NCP work alone keeps the engine busy for longer than
+a codeword takes to fill, which needs symbols far shorter than the channel's,
+for example 300 to 700 subcarriers whose NCP handling takes about 400 cycles
+each, with PLC codewords that run to the limit 15.
 
 Release
 -------
@@ -777,53 +827,34 @@ cycle in which N's NCP handling is complete, at most 5,000 ``clk_rx`` cycles in
 either mode. Its reason is the economy margin above.
 
 The worst field has six data blocks and the CRC block, seven codewords, each
-running to the iteration limit ``I``. The engine's schedule enters through
-these terms:
+running to the iteration limit ``I``, at QPSK. The decoder's schedule gives
+these terms, read from the control's state changes in a simulation of the
+``pointer_budget`` case of ``make check-pointer-cycles``:
 
 ==========  ===================================================================
 Term        Cycles
 ==========  ===================================================================
-c_rd        reading and demapping one NCP codeword's 192 bits from the buffer
-            (at least 20 words at QPSK, 10 at 16-QAM, 7 at 64-QAM)
-c_layer(r)  one layer, r = 0 to 3, with 7, 8, 8 and 7 circulants
-c_chk       the parity check after an iteration, where it is not overlapped
-c_it        one iteration, c_layer(0) + c_layer(1) + c_layer(2) + c_layer(3)
-            + c_chk
-c_plc       a PLC codeword that the engine finishes before it takes the NCP
-            job, c_rd + I x c_it at most, or 0 if NCP work preempts it
-c_end       the CRC check, queueing up to seven entries and the status beat
+c_wait      from the last subcarrier until the control takes the symbol job:
+            a few cycles for the end of symbol, and at most 441 behind a PLC
+            decode at limits up to 8, where the late job preempts it
+c_start     21, from the symbol job to the first read
+c_rd        103, reading and demapping one NCP codeword's 192 bits (20 words)
+c_it        62, one iteration over the four layers of 7, 8, 8 and 8 circulants
+c_chk       7 for each codeword, the last parity check and the result
+c_end       116, the CRC check, queueing seven entries and the status beat
 ==========  ===================================================================
 
 The worst pointer time is::
 
-    T_ptr = c_plc + 7 x (c_rd + I x c_it) + c_end  <=  5,000
+    T_ptr = c_wait + c_start + 7 x (c_rd + I x c_it + c_chk) + c_end
 
-With the estimates c_rd = 30 and c_end = 20, c_it may be at most:
-
-=====================  ==========================  ==========================
-Iteration limit I      PLC codeword not preempted  PLC codeword preempted
-=====================  ==========================  ==========================
-8 (reset value)        (5,000 - 260) / 64 = 74     (5,000 - 230) / 56 = 85
-15 (largest)           (5,000 - 260) / 120 = 39    (5,000 - 230) / 105 = 45
-=====================  ==========================  ==========================
-
-An engine that takes one circulant a cycle, with a read and a write pass per
-layer and the three-stage update between them, needs about
-2 x 30 + 4 x 3 + 4 = 76 cycles an iteration and meets the budget only with
-preemption at the reset limit. An engine that takes a whole layer at once
-needs about 20 and meets it at every limit.
-
-The largest limit that keeps the budget is::
-
-    I_max = floor((5,000 - c_end - n x c_rd) / (n x c_it))
-
-with n = 8 when the engine finishes a PLC codeword first and n = 7 when NCP
-work preempts it. The decoder unit's own c_rd, c_it and c_end, its worst
-T_ptr and I_max are set here when the unit is written. I_max must be at least
-8. A larger limit is accepted but voids the budget, and the writer then stops
-the input rather than overwrite. The figure is to be confirmed by the bench's
-``pointer_cycles`` on a field of six data blocks whose codewords all run to
-the limit.
+At the reset limit of 8 this is 441 + 21 + 7 x 606 + 116 = 4,820 cycles, and
+the ``pointer_budget`` case, whose PLC decode is preempted, reports 4,822. At
+9 the NCP field alone takes about 4,815 cycles, but a PLC decode at that limit
+is never preempted and adds about 600, so the largest limit that keeps the
+budget, ``I_max``, is 8. With PLC decoding off, the budget also holds at 9. A
+larger limit is accepted but voids the budget, and the writer then stops the
+input rather than overwrite.
 
 Engine cycles at idle
 ~~~~~~~~~~~~~~~~~~~~~
@@ -858,7 +889,7 @@ its NCP fields. Early stop ends each codeword at the first iteration whose check
 holds, usually the first, so at idle D is about 7 x (c_rd + c_it) plus a
 sixth of a PLC codeword (an 8K symbol carries 16 PLC subcarriers, and a PLC
 codeword takes 96). With the circulant schedule above that is about
-7 x 106 + 18 = 760 cycles, below the ceiling but not by much, and a second
+7 x 108 + 18 = 774 cycles, below the ceiling but not by much, and a second
 iteration would exceed it. A wider engine clocks more cells for fewer cycles,
 so its energy per iteration changes little, while the clock and control cost
 per cycle falls with the cycle count. The iteration limit bounds only the
