@@ -156,7 +156,8 @@ early: $(FLOW_BUILD)/placed.def
 # the test command of continuous integration; the routed layout and its checks are make signoff's
 ci: model-test function place check-design check-design-test check-placed check-placed-test check-equivalence check-equivalence-test \
   check-mux check-mux-test check-xreset check-xreset-test check-intent check-intent-test check-scan check-scan-test \
-  check-slvt check-slvt-test check-wake early
+  check-slvt check-slvt-test check-wake check-plc-density check-plc-density-test check-pointer-cycles \
+  check-pointer-cycles-test early
 
 # the small picture of the README, from the placed layout, or the routed one with LAYOUT=final
 PICTURE_FROM := $(if $(filter final,$(LAYOUT)),$(FLOW_BUILD)/final/$(TOP).def,$(FLOW_BUILD)/placed.def)
@@ -784,6 +785,87 @@ check-wake-test:
 	  if ! grep -q "^BENCH FAIL wake-up points not reached: gap" $$dir/wake_gap.log; then \
 	    echo "check-wake passed wake_gap with gaps of 50 cycles"; exit 1; fi; \
 	  echo "check-wake fails wake_gap with gaps of 50 cycles, as it must: $$(grep -h '^BENCH' $$dir/wake_gap.log | tail -1)"
+
+# PLC codewords at the channel's PLC density and the pointer cycles of the symbol status, from the ports:
+# the top-level bench inside tests/ports/ports_top.sv on the cases of tests/ports/cases, each with the
+# plusargs of line 2 of its run.txt, on the RTL
+PORTS := $(CHECKS)/ports
+PORTS_THREADS := 4
+PORTS_CASES := tests/ports/cases
+PLC_DENSITY_NAMES := plc_density plc_density_limit15
+POINTER_NAMES := pointer_queued pointer_late_eos pointer_budget
+ports_build = printf '%s\n' +incdir+$(2) +incdir+tb $(addprefix $(2)/,$(notdir $(RTL_FILES))) $(BENCH_MODELS) \
+  tb/ncp_rx_port_check.sv tb/ncp_rx_tb.sv tests/ports/ports_top.sv > $(1)/files.f && verilator --binary --timing \
+  --timescale 1ps/1fs -Wno-fatal -Wno-lint -Wno-style --x-initial unique -j $(PORTS_THREADS) --build-jobs $(PORTS_THREADS) \
+  --top-module ports_top -Mdir $(1)/obj -o bench -f $(1)/files.f > $(1)/build.log 2>&1
+# a plusarg is read from its first occurrence, so that extra arguments come ahead of the case's own
+ports_run = $(1)/obj/bench $(3) $$(sed -n 2p $(PORTS_CASES)/$(2)/run.txt) +cases=$(PORTS_CASES) +case=$(2) \
+  +period_ns=0.8138 +verilator+seed+1 +verilator+rand+reset+2
+# a run passes with the bench's own verdict, which the wrapper's checks come ahead of
+ports_cases = failed=; for name in $(2); do \
+	  start=$$(date +%s); log=$(1)/$$name.log; \
+	  if test -s $(PORTS_CASES)/$$name/run.txt; then $(call ports_run,$(1),$$name) > $$log 2>&1; status=$$?; \
+	  else echo "BENCH FAIL no run.txt in $(PORTS_CASES)/$$name" > $$log; status=1; fi; \
+	  if [ $$status = 0 ] && grep -q "^BENCH PASS" $$log; then result=pass; else result=FAIL; failed=1; fi; \
+	  printf '%-6s %-20s %3d s  %s\n' $$result $$name $$(( $$(date +%s) - start )) "$$(grep -h '^BENCH' $$log | tail -1)"; \
+	  grep -h "^FIGURE\|^pointer\|^plc\|^PLC" $$log | sed 's/^/         /'; \
+	done; test -z "$$failed"
+
+.PHONY: check-plc-density check-plc-density-test check-pointer-cycles check-pointer-cycles-test
+check-plc-density:
+	@rm -rf $(PORTS)/plc && mkdir -p $(PORTS)/plc
+	@$(call ports_build,$(PORTS)/plc,rtl) || { tail -20 $(PORTS)/plc/build.log; exit 1; }
+	@$(call ports_cases,$(PORTS)/plc,$(PLC_DENSITY_NAMES))
+
+check-pointer-cycles:
+	@rm -rf $(PORTS)/pointer && mkdir -p $(PORTS)/pointer
+	@$(call ports_build,$(PORTS)/pointer,rtl) || { tail -20 $(PORTS)/pointer/build.log; exit 1; }
+	@$(call ports_cases,$(PORTS)/pointer,$(POINTER_NAMES))
+
+# each fault is planted in a copy of the RTL at the output unit, which neither defect touches, and must fail
+# its case on the line given. skip and last drop both beats of PLC message 5 or 19 at the merge, which the
+# wrapper sees as a skipped number or as a codeword without a message; either line is taken for both, so that
+# they also fail on an RTL that drops a PLC codeword of its own before theirs. plus and minus move the pointer field of
+# every status beat by one cycle more than the window, and budget runs the worst field under a budget of
+# 1,000 cycles
+ports_drop = sed -i "s/^  assign push = on_out \& fifo_space \& (grant != 3'b000);/  assign push = on_out \& fifo_space \& (grant != 3'b000) \& \
+  ~(grant[1] \& ncp_pkt_tag[15:14] == 2'd1 \& ncp_pkt_tag[10:0] == 11'd$(2));/" $(1)/output_merge.sv
+ports_shift = sed -i "s/^      grant\[1\]: push_beat = {ncp_pkt_tag, ncp_pkt_data};/      grant[1]: push_beat = {ncp_pkt_tag, \
+  ncp_pkt_data[199:51], ncp_pkt_data[50:35] $(2) ((ncp_pkt_tag[15:14] == 2'd2) ? 16'd9 : 16'd0), ncp_pkt_data[34:0]};/" \
+  $(1)/output_merge.sv
+ports_plant_skip = $(call ports_drop,$(1),5)
+ports_plant_last = $(call ports_drop,$(1),19)
+ports_plant_plus = $(call ports_shift,$(1),+)
+ports_plant_minus = $(call ports_shift,$(1),-)
+ports_case_skip := plc_density
+ports_case_last := plc_density
+ports_case_plus := pointer_late_eos
+ports_case_minus := pointer_late_eos
+ports_case_budget := pointer_budget
+ports_line_skip := ^BENCH FAIL PLC
+ports_line_last := ^BENCH FAIL PLC
+ports_line_plus := ^BENCH FAIL ports: pointer window
+ports_line_minus := ^BENCH FAIL ports: pointer window
+ports_line_budget := ^BENCH FAIL ports:.* pointer budget
+ports_args_budget := +pointer_budget=1000
+
+ports_fault = dir=$(PORTS)/fault/$(1); rm -rf $$dir && mkdir -p $$dir || exit 1; \
+  $(if $(ports_plant_$(1)),mkdir -p $$dir/rtl && cp $(RTL_FILES) $(RTL_HEADERS) $$dir/rtl/ && $(call ports_plant_$(1),$$dir/rtl); \
+  if diff -q rtl $$dir/rtl > /dev/null; then echo "ports fault $(1) not planted"; exit 1; fi;) \
+  $(call ports_build,$$dir,$(if $(ports_plant_$(1)),$$dir/rtl,rtl)) || { tail -20 $$dir/build.log; exit 1; }; \
+  $(call ports_run,$$dir,$(ports_case_$(1)),$(ports_args_$(1))) > $$dir/run.log 2>&1; \
+  if ! grep -q "$(ports_line_$(1))" $$dir/run.log; then \
+    echo "$(2) passed $(ports_case_$(1)) with the $(1) fault: $$(grep -h '^BENCH' $$dir/run.log | tail -1)"; exit 1; fi; \
+  echo "$(2) fails $(ports_case_$(1)) with the $(1) fault, as it must: $$(grep -h '^BENCH' $$dir/run.log | tail -1)"
+
+check-plc-density-test:
+	@$(call ports_fault,skip,check-plc-density)
+	@$(call ports_fault,last,check-plc-density)
+
+check-pointer-cycles-test:
+	@$(call ports_fault,plus,check-pointer-cycles)
+	@$(call ports_fault,minus,check-pointer-cycles)
+	@$(call ports_fault,budget,check-pointer-cycles)
 
 # the decoder's cells, flip-flops and power by sub-block, from the routed netlist and the
 # reports that idle-power leaves; BREAKDOWN_NETLIST and BREAKDOWN_REPORT take another layout's

@@ -203,7 +203,7 @@ hierarchy in its layout, so no flat timing across partitions is needed.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, sign-off's function checks (lock, design, bench, coverage, mutants), synthesis, floorplan, scan and placement with their gates, the placed-design check, equivalence of the placed netlist, the mux-switching, four-state reset, internal intent, scan shift, SLVT and wake checks, and the early sign-off run |
+| `make ci` | the test command: model tests, sign-off's function checks (lock, design, bench, coverage, mutants), synthesis, floorplan, scan and placement with their gates, the placed-design check, equivalence of the placed netlist, the mux-switching, four-state reset, internal intent, scan shift, SLVT, wake, PLC density and pointer-cycle checks, and the early sign-off run |
 | `make signoff` | the release: the routed layout to GDS, the hand-off views, the whole sign-off with `--record`, and beside it every project check on that layout (views, views against OpenSTA, scan shift, four-state reset, mux switching, insertion and skew, SLVT share, placed design, design check, mask and wake cases on the routed netlist, idle power in full rate and in economy); prints each verdict and figure and fails if any step fails |
 | `make place` | synthesis through detailed placement, each stage redone only when its inputs' content changes |
 | `make cts`, `make grt`, `make final` | clock tree, global route, detailed route, fill, the threshold stage and the final DEF, GDS, netlist and SPEF |
@@ -217,6 +217,8 @@ hierarchy in its layout, so no flat timing across partitions is needed.
 | `make check-intent` | the top-level bench with checks of internal registers whose wrong load no port shows |
 | `make check-mask` | the top-level bench on the cases of `tests/mask/cases` (`model/make_mask_cases.py`), in which a codeword of a subscribed profile continues into the next symbol after a register write has cleared the subscription mask; on the RTL, or on the routed netlist with `MASK_FROM=final` |
 | `make check-wake` | the top-level bench, in `tests/wake/wake_top.sv`, on the cases of `tests/wake/cases` (`model/make_wake_cases.py`): words in the first cycle after `rst_n`, after soft resets and after long gaps, a clock switch while the writer is idle, and the first write into each gated group after its root gate has been off; on the RTL, or on the routed netlist with `WAKE_FROM=final` |
+| `make check-plc-density` | the top-level bench, in `tests/ports/ports_top.sv`, on the PLC cases of `tests/ports/cases` (`model/make_port_cases.py`): symbols of 300 to 700 subcarriers offered back to back, each with 16 PLC subcarriers below its NCP field, at iteration limits 8 and 15. Every PLC codeword's message must leave, numbered in order with none skipped, beside the model's comparison of every beat; on the RTL (about 40 s) |
+| `make check-pointer-cycles` | the same bench on the pointer cases: symbols whose jobs wait behind fields of six data blocks at 8 iterations a codeword, an end of symbol 1,000 cycles after its last subcarrier, and the worst field with a PLC decode running when it ends. Each status beat's pointer cycles must lie from 8 below to exactly the cycles between the symbol's last subcarrier at the input and the beat's first offer at the output, and at most 5,000 on the worst field; on the RTL (about 45 s) |
 | `make idle-power` | standard-cell idle power against full load at SS and TT, by unit, by budget row and by threshold, the clock row by branch, and the decoder cycle limit (about half an hour) |
 | `make idle-power-economy` | the same in economy mode, from the economy case and the economy idle case of `tests/power/cases` (about half an hour once the simulation is built) |
 | `make decoder-breakdown` | the decoder's cells, flip-flops and power at SS by sub-block, from the routed netlist and the reports that `make idle-power` leaves |
