@@ -10,7 +10,9 @@ the budgets and at limits, errors and mode changes: rows P1 to P7. After release
 1.1 the idle-power section was revised a second time, and its review gave
 rows Q1 to Q4. After release 1.2 it was revised a third time, as a power
 and area recovery of the decoder and the writer, and its review gave rows
-S1 to S7. Bench runs are named by their test name. The scripts are
+S1 to S7. Three defects at the ports, found with legal input after release
+1.3, are rows T1 to T3, and their fixes changed the clock switch and the
+decoder's control. Bench runs are named by their test name. The scripts are
 the project's own checks of the targets that sign-off does not measure.
 
 .. list-table::
@@ -98,8 +100,9 @@ the project's own checks of the targets that sign-off does not measure.
      - high
      - A bounce of ``clk_sel`` during a switch leaves a runt pulse or an
        overlap of the two sources on ``clk_rx``.
-     - One request at a time, ``clk_sel`` being ignored until ``clk_sel_ack``
-       follows.
+     - One request at a time: the side that takes a request hands a token
+       to the other side, which opens and takes any later change of
+       ``clk_sel`` as a new request (row T1).
      - clock_switch with bounces, mux-switching script
      - passes on the RTL (bench, run 10); mux-switching check: narrowest pulse 406.9 ps, slowest switch 12.6 ns on the RTL and the placed netlist
    * - R10
@@ -412,3 +415,49 @@ the project's own checks of the targets that sign-off does not measure.
        of the decoder and the writer.
      - none needed
      - done in the idle-power results (Attempts)
+   * - T1
+     - medium
+     - On ``clk_cnv``, ``clk_sel`` falls and returns to 1 once ``in_ready``
+       has dropped. The ``clk_pll`` side held its gate for 16 of its cycles
+       after starting, so ``clk_cnv`` drove the block again 19.6 to 20.3 ns
+       after the first acknowledge, and the second request took up to
+       17.1 ns against 14.6 ns.
+     - The sides pass a token. The side handed it opens, counts four edges on
+       ``clk_rx`` and then takes a pending change of ``clk_sel`` at once, with
+       no minimum time on.
+     - ``make check-mux`` (``tests/clock/tb_switch_request.sv``: requests during
+       a switch in both directions and changes just after ``rst_n``), and
+       ``make check-mux-test`` with a side that holds its clock for sixteen
+       edges
+     - passes on the RTL, where the old switch failed every run of the first
+       case; the netlist result is in the run record of the release
+   * - T2
+     - medium
+     - At 16 PLC subcarriers a symbol, with symbols of 350 to 650 subcarriers
+       and the engine 80% busy with NCP work, every symbol job abandoned the
+       PLC decode in progress, which started again from its store, so PLC
+       codewords 2 to 19 were dropped.
+     - A running PLC decode finishes before a waiting symbol job, unless the
+       limit is 8 or less and 440 cycles have passed since that symbol's last
+       subcarrier, which keeps the pointer budget.
+     - ``make check-plc-density`` (case ``plc_density``) and
+       ``make check-plc-density-test``
+     - passes on the RTL (20 of 20 messages in order). The case at the
+       limit 15 (``make check-plc-overload``), where NCP work alone fills
+       80% of the engine's time, still drops codewords, as the specification
+       states for NCP work first
+   * - T3
+     - medium
+     - A symbol that waits behind another symbol's NCP handling, or whose end
+       of symbol comes late, reported only the cycles of its own handling as
+       pointer cycles (412 for a status offered 4,286 cycles after its last
+       subcarrier).
+     - The writer counts from the last subcarrier, a job held for a full
+       queue and each queued job go on counting, and the control starts from
+       that count.
+     - ``make check-pointer-cycles`` (queued, late end of symbol, and the
+       worst field with a PLC decode running) and
+       ``make check-pointer-cycles-test``
+     - passes on the RTL: every status reports 6 cycles fewer than the
+       cycles from its last subcarrier to its status beat, and the worst
+       field reports 4,822 cycles against 5,000
