@@ -249,8 +249,10 @@ reset during a switch  The same as ``rst_n`` at any other time, and the
                        clock switch is cleared.
 =====================  ======================================================
 
-No reset clears the bit-loading tables, so every row that a subscribed
-profile uses must be written after power-up and before the first symbol.
+``rst_n`` keeps every bit-loading table row written before it, but the rows
+of a table-write packet in progress when it falls may be lost. Every row that
+a subscribed profile uses must be written after power-up and before the first
+symbol.
 
 Scan
 ----
