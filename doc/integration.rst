@@ -209,11 +209,14 @@ narrowest ``clk_rx`` pulse          406.9 ps over 20 switches, measured
                                     (limit 406.9 ps)
 ``clk_rx`` stopped                  up to 9.1 ns switching to ``clk_cnv``
                                     and 1.5 ns to ``clk_pll``, measured
+switch after a change during a      12.8 ns at most from the end of the
+switch                              switch before, measured
 ==================================  ========================================
 
-The measured figures come from ``make check-mux`` at commit 4e783b5 on the RTL
-and on run 14's placed netlist. The clock switching results document lists
-each of the 20 switches and what the simulation leaves out.
+The measured figures come from ``make check-mux`` in the release run of
+commit 8662af8 (run 35), on the RTL and on the routed netlist. The clock
+switching results document lists each switch and what the simulation leaves
+out.
 
 Resets
 ------

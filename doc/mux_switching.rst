@@ -9,10 +9,12 @@ narrower than half a ``clk_pll`` period (406.9 ps), and the new source must
 drive the block within 6 ``clk_cnv`` cycles (14.6 ns) of the change of
 ``clk_sel``. This document gives the switches measured against these limits.
 
-Every figure below comes from ``make check-mux`` at commit 4e783b5, which
-runs the mux-switching testbench on the RTL of commit 3ce1bb9 (the RTL of runs
-13 and 14) and on the placed netlist of run 14. Both runs printed the same
-table, figure for figure, and both ended ``mux check: PASS``.
+Every figure below comes from ``make check-mux`` in the release run of
+commit 8662af8 (run 35), which runs two testbenches on the RTL and on the
+routed netlist. The mux-switching testbench printed the same table on both,
+figure for figure, and both ended ``mux check: PASS``. The request
+testbench's figures below are the routed netlist's, and both of its runs
+ended ``switch request check: PASS``.
 
 Testbench
 ---------
@@ -93,6 +95,37 @@ Measured from the first change, a bouncing ``clk_sel`` took up to 14.9 ns
 ``clk_sel`` without glitches, or the switch time counts from the moment it is
 steady.
 
+Requests during a switch
+------------------------
+
+The request testbench (``tests/clock/tb_switch_request.sv``) draws the
+periods of each run from 812 to 818 ps for ``clk_pll`` and 2,432 to 2,450 ps
+for ``clk_cnv``, with random phases, and times each switch from the later of
+the last change of ``clk_sel`` towards the new source and the fourth edge of
+the old source on ``clk_rx``, when the old side takes a pending request. In
+cases a and b, ``clk_sel`` changes and returns 0.2 to 10.5 ns after
+``in_ready`` falls. In case c it changes at random times during switches,
+and in case d it changes four to four and a half cycles of the selected
+source after ``rst_n`` rises.
+
+======  ==========================  =======================  ======================
+Case    Runs                        Switch time (ns)          ``clk_sel_ack`` change
+                                                              to change (ns)
+======  ==========================  =======================  ======================
+a       16, from ``clk_cnv``        8.9 to 12.3               9.8 to 15.2
+b       16, from ``clk_pll``        4.9 to 5.6                13.8 to 14.5
+c       random changes              12.8 at most              --
+d       after ``rst_n``             11.2 at most              --
+======  ==========================  =======================  ======================
+
+Every switch ended within the 14.6 ns limit, no two source gates drove
+``clk_rx`` at once, and the narrowest pulse was half of the run's own
+``clk_pll`` period (406.0 ps at 812 ps). A sweep of ``clk_sel`` changes from 0
+to 10 ns after ``rst_n`` rises, in steps of 0.1 ns at eight phases, found both
+gates open for changes up to 6.7 ns after ``rst_n`` with ``clk_cnv``
+selected, and never with ``clk_pll`` selected, within the times that the
+interface description (section Resets) requires ``clk_sel`` to hold.
+
 What these results do not cover
 -------------------------------
 
@@ -104,4 +137,6 @@ instead on each source gate changing its enable only while its clock is low,
 as the specification (section Clock switch) describes. The testbench also
 keeps ``test_mode`` at 0, switches with ``rst_n`` high only and does not
 stop a source, so a reset during a switch and a stopped source are not
-covered here.
+covered here. The request testbench matches each ``clk_rx`` edge to a source
+by its time, which needs a netlist without delays, and its reset sweep is a
+grid of samples, not a bound.
