@@ -11,6 +11,20 @@ netlist of the release 1.1 run (run 25, commit 8a9290f): the bench's
 activity as SAIF, and the static timer reports power with the extracted
 parasitics at SS and TT. SRAM power is reported but is not part of the ratio.
 
+Release 1.4
+-----------
+
+On the release 1.4 layout (run 35, commit 8662af8, ``make signoff`` on a
+clean checkout), ``make idle-power`` gave idle 1.128 mW and full load
+2.987 mW at SS, **37.7%** (33.6% at TT), and ``make idle-power-economy``
+gave 0.734 and 1.130 mW, **65.0%** (58.2% at TT). The release changes only
+the RTL of the clock switch, the decoder's control and the symbol lag
+counters, and the flow is release 1.3's. Under the reset budget the rows at
+idle are leakage 0.183, clock root and trunks 0.450, gated trees 0.139,
+decoder 0.139 and writer and banks 0.200 mW, against an allowance of
+0.328 mW. The free clock below the OR holds 49 buffers and 0.294 mW. The
+sections below keep the figures of the runs that they name.
+
 Release 1.3
 -----------
 
