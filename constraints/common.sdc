@@ -14,7 +14,7 @@ set_load 10 [all_outputs]
 set_max_delay 800 -ignore_clock_latency -from [get_ports {clk_sel rst_n}]
 # the synchronizers take clk_sel and rst_n at any time, so no hold check applies
 set_false_path -hold -from [get_ports {clk_sel rst_n}]
-# clk_sel_ack leaves the clk_cnv side of the switch for a reader without this clock
+# clk_sel_ack comes from a flop on each side of the switch, for a reader on neither clock
 set_max_delay 800 -ignore_clock_latency -to [get_ports clk_sel_ack]
 # clk_sel_ack has no clock outside the block to hold against
 set_false_path -hold -to [get_ports clk_sel_ack]
