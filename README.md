@@ -66,8 +66,9 @@ before and passes now:
 
 The release layout was built from the RTL through the flow's own stages. The
 project has no ECO or metal-change script, so none stays outside the build. A clean-clone CI run of the release
-commit passed in 1,806 s. Later commits add documents, the run record and
-the PLC overload case.
+commit passed in 1,806 s. Later commits add documents, the run record,
+the PLC overload case and a comment in the constraints, and change no step of
+the layout.
 
 Release 1.3 (commit `673d389`, runs/31) passed the sign-off command with
 idle at 36.8%, release 1.2 (commit `63876e6`, runs/27) with idle at 36.9%,
