@@ -361,6 +361,11 @@ def summary(beats):
     return kinds, codewords, truncated
 
 
+def write_run(name, channel, folder, header):
+    with open(os.path.join(folder, name, "run.txt"), "w") as handle:
+        handle.write(header + "\n" + channel.run + "\n")
+
+
 def write_case(name, channel, notes, folder=CASES, header=HEADER):
     model = NcpRxModel()
     beats = model.run([(kind, data) for _, kind, data in channel.words])

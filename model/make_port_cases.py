@@ -272,11 +272,6 @@ BUILDERS = {
 }
 
 
-def write_run(name, stream, folder):
-    with open(os.path.join(folder, name, "run.txt"), "w") as handle:
-        handle.write(HEADER + "\n" + stream.run + "\n")
-
-
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("names", nargs="*", default=list(BUILDERS))
@@ -285,7 +280,7 @@ def main():
     for name in arguments.names:
         stream, notes = BUILDERS[name]()
         model, beats = make_cases.write_case(name, stream, notes, arguments.out, HEADER)
-        write_run(name, stream, arguments.out)
+        make_cases.write_run(name, stream, arguments.out, HEADER)
         kinds, _, _ = make_cases.summary(beats)
         print(f"{name}: {len(stream.words)} words, {len(beats)} beats {kinds}; {stream.run}")
 

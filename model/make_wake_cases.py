@@ -251,11 +251,6 @@ BUILDERS = {
 }
 
 
-def write_run(name, channel, folder):
-    with open(os.path.join(folder, name, "run.txt"), "w") as handle:
-        handle.write(HEADER + "\n" + channel.run + "\n")
-
-
 def main():
     global GAP
     parser = argparse.ArgumentParser()
@@ -267,7 +262,7 @@ def main():
     for name in arguments.names:
         channel, notes = BUILDERS[name]()
         _, beats = make_cases.write_case(name, channel, notes, arguments.out, HEADER)
-        write_run(name, channel, arguments.out)
+        make_cases.write_run(name, channel, arguments.out, HEADER)
         kinds, codewords, truncated = make_cases.summary(beats)
         print(f"{name}: {len(channel.words)} words, {len(beats)} beats {kinds}, {codewords} codewords, "
               f"{truncated} truncated; {channel.run}")

@@ -475,11 +475,25 @@ def test_case_files_are_well_formed(name):
     assert [f"{tag << 200 | payload:054x}" for tag, payload in beats] == lines["expect.hex"]
 
 
+# a committed case's input words with their idle cycles, which read_stim leaves out
+def stored_words(folder, name):
+    words = []
+    with open(os.path.join(folder, name, "stim.hex")) as handle:
+        for line in handle.read().splitlines()[1:]:
+            value = int(line, 16)
+            words.append((value >> 34, value >> 32 & 3, value & 0xFFFFFFFF))
+    return words
+
+
 # a generator module's case, written again into tmp_path, against the committed one
-def assert_regenerates(generator, name, tmp_path):
+def assert_regenerates(generator, name, tmp_path, run=False):
     channel, notes = generator.BUILDERS[name]()
     make_cases.write_case(name, channel, notes, str(tmp_path), generator.HEADER)
-    for file_name in ("stim.hex", "expect.hex", "counts.hex", "info.txt"):
+    file_names = ["stim.hex", "expect.hex", "counts.hex", "info.txt"]
+    if run:
+        make_cases.write_run(name, channel, str(tmp_path), generator.HEADER)
+        file_names.append("run.txt")
+    for file_name in file_names:
         with open(os.path.join(tmp_path, name, file_name)) as fresh, \
                 open(os.path.join(generator.CASES, name, file_name)) as stored:
             assert fresh.read() == stored.read(), f"{name}: {file_name} differs"

@@ -11,18 +11,9 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import make_port_cases
 from make_port_cases import BUDGET, NCP_CARRIERS, PLC_PER_SYMBOL
 from ncp_rx_model import NcpRxModel
-from test_model import assert_regenerates
+from test_model import assert_regenerates, stored_words
 
 NAMES = sorted(make_port_cases.BUILDERS)
-
-
-def stored_words(name):
-    words = []
-    with open(os.path.join(make_port_cases.CASES, name, "stim.hex")) as handle:
-        for line in handle.read().splitlines()[1:]:
-            value = int(line, 16)
-            words.append((value >> 34, value >> 32 & 3, value & 0xFFFFFFFF))
-    return words
 
 
 def symbols(words):
@@ -46,18 +37,13 @@ def run_arguments(name):
 
 def model_of(name):
     model = NcpRxModel()
-    model.run([(kind, data) for _, kind, data in stored_words(name)])
+    model.run([(kind, data) for _, kind, data in stored_words(make_port_cases.CASES, name)])
     return model
 
 
 @pytest.mark.parametrize("name", NAMES)
 def test_port_cases_regenerate_identically(name, tmp_path):
-    assert_regenerates(make_port_cases, name, tmp_path)
-    stream, _ = make_port_cases.BUILDERS[name]()
-    make_port_cases.write_run(name, stream, str(tmp_path))
-    with open(os.path.join(tmp_path, name, "run.txt")) as fresh, \
-            open(os.path.join(make_port_cases.CASES, name, "run.txt")) as stored:
-        assert fresh.read() == stored.read(), f"{name}: run.txt differs"
+    assert_regenerates(make_port_cases, name, tmp_path, run=True)
 
 
 @pytest.mark.parametrize("name", NAMES)
@@ -70,7 +56,7 @@ def test_every_symbol_is_kept_and_the_case_asks_for_a_check(name):
 
 @pytest.mark.parametrize("name", ["plc_density", "plc_density_limit15"])
 def test_density_cases_carry_sixteen_plc_subcarriers_below_the_field_back_to_back(name):
-    words = stored_words(name)
+    words = stored_words(make_port_cases.CASES, name)
     found = symbols(words)
     assert all(idle == 0 for idle, _, _ in words)
     for classes in found:
@@ -91,7 +77,7 @@ def test_queued_case_pairs_slow_fields_with_short_symbols():
 
 
 def test_late_end_of_symbol_follows_its_last_subcarrier_after_1000_cycles():
-    words = stored_words("pointer_late_eos")
+    words = stored_words(make_port_cases.CASES, "pointer_late_eos")
     ends = [(index, idle) for index, (idle, kind, _) in enumerate(words) if kind == 1]
     assert [idle for _, idle in ends] == [0, 1000, 0]
     assert words[ends[1][0] - 1][1] == 0
@@ -101,7 +87,7 @@ def test_late_end_of_symbol_follows_its_last_subcarrier_after_1000_cycles():
 def test_budget_case_ends_its_plc_codeword_25_subcarriers_before_the_worst_field_ends():
     arguments = run_arguments("pointer_budget")
     assert int(arguments["pointer_budget"]) == BUDGET
-    found = symbols(stored_words("pointer_budget"))
+    found = symbols(stored_words(make_port_cases.CASES, "pointer_budget"))
     assert sum(classes.count(1) for classes in found) == 96
     last = found[-1]
     assert len(last) - 1 - (len(last) - 1 - last[::-1].index(1)) == 25

@@ -11,18 +11,9 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import make_wake_cases
 from make_wake_cases import GAP, SOFT_DELAYS, SWITCH_DELAY, SWITCH_GAP
-from test_model import assert_regenerates
+from test_model import assert_regenerates, stored_words
 
 NAMES = sorted(make_wake_cases.BUILDERS)
-
-
-def stored_words(name):
-    words = []
-    with open(os.path.join(make_wake_cases.CASES, name, "stim.hex")) as handle:
-        for line in handle.read().splitlines()[1:]:
-            value = int(line, 16)
-            words.append((value >> 34, value >> 32 & 3, value & 0xFFFFFFFF))
-    return words
 
 
 def packet_headers(words):
@@ -48,12 +39,7 @@ def run_arguments(name):
 
 @pytest.mark.parametrize("name", NAMES)
 def test_wake_cases_regenerate_identically(name, tmp_path):
-    assert_regenerates(make_wake_cases, name, tmp_path)
-    channel, _ = make_wake_cases.BUILDERS[name]()
-    make_wake_cases.write_run(name, channel, str(tmp_path))
-    with open(os.path.join(tmp_path, name, "run.txt")) as fresh, \
-            open(os.path.join(make_wake_cases.CASES, name, "run.txt")) as stored:
-        assert fresh.read() == stored.read(), f"{name}: run.txt differs"
+    assert_regenerates(make_wake_cases, name, tmp_path, run=True)
 
 
 @pytest.mark.parametrize("name", NAMES)
@@ -63,7 +49,7 @@ def test_every_case_asks_for_its_wake_up_points(name):
 
 
 def test_reset_falls_inside_a_symbol_and_the_case_starts_with_a_subcarrier():
-    words = stored_words("wake_rst_n")
+    words = stored_words(make_wake_cases.CASES, "wake_rst_n")
     arguments = run_arguments("wake_rst_n")
     reset_word = int(arguments["reset_word"])
     assert arguments["test"] == "resets"
@@ -72,7 +58,7 @@ def test_reset_falls_inside_a_symbol_and_the_case_starts_with_a_subcarrier():
 
 
 def test_a_word_follows_each_soft_reset_after_each_delay():
-    words = stored_words("wake_soft_reset")
+    words = stored_words(make_wake_cases.CASES, "wake_soft_reset")
     resets = [index for index, (_, kind, data) in enumerate(words) if kind == 2 and data >> 31
               and words[index - 1][1:] == (2, 1 << 28 | 1)]
     assert len(resets) == len(SOFT_DELAYS) + 1
@@ -82,13 +68,13 @@ def test_a_word_follows_each_soft_reset_after_each_delay():
 
 
 def test_gap_words_follow_the_long_gaps():
-    words = stored_words("wake_gap")
+    words = stored_words(make_wake_cases.CASES, "wake_gap")
     after = [kind for idle, kind, _ in words if idle == GAP]
     assert after == [0, 1, 2, 3, 0]
 
 
 def test_switches_fall_inside_gaps_with_the_writer_idle():
-    words = stored_words("wake_switch")
+    words = stored_words(make_wake_cases.CASES, "wake_switch")
     arguments = run_arguments("wake_switch")
     for number, delay in enumerate(SWITCH_DELAY, start=1):
         word = int(arguments[f"switch_word_{number}"])
@@ -105,7 +91,7 @@ def test_plc_case_gives_a_message_a_symbol():
 
 
 def test_table_packets_follow_gaps_and_change_the_loading():
-    words = stored_words("wake_table")
+    words = stored_words(make_wake_cases.CASES, "wake_table")
     headers = [index for index in packet_headers(words) if words[index][2] >> 28 == 2]
     assert len(headers) == 6
     assert [words[index][0] for index in headers[4:]] == [GAP, GAP]
