@@ -429,8 +429,8 @@ the project's own checks of the targets that sign-off does not measure.
        a switch in both directions and changes just after ``rst_n``), and
        ``make check-mux-test`` with a side that holds its clock for sixteen
        edges
-     - passes on the RTL, where the old switch failed every run of the first
-       case; the netlist result is in the run record of the release
+     - passes on the RTL and on release 1.4's routed netlist (run 35), where
+       the old switch failed every run of the first case
    * - T2
      - medium
      - At 16 PLC subcarriers a symbol, with symbols of 350 to 650 subcarriers

@@ -41,7 +41,7 @@ of it, with an empty home folder (runs/35, 10,372 s in all):
 - The idle-power checks missed as before: idle is 37.7% of full load at SS
   in full rate and 65.0% in economy, against at most 15%. **The design is
   not signed off** on idle power, clock skew or port registers, which are
-  the four rows of `signoff/pending`. `make signoff` ended with `make
+  four rows of `signoff/pending`; its fifth is the PLC overload case below. `make signoff` ended with `make
   signoff: FAIL ( check-clock-final idle-power idle-power-economy )`.
 - Every other project check of `make signoff` passed on the release
   layout: the views against each other and against OpenSTA, scan shift,
