@@ -820,10 +820,7 @@ check-wake-test:
 PORTS := $(CHECKS)/ports
 PORTS_THREADS := 4
 PORTS_CASES := tests/ports/cases
-PLC_DENSITY_NAMES := plc_density
-# a listed miss, outside ci: NCP work alone fills about 80% of the engine's time in this case, and the PLC
-# codewords at the limit 15 need more than the rest, so NCP priority leaves a codeword without a store
-PLC_OVERLOAD_NAMES := plc_density_limit15
+PLC_DENSITY_NAMES := plc_density plc_density_limit8 plc_density_limit15
 POINTER_NAMES := pointer_queued pointer_late_eos pointer_budget
 ports_build = printf '%s\n' +incdir+$(2) +incdir+tb $(addprefix $(2)/,$(notdir $(RTL_FILES))) $(BENCH_MODELS) \
   tb/ncp_rx_port_check.sv tb/ncp_rx_tb.sv tests/ports/ports_top.sv > $(1)/files.f && verilator --binary --timing \
@@ -842,16 +839,11 @@ ports_cases = failed=; for name in $(2); do \
 	  grep -h "^FIGURE\|^pointer\|^plc\|^PLC" $$log | sed 's/^/         /'; \
 	done; test -z "$$failed"
 
-.PHONY: check-plc-density check-plc-density-test check-plc-overload check-pointer-cycles check-pointer-cycles-test
+.PHONY: check-plc-density check-plc-density-test check-pointer-cycles check-pointer-cycles-test
 check-plc-density:
 	@rm -rf $(PORTS)/plc && mkdir -p $(PORTS)/plc
 	@$(call ports_build,$(PORTS)/plc,rtl) || { tail -20 $(PORTS)/plc/build.log; exit 1; }
 	@$(call ports_cases,$(PORTS)/plc,$(PLC_DENSITY_NAMES))
-
-check-plc-overload:
-	@rm -rf $(PORTS)/overload && mkdir -p $(PORTS)/overload
-	@$(call ports_build,$(PORTS)/overload,rtl) || { tail -20 $(PORTS)/overload/build.log; exit 1; }
-	@$(call ports_cases,$(PORTS)/overload,$(PLC_OVERLOAD_NAMES))
 
 check-pointer-cycles:
 	@rm -rf $(PORTS)/pointer && mkdir -p $(PORTS)/pointer

@@ -17,6 +17,7 @@ module ncp_decoder (
   output logic         ncp_sym_ready,
   input  logic         writer_plc_valid,
   input  logic [23:0]  writer_plc_sc,
+  output logic         ncp_plc_hold,
   output logic         ncp_rd_req,
   output logic [10:0]  ncp_rd_word,
   input  logic         bank_ncp_rd_ready,
@@ -87,7 +88,8 @@ module ncp_decoder (
     .avail         (plc_avail),
     .tail          (plc_tail),
     .number        (plc_number),
-    .iter_limit    (plc_iter)
+    .iter_limit    (plc_iter),
+    .hold          (ncp_plc_hold)
   );
 
   ncp_ptr_queue u_pq (

@@ -14,7 +14,8 @@ module ncp_plc_gather (
   output logic            avail,
   output logic [3:0][4:0] tail,
   output logic [10:0]     number,
-  output logic [3:0]      iter_limit
+  output logic [3:0]      iter_limit,
+  output logic            hold
 );
 
   // clocked only while a PLC subcarrier is in flight, a chain unloads or a reset acts
@@ -102,7 +103,8 @@ module ncp_plc_gather (
   assign number = chain_number[rd_sel];
   assign iter_limit = chain_iter[rd_sel];
 
-  // a codeword goes to a chain that is free at its first subcarrier, and with none free it is counted and dropped
+  // a codeword goes to a chain that is free at its first subcarrier, and with none free it is counted and dropped,
+  // which the writer's hold prevents at the block's input
   always_comb begin
     target = fill_sel;
     free = !skipping;
@@ -175,6 +177,16 @@ module ncp_plc_gather (
     if (complete && store) begin
       chain_number[target] <= next_number;
       chain_iter[target] <= max_iter;
+    end
+  end
+
+  // the writer holds a codeword's first subcarrier while a subcarrier is in flight or both chains are
+  // ready, so that no codeword finds both chains taken; this is the pipeline one cycle ahead
+  always_ff @(posedge gclk) begin
+    if (cfg_rst) begin
+      hold <= 1'b0;
+    end else begin
+      hold <= plc_valid | in_valid | v1 | v2 | (ready_next[0] & ready_next[1]);
     end
   end
 

@@ -55,6 +55,7 @@ module ncp_rx #(
   logic [15:0]  writer_sym_lag;
   logic         ncp_sym_ready;
   logic         writer_plc_valid;
+  logic         ncp_plc_hold;
   logic [23:0]  writer_plc_sc;
   logic         writer_cfg_valid;
   logic [31:0]  writer_cfg_word;
@@ -179,6 +180,8 @@ module ncp_rx #(
     .ncp_sym_ready   (ncp_sym_ready),
     .writer_plc_valid(writer_plc_valid),
     .writer_plc_sc   (writer_plc_sc),
+    .ncp_plc_hold    (ncp_plc_hold),
+    .cfg_plc_restart (cfg_plc_restart),
     .writer_cfg_valid(writer_cfg_valid),
     .writer_cfg_word (writer_cfg_word),
     .cfg_word_ready  (cfg_word_ready),
@@ -245,6 +248,7 @@ module ncp_rx #(
     .ncp_sym_ready   (ncp_sym_ready),
     .writer_plc_valid(writer_plc_valid),
     .writer_plc_sc   (writer_plc_sc),
+    .ncp_plc_hold    (ncp_plc_hold),
     .ncp_rd_req      (ncp_rd_req),
     .ncp_rd_word     (ncp_rd_word),
     .bank_ncp_rd_ready(bank_ncp_rd_ready),

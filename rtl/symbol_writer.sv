@@ -25,6 +25,8 @@ module symbol_writer (
 
   output logic         writer_plc_valid,
   output logic [23:0]  writer_plc_sc,
+  input  logic         ncp_plc_hold,
+  input  logic         cfg_plc_restart,
 
   output logic         writer_cfg_valid,
   output logic [31:0]  writer_cfg_word,
@@ -128,6 +130,9 @@ module symbol_writer (
   logic take_cfg;
   logic take_other;
   logic accept;
+  logic plc_head;
+  logic plc_first;
+  logic plc_wait;
 
   assign job_free = ~writer_sym_valid | ncp_sym_ready;
   assign cfg_busy = writer_cfg_valid | (cfg_quiet != 2'd0);
@@ -135,7 +140,10 @@ module symbol_writer (
   // words before they reach the output unit
   assign cfg_clear = ~in_symbol & all_released & ~on_ext;
 
-  assign take_sc = is_sc & word_free;
+  // the first subcarrier of a PLC codeword waits until the gather has a free chain for it
+  assign plc_head = head_data[25:24] == 2'd1;
+  assign plc_wait = plc_head & plc_first & (writer_plc_valid | ncp_plc_hold);
+  assign take_sc = is_sc & word_free & ~plc_wait;
   assign take_eos = is_eos & (~in_symbol | job_free);
   assign take_cfg = is_cfg & (in_symbol | cfg_clear);
   assign take_other = head_type == 2'd3;
@@ -163,7 +171,7 @@ module symbol_writer (
   logic state_busy;
   logic state_clk;
 
-  assign state_busy = dp_rst | accept | writer_wr_req | writer_plc_valid | writer_cfg_drop | writer_sym_valid
+  assign state_busy = dp_rst | cfg_rst | cfg_plc_restart | accept | writer_wr_req | writer_plc_valid | writer_cfg_drop | writer_sym_valid
                     | writer_cfg_valid | (cfg_quiet != 2'd0) | (word_free != (fill < 12'd2048))
                     | (all_released != (fill == 12'd0));
 
@@ -248,28 +256,65 @@ module symbol_writer (
     end
   end
 
+  // place of the next PLC subcarrier in its codeword, counted as the gather counts it
+  logic [6:0] plc_place;
+  logic       plc_take;
+
+  assign plc_take = pop & is_sc & plc_head;
+  assign plc_first = plc_place == 7'd0;
+
+  always_ff @(posedge state_clk) begin
+    if (cfg_rst)
+      plc_place <= 7'd0;
+    else if (cfg_plc_restart)
+      plc_place <= {6'd0, plc_take};
+    else if (plc_take)
+      plc_place <= (plc_place == 7'd95) ? 7'd0 : plc_place + 7'd1;
+  end
+
   // cycles since the last subcarrier taken, for the symbol's pointer cycles
-  // it counts only while a symbol is open and stops at its maximum, so its clock rests between symbols
+  // it counts only while a symbol is open and stops at its maximum. Subcarriers come every few cycles
+  // inside a symbol, so only the low bits are clocked each cycle and the high bits on their carry
   logic [15:0] sc_lag;
+  logic [2:0]  lag_low;
+  logic [12:0] lag_high;
   logic        lag_restart;
   logic        lag_count;
+  logic        lag_carry;
   logic        lag_clk;
+  logic        lag_high_clk;
 
+  assign sc_lag = {lag_high, lag_low};
   assign lag_restart = accept & is_sc;
   assign lag_count = in_symbol & (sc_lag != 16'hffff);
+  assign lag_carry = lag_low == 3'd7;
 
   cell_clock_gate u_lag_gate (
     .clk        (clk),
-    .enable     (dp_rst | (lag_restart & (sc_lag != 16'd0)) | (~lag_restart & lag_count)),
+    .enable     (dp_rst | (lag_restart & (lag_low != 3'd0)) | (~lag_restart & lag_count)),
     .test_enable(test_enable),
     .gclk       (lag_clk)
   );
 
+  cell_clock_gate u_lag_high_gate (
+    .clk        (clk),
+    .enable     (dp_rst | (lag_restart & (lag_high != 13'd0)) | (~lag_restart & lag_count & lag_carry)),
+    .test_enable(test_enable),
+    .gclk       (lag_high_clk)
+  );
+
   always_ff @(posedge lag_clk) begin
     if (dp_rst || lag_restart)
-      sc_lag <= 16'd0;
+      lag_low <= 3'd0;
     else if (lag_count)
-      sc_lag <= sc_lag + 16'd1;
+      lag_low <= lag_low + 3'd1;
+  end
+
+  always_ff @(posedge lag_high_clk) begin
+    if (dp_rst || lag_restart)
+      lag_high <= 13'd0;
+    else if (lag_count && lag_carry)
+      lag_high <= lag_high + 13'd1;
   end
 
   // a job held for a full job queue goes on counting

@@ -53,6 +53,8 @@ module tb_writer;
     .ncp_sym_ready   (ncp_sym_ready),
     .writer_plc_valid(writer_plc_valid),
     .writer_plc_sc   (writer_plc_sc),
+    .ncp_plc_hold    (1'b0),
+    .cfg_plc_restart (1'b0),
     .writer_cfg_valid(writer_cfg_valid),
     .writer_cfg_word (writer_cfg_word),
     .cfg_word_ready  (cfg_word_ready),
