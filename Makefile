@@ -86,7 +86,8 @@ $(eval $(call step,3_3_place_gp,$(RESULTS)/3_2_place_iop.odb flow/report_place.t
 $(eval $(call step,3_4_place_resized,$(RESULTS)/3_3_place_gp.odb))
 $(eval $(call step,3_5_place_dp,$(RESULTS)/3_4_place_resized.odb,3_place 3_place.sdc))
 $(eval $(call step,4_1_cts,$(RESULTS)/3_5_place_dp.odb flow/clock_tree_pre.tcl flow/clock_tree_post.tcl \
-  flow/sram_clocks.tcl flow/clock_rc.tcl flow/always_on_clocks.tcl flow/port_clocks.tcl flow/gate_chains.tcl \
+  flow/sram_clocks.tcl flow/clock_rc.tcl flow/always_on_clocks.tcl flow/gate_branches.tcl flow/port_clocks.tcl \
+  flow/gate_chains.tcl \
   $(SDC_FILES) $(SETTINGS)/clock.txt,4_cts))
 $(eval $(call step,5_1_grt,$(RESULTS)/4_1_cts.odb))
 

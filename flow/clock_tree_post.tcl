@@ -30,6 +30,7 @@ foreach entry $::switch_registers {
 }
 puts "switch registers on their source gate's clock net: [llength $::switch_registers]"
 
+source $::env(FLOW_DIR)gate_branches.tcl
 source $::env(FLOW_DIR)port_clocks.tcl
 write_db $::env(RESULTS_DIR)/4_1_tree.odb
 
