@@ -824,7 +824,7 @@ PLC_DENSITY_NAMES := plc_density
 # a listed miss, outside ci: NCP work alone fills about 80% of the engine's time in this case, and the PLC
 # codewords at the limit 15 need more than the rest, so NCP priority leaves a codeword without a store
 PLC_OVERLOAD_NAMES := plc_density_limit15
-POINTER_NAMES := pointer_queued pointer_late_eos pointer_budget
+POINTER_NAMES := pointer_queued pointer_late_eos pointer_budget pointer_worst
 ports_build = printf '%s\n' +incdir+$(2) +incdir+tb $(addprefix $(2)/,$(notdir $(RTL_FILES))) $(BENCH_MODELS) \
   tb/ncp_rx_port_check.sv tb/ncp_rx_tb.sv tests/ports/ports_top.sv > $(1)/files.f && verilator --binary --timing \
   --timescale 1ps/1fs -Wno-fatal -Wno-lint -Wno-style --x-initial unique -j $(PORTS_THREADS) --build-jobs $(PORTS_THREADS) \
