@@ -159,7 +159,8 @@ configuration error.
 
 The pointer budget holds for iteration limits up to the largest one given in
 the specification (section Decoder budgets), which is at least the reset
-value. A larger limit is accepted, but at the real rate the input may then
+value, and for NCP fields with at most 126 subcarriers of other classes
+between the field's lowest subcarrier and the top of the symbol. A larger limit is accepted, but at the real rate the input may then
 stop while a failing NCP field is decoded.
 
 Counters

@@ -824,37 +824,70 @@ Pointer budget
 The NCP field lies at the top of the symbol, so the decoder starts on symbol N
 only after its end of symbol. The budget runs from N's last subcarrier to the
 cycle in which N's NCP handling is complete, at most 5,000 ``clk_rx`` cycles in
-either mode. Its reason is the economy margin above.
+either mode. Its reason is the economy margin above. The control's pointer
+count measures this time and reports it in the status beat.
 
-The worst field has six data blocks and the CRC block, seven codewords, each
-running to the iteration limit ``I``, at QPSK. The decoder's schedule gives
-these terms, read from the control's state changes in a simulation of the
-``pointer_budget`` case of ``make check-pointer-cycles``:
+The worst field has six data blocks and the CRC block, seven codewords at
+QPSK, each running to the iteration limit ``I``. The bounds below hold when
+no other symbol job waits ahead of N, the end of symbol follows the last
+subcarrier at once, ``out_ready`` is high, and the pointer queue holds no
+entries older than symbol N-1, so it has room for N's seven.
 
-==========  ===================================================================
-Term        Cycles
-==========  ===================================================================
-c_wait      from the last subcarrier until the control takes the symbol job:
-            a few cycles for the end of symbol, and at most 441 behind a PLC
-            decode at limits up to 8, where the late job preempts it
-c_start     21, from the symbol job to the first read
-c_rd        103, reading and demapping one NCP codeword's 192 bits (20 words)
-c_it        62, one iteration over the four layers of 7, 8, 8 and 8 circulants
-c_chk       7 for each codeword, the last parity check and the result
-c_end       116, the CRC check, queueing seven entries and the status beat
-==========  ===================================================================
+==========  =========  =========================================================
+Term        Cycles     Bound
+==========  =========  =========================================================
+c_wait      446        from the last subcarrier until the control takes the job.
+                       Three cycles with the control idle. A PLC decode is
+                       preempted once the job has waited 440 cycles (at limits
+                       up to 8). If the decode ends in that cycle instead, its
+                       two beats go first, with at most one wake of the output
+                       branch and one round-robin turn
+c_start     16         the reader's start, a division by 5 (13 cycles) and the
+                       handshake. No read is in flight, because reads stop
+                       during each decode
+c_fetch     5          the first buffer word of the field, four cycles of read
+                       latency and the capture
+c_rd        103        one codeword: 96 subcarriers examined at one a cycle, one
+                       buffer word every five cycles, which the read latency
+                       exactly sustains, then the demapper, the column load and
+                       the result
+c_it        62         one iteration, two passes over 31 circulants (7, 8, 8 and
+                       8), issued without a bubble
+c_chk       7          the engine's four pipeline stages and the parity check,
+                       drained after the last iteration
+c_end       116        the CRC result (its 48 cycles ran during the CRC block)
+                       and two control cycles, then the entry walk: a division
+                       by 5 (14 cycles) and 16 cycles for each of the six data
+                       blocks
+c_skip      F          one cycle for each subcarrier of another class (pilot,
+                       excluded or PLC) between the field's lowest subcarrier
+                       and the top, since the reader examines it too
+c_bank      42 + F/20  reads refused for a write of the writer. The writer
+                       writes at most one word in five cycles and its banks
+                       ascend while the reader's descend, so at most one in four
+                       reads of a codeword waits, for one cycle, and a codeword
+                       takes at most 21 + F/5 reads
+==========  =========  =========================================================
 
 The worst pointer time is::
 
-    T_ptr = c_wait + c_start + 7 x (c_rd + I x c_it + c_chk) + c_end
+    T_ptr = c_wait + c_start + c_fetch + 7 x (c_rd + I x c_it + c_chk)
+            + c_end + c_skip + c_bank
 
-At the reset limit of 8 this is 441 + 21 + 7 x 606 + 116 = 4,820 cycles, and
-the ``pointer_budget`` case, whose PLC decode is preempted, reports 4,822. At
-9 the NCP field alone takes about 4,815 cycles, but a PLC decode at that limit
-is never preempted and adds about 600, so the largest limit that keeps the
-budget, ``I_max``, is 8. With PLC decoding off, the budget also holds at 9. A
-larger limit is accepted but voids the budget, and the writer then stops the
-input rather than overwrite.
+At the reset limit of 8 this is 446 + 16 + 5 + 7 x 606 + 116 + 42 = 4,867
+cycles plus 1.05 x F, a margin of 133 cycles for a field without other
+subcarriers in its span. The budget holds for F up to 126. Every further
+iteration adds 7 x 62 = 434 cycles. With PLC decoding on, the largest limit
+that keeps the budget, ``I_max``, is therefore 8, and above 8 a PLC decode is
+never preempted. With PLC decoding off, c_wait is 3 and T_ptr at 9 is 4,858,
+so ``I_max`` is 9. A larger limit is accepted but voids the budget, and the
+writer then stops the input rather than overwrite.
+
+Without input during the decode, c_bank is 0. The ``pointer_worst`` case of
+``make check-pointer-cycles`` holds each symbol until the one before is done,
+ends a PLC codeword at 8 iterations 0 to 300 subcarriers before each
+symbol's end and spans up to 51 PLC subcarriers in its fields. It reports
+4,872 cycles against its bound of 4,825 + 51 = 4,876.
 
 Engine cycles at idle
 ~~~~~~~~~~~~~~~~~~~~~
