@@ -822,7 +822,7 @@ PORTS := $(CHECKS)/ports
 PORTS_THREADS := 4
 PORTS_CASES := tests/ports/cases
 PLC_DENSITY_NAMES := plc_density plc_density_limit8 plc_density_limit15
-POINTER_NAMES := pointer_queued pointer_late_eos pointer_budget
+POINTER_NAMES := pointer_queued pointer_late_eos pointer_budget pointer_worst
 ports_build = printf '%s\n' +incdir+$(2) +incdir+tb $(addprefix $(2)/,$(notdir $(RTL_FILES))) $(BENCH_MODELS) \
   tb/ncp_rx_port_check.sv tb/ncp_rx_tb.sv tests/ports/ports_top.sv > $(1)/files.f && verilator --binary --timing \
   --timescale 1ps/1fs -Wno-fatal -Wno-lint -Wno-style --x-initial unique -j $(PORTS_THREADS) --build-jobs $(PORTS_THREADS) \
@@ -851,8 +851,8 @@ check-pointer-cycles:
 	@$(call ports_build,$(PORTS)/pointer,rtl) || { tail -20 $(PORTS)/pointer/build.log; exit 1; }
 	@$(call ports_cases,$(PORTS)/pointer,$(POINTER_NAMES))
 
-# each fault is planted in a copy of the RTL at the output unit, which neither defect touches, and must fail
-# its case on the line given. skip and last drop both beats of PLC message 5 or 19 at the merge, which the
+# each fault is planted in a copy of the RTL and must fail its case on the line given. hold takes away the
+# writer's PLC hold, so that the gather drops codewords again. skip and last drop both beats of PLC message 5 or 19 at the merge, which the
 # wrapper sees as a skipped number or as a codeword without a message; either line is taken for both, so that
 # they also fail on an RTL that drops a PLC codeword of its own before theirs. plus and minus move the pointer field of
 # every status beat by one cycle more than the window, and budget runs the worst field under a budget of
@@ -866,13 +866,16 @@ ports_plant_skip = $(call ports_drop,$(1),5)
 ports_plant_last = $(call ports_drop,$(1),19)
 ports_plant_plus = $(call ports_shift,$(1),+)
 ports_plant_minus = $(call ports_shift,$(1),-)
+ports_plant_hold = sed -i "s/^  assign plc_wait = .*;/  assign plc_wait = 1'b0;/" $(1)/symbol_writer.sv
 ports_case_skip := plc_density
 ports_case_last := plc_density
 ports_case_plus := pointer_late_eos
 ports_case_minus := pointer_late_eos
 ports_case_budget := pointer_budget
+ports_case_hold := plc_density_limit8
 ports_line_skip := ^BENCH FAIL PLC
 ports_line_last := ^BENCH FAIL PLC
+ports_line_hold := ^BENCH FAIL PLC
 ports_line_plus := ^BENCH FAIL ports: pointer window
 ports_line_minus := ^BENCH FAIL ports: pointer window
 ports_line_budget := ^BENCH FAIL ports:.* pointer budget
@@ -890,6 +893,7 @@ ports_fault = dir=$(PORTS)/fault/$(1); rm -rf $$dir && mkdir -p $$dir || exit 1;
 check-plc-density-test:
 	@$(call ports_fault,skip,check-plc-density)
 	@$(call ports_fault,last,check-plc-density)
+	@$(call ports_fault,hold,check-plc-density)
 
 check-pointer-cycles-test:
 	@$(call ports_fault,plus,check-pointer-cycles)

@@ -68,6 +68,18 @@ def test_density_cases_carry_sixteen_plc_subcarriers_below_the_field_back_to_bac
     assert all(tag >> 11 & 1 for tag in messages)
 
 
+def test_reset_limit_case_subscribes_every_profile_with_sixteen_plc_subcarriers_back_to_back():
+    words = stored_words(make_port_cases.CASES, "plc_density_limit8")
+    found = symbols(words)
+    assert len(found) == 120 and all(idle == 0 for idle, _, _ in words)
+    assert all(classes.count(1) == PLC_PER_SYMBOL for classes in found)
+    model = model_of("plc_density_limit8")
+    assert model.mask == 15 and model.iterations == 8
+    messages = [tag for tag, _ in model.beats if tag >> 14 == 1]
+    assert len(messages) == 2 * len(found) * PLC_PER_SYMBOL // 96
+    assert any(tag >> 14 == 0 for tag, _ in model.beats)
+
+
 def test_queued_case_pairs_slow_fields_with_short_symbols():
     records = model_of("pointer_queued").symbol_records
     assert [len(record["blocks"]) for record in records] == [6, 1] * 3
