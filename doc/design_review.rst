@@ -439,13 +439,15 @@ the project's own checks of the targets that sign-off does not measure.
        codewords 2 to 19 were dropped.
      - A running PLC decode finishes before a waiting symbol job, unless the
        limit is 8 or less and 440 cycles have passed since that symbol's last
-       subcarrier, which keeps the pointer budget.
-     - ``make check-plc-density`` (case ``plc_density``) and
-       ``make check-plc-density-test``
-     - passes on the RTL (20 of 20 messages in order). The case at the
-       limit 15 (``make check-plc-overload``), where NCP work alone fills
-       80% of the engine's time, still drops codewords, as the specification
-       states for NCP work first
+       subcarrier, which keeps the pointer budget. The writer holds the first
+       subcarrier of a PLC codeword while both gather stores hold codewords,
+       so a codeword waits at the input instead of being dropped.
+     - ``make check-plc-density`` (cases ``plc_density``,
+       ``plc_density_limit8`` and ``plc_density_limit15``) and
+       ``make check-plc-density-test``, whose hold fault takes the writer's
+       hold away
+     - passes on the RTL, every message in order; without the hold, the
+       cases at the limits 8 and 15 lose codewords 2 to 4 and 3 to 4
    * - T3
      - medium
      - A symbol that waits behind another symbol's NCP handling, or whose end
@@ -455,9 +457,12 @@ the project's own checks of the targets that sign-off does not measure.
      - The writer counts from the last subcarrier, a job held for a full
        queue and each queued job go on counting, and the control starts from
        that count.
-     - ``make check-pointer-cycles`` (queued, late end of symbol, and the
-       worst field with a PLC decode running) and
+     - ``make check-pointer-cycles`` (queued, late end of symbol, the worst
+       field with a PLC decode running, and the worst field after a PLC
+       decode ending at every point around its preemption) and
        ``make check-pointer-cycles-test``
-     - passes on the RTL: every status reports 6 cycles fewer than the
+     - passes on the RTL: every status reports 5 or 6 cycles fewer than the
        cycles from its last subcarrier to its status beat, and the worst
-       field reports 4,822 cycles against 5,000
+       fields report 4,822 and 4,872 cycles against the specification's
+       bound of 4,867 + 1.05 F (4,876 for F = 51 without writes during the
+       decode)

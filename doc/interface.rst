@@ -160,8 +160,9 @@ configuration error.
 The pointer budget holds for iteration limits up to the largest one given in
 the specification (section Decoder budgets), which is at least the reset
 value, and for NCP fields with at most 126 subcarriers of other classes
-between the field's lowest subcarrier and the top of the symbol. A larger limit is accepted, but at the real rate the input may then
-stop while a failing NCP field is decoded.
+between the field's lowest subcarrier and the top of the symbol. A larger
+limit is accepted, but at the real rate the input may then stop while a
+failing NCP field is decoded.
 
 Counters
 ~~~~~~~~
@@ -279,6 +280,10 @@ input against a full buffer            ``in_ready`` is low until the word
                                        that the next subcarrier fills is
                                        released. No data is overwritten or
                                        lost.
+next PLC codeword while both gather    The codeword's first PLC subcarrier
+stores hold codewords                  waits, and ``in_ready`` falls, until
+                                       a store is free. No PLC codeword is
+                                       dropped.
 output back-pressure                   Beats wait. The block then stops
                                        extraction, decoding and finally the
                                        input. Nothing is dropped.

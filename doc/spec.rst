@@ -590,14 +590,15 @@ codeword is decoded again from its store when the engine is next free.
 
 The gather has two codeword stores, one being decoded and one filling. The
 channel carries at most 16 PLC subcarriers a symbol (8K FFT), so a codeword
-fills in six symbols at the least, far longer than any decode. A sender that
-packs PLC subcarriers denser than that can start a codeword while both stores
-hold codewords whose messages have not left. That codeword is dropped at its
-first subcarrier, counted, and its number skipped. The same happens at 16 PLC
-subcarriers a symbol when NCP work alone keeps the engine busy for longer than
-a codeword takes to fill, which needs symbols far shorter than the channel's,
-for example 300 to 700 subcarriers whose NCP handling takes about 400 cycles
-each, with PLC codewords that run to the limit 15.
+fills in six symbols at the least. While both stores hold codewords whose
+messages have not left, the writer holds the first subcarrier of the next
+codeword at the input, with ``in_ready`` low, until a store is free. It also
+holds that subcarrier while an earlier PLC subcarrier is still in the
+gather's five-cycle pipeline, so the store it needs is known. The writer
+finds the first subcarrier by counting PLC subcarriers modulo 96, as the
+gather does. No PLC codeword is dropped, at any density or symbol rate, and
+the hold delays the input only while NCP work or the output keeps the engine
+from the waiting codeword.
 
 Release
 -------
