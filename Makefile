@@ -867,12 +867,26 @@ ports_plant_last = $(call ports_drop,$(1),19)
 ports_plant_plus = $(call ports_shift,$(1),+)
 ports_plant_minus = $(call ports_shift,$(1),-)
 ports_plant_hold = sed -i "s/^  assign plc_wait = .*;/  assign plc_wait = 1'b0;/" $(1)/symbol_writer.sv
+# lagwait, lagstuck and laggate are the mutant check's survivors in the lag counters, planted as it draws
+# them: the queue's hold condition of a waiting job's lag inverted, or stuck so that a waiting job's lag
+# stops, and the enable of the writer's low lag gate inverted
+ports_plant_lagwait = sed -i "s/^        if (!(accept \&\& count\[0\] == 1'(i)))$$/        if (accept \&\& count[0] == 1'(i))/" \
+  $(1)/ncp_job_queue.sv
+ports_plant_lagstuck = sed -i "s/^        if (!(accept \&\& count\[0\] == 1'(i)))$$/        if (!(1'b1))/" $(1)/ncp_job_queue.sv
+ports_plant_laggate = sed -i "s/^\(    .enable     (\)\(dp_rst | (lag_restart \& (lag_low != 3'd0)) | (~lag_restart \& lag_count)\)),$$/\1~(\2)),/" \
+  $(1)/symbol_writer.sv
 ports_case_skip := plc_density
 ports_case_last := plc_density
 ports_case_plus := pointer_late_eos
 ports_case_minus := pointer_late_eos
 ports_case_budget := pointer_budget
 ports_case_hold := plc_density_limit8
+ports_case_lagwait := pointer_queued
+ports_case_lagstuck := pointer_queued
+ports_case_laggate := pointer_queued
+ports_line_lagwait := ^BENCH FAIL ports: pointer window
+ports_line_lagstuck := ^BENCH FAIL ports: pointer window
+ports_line_laggate := ^BENCH FAIL ports: pointer window
 ports_line_skip := ^BENCH FAIL PLC
 ports_line_last := ^BENCH FAIL PLC
 ports_line_hold := ^BENCH FAIL PLC
@@ -899,6 +913,9 @@ check-pointer-cycles-test:
 	@$(call ports_fault,plus,check-pointer-cycles)
 	@$(call ports_fault,minus,check-pointer-cycles)
 	@$(call ports_fault,budget,check-pointer-cycles)
+	@$(call ports_fault,lagwait,check-pointer-cycles)
+	@$(call ports_fault,lagstuck,check-pointer-cycles)
+	@$(call ports_fault,laggate,check-pointer-cycles)
 
 # the decoder's cells, flip-flops and power by sub-block, from the routed netlist and the
 # reports that idle-power leaves; BREAKDOWN_NETLIST and BREAKDOWN_REPORT take another layout's
