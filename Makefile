@@ -312,6 +312,9 @@ check-intent:
 # the check draws it, and must fail its intent check in the run that reaches it (runs/21, runs/34). The
 # reader's drawn mutant, its set-up's idle match stuck at 1 in the load of bits, equals the RTL, which
 # tests/intent/reader_bits_proof.sh proves, so the reader's fault loads bits in every idle cycle instead
+# The gather's drawn mutant, its gate held open, differs from the RTL only in hold after a restart that
+# comes while a PLC subcarrier is in the demapper, which tests/intent/gather_busy_proof.sh shows, and which a
+# configuration word cannot cause, since the writer takes one only once every subcarrier before it is released
 INTENT_FAULTS := engine control reader packer queue
 intent_fault_engine = sed -i '0,/if (rst || stop) begin/s//if (rst) begin/' $(1)/ncp_engine.sv
 intent_fault_control = perl -0pi -e 's/(            sym_base <= job_base;\n)            sym_mask <= job_mask;\n/$$1/; \
@@ -351,6 +354,7 @@ check-intent-test:
 	  echo "check-intent fails on the $$fault fault ($$run), as it must: $$says"; \
 	done
 	@tests/intent/reader_bits_proof.sh $(CHECKS)/reader_bits
+	@tests/intent/gather_busy_proof.sh $(CHECKS)/gather_busy
 
 # clock tree with the repair after it, and global route
 LOGS := $(FLOW_BUILD)/orfs/logs/asap7/$(TOP)/base
