@@ -11,19 +11,37 @@ netlist of the release 1.1 run (run 25, commit 8a9290f): the bench's
 activity as SAIF, and the static timer reports power with the extracted
 parasitics at SS and TT. SRAM power is reported but is not part of the ratio.
 
+Release 1.5
+-----------
+
+On the release 1.5 layout (run 36, commit 634d144, ``make signoff`` on a
+clean checkout), ``make idle-power`` gave idle 1.163 mW and full load
+3.054 mW at SS, **38.1%** (33.8% at TT), and ``make idle-power-economy``
+gave 0.751 and 1.154 mW, **65.1%** (58.2% at TT). Under the reset budget the
+rows at idle are leakage 0.192, clock root and trunks 0.488, gated trees
+0.140, decoder 0.137 and writer and banks 0.189 mW, against an allowance of
+0.334 mW. The free clock below the OR holds 63 buffers and 0.319 mW.
+
+Against release 1.3 the writer's row is 0.015 mW higher and the clock root
+row 0.045 mW. Release 1.4's lag counter counted all 16 bits in every cycle
+of an open symbol (0.021 mW, and 0.004 mW in its gate, at idle in run 35).
+Release 1.5 clocks the three low bits in each such cycle and the rest on
+their carry, which took the writer's row from 0.200 to 0.189 mW. The free
+clock grew from 42 buffers in release 1.3 to 49 in release 1.4 and 63 in
+release 1.5, as the tree steps of the three commits, rebuilt after the
+release, show: the buffers that serve only the always-on registers, delay
+chains that pad each few of them to the mean arrival, went from 12 to 23
+to 36. Taking those registers off the tree and hanging them on one leaf
+after it left 33 buffers and gave 36.6% in a trial layout, which missed the
+port-register target (run 36, Trials after the release).
+
 Release 1.4
 -----------
 
-On the release 1.4 layout (run 35, commit 8662af8, ``make signoff`` on a
-clean checkout), ``make idle-power`` gave idle 1.128 mW and full load
-2.987 mW at SS, **37.7%** (33.6% at TT), and ``make idle-power-economy``
-gave 0.734 and 1.130 mW, **65.0%** (58.2% at TT). The release changes only
-the RTL of the clock switch, the decoder's control and the symbol lag
-counters, and the flow is release 1.3's. Under the reset budget the rows at
-idle are leakage 0.183, clock root and trunks 0.450, gated trees 0.139,
-decoder 0.139 and writer and banks 0.200 mW, against an allowance of
-0.328 mW. The free clock below the OR holds 49 buffers and 0.294 mW. The
-sections below keep the figures of the runs that they name.
+On the release 1.4 layout (run 35, commit 8662af8), ``make idle-power`` gave
+idle 1.128 mW and full load 2.987 mW at SS, **37.7%**, and ``make
+idle-power-economy`` 0.734 and 1.130 mW, **65.0%**. The sections below keep
+the figures of the runs that they name.
 
 Release 1.3
 -----------

@@ -12,7 +12,7 @@ Liberty, netlist, SPEF and SDC.
 
 <img src="doc/images/floorplan.png" width="640" alt="floorplan">
 
-The floorplan of the routed layout of run 35, release 1.4 (`make floorplan-picture`):
+The floorplan of the routed layout of run 36, release 1.5 (`make floorplan-picture`):
 buffer banks 0 to 5 along the north edge, banks 6 and 7 and the bit-loading
 tables A to D along the south edge, the standard cells coloured by unit in
 the corridor between them, the clock trunk spreading from its root in the
@@ -24,57 +24,59 @@ without a unit name take the colour of the unit they connect to.
 
 ## Release
 
-**Release 1.4 is commit `8662af8`.** `make signoff` ran on a clean checkout
-of it, with an empty home folder (runs/35, 10,372 s in all):
+**Release 1.5 is commit `634d144`.** `make signoff` ran on a clean checkout
+of it beside the locked limits, with an empty home folder and eight threads
+(runs/36, 6,992 s in all):
 
-- The sign-off command gave **`SIGNOFF PASS ncp_rx: 27 passed`**, with
-  lock, frozen, antenna, rebuilt, levels, faults and record not applicable.
-  The lock was not applicable because the clean checkout stands apart from
-  the locked limits; `signoff run --only lock` in the project's own checkout,
-  with the same limits file, passed. Setup in full rate at SS is +10.1 ps,
-  on an SRAM read into the bank select, and hold at FF +7.2 ps.
-- **The project's clock check missed on the routed layout** (`make
-  check-clock-final`): skew 81.0 ps against 80 ps, and the port register
-  `u_clk.dp_rst` 33.3 ps from the mean arrival against 30 ps. Release 1.3's
-  layout read 66.8 ps and 10.1 ps. The flow is unchanged, so the new
-  placement and tree of the changed RTL moved them.
-- The idle-power checks missed as before: idle is 37.7% of full load at SS
-  in full rate and 65.0% in economy, against at most 15%. **The design is
-  not signed off** on idle power, clock skew or port registers, which are
-  four rows of `signoff/pending`; its fifth is the PLC overload case below. `make signoff` ended with `make
-  signoff: FAIL ( check-clock-final idle-power idle-power-economy )`.
+- The sign-off command gave **`SIGNOFF PASS ncp_rx: 28 passed`**, with
+  frozen, antenna, rebuilt, levels, faults and record not applicable. Setup
+  in full rate at SS is +16.1 ps, on an SRAM read into the bank select, and
+  hold at FF +7.2 ps.
+- The project's clock check passed on the routed layout (`make
+  check-clock-final`): skew 63.2 ps against 80 ps, insertion 316.7 ps
+  against 350 ps, and the port registers within 11.3 ps of the mean arrival
+  against 30 ps.
+- **The idle-power checks missed**: idle is 38.1% of full load at SS in
+  full rate and 65.1% in economy, against at most 15%, and above release
+  1.3's 36.8% and 64.5%. **The design is not signed off** on idle power,
+  which is the two rows of `signoff/pending`. `make signoff` ended with
+  `make signoff: FAIL ( idle-power idle-power-economy )`.
 - Every other project check of `make signoff` passed on the release
   layout: the views against each other and against OpenSTA, scan shift,
-  four-state reset, mux switching and switch requests, SLVT share, the
-  placed design, the design check, and the mask and wake cases on the routed
-  netlist.
+  four-state reset, mux switching and switch requests, the clock check, SLVT
+  share, the placed design, the design check, and the mask and wake cases on
+  the routed netlist.
 
-Release 1.4 mends three defects at the ports, each with a test that failed
-before and passes now:
+Release 1.5 changes the RTL in two places, and the flow in one:
 
-- A `clk_sel` change during a switch waited up to 20 ns, because a
-  `clk_pll` side that had just started held its gate for 16 of its cycles.
-  The two sides now pass a token, and a change during a switch is taken when
-  that switch ends (`make check-mux`, the switch request bench).
-- PLC codewords were dropped at 16 PLC subcarriers a symbol, because every
-  symbol job abandoned the PLC decode in progress. A running PLC decode now
-  finishes first, unless the limit is 8 or less and the waiting symbol has
-  reached 440 cycles since its last subcarrier (`make check-plc-density`).
-- The symbol status's pointer cycles counted only the symbol's own NCP
-  handling. They now count from its last subcarrier, through every wait
-  (`make check-pointer-cycles`).
+- The writer holds the first subcarrier of a PLC codeword at the input, with
+  `in_ready` low, while both gather stores hold codewords or an earlier PLC
+  subcarrier is still in the gather's pipeline. No PLC codeword is dropped
+  at any density or symbol rate (`make check-plc-density`: the cases
+  `plc_density_limit8` and `plc_density_limit15` lost codewords on release
+  1.4's RTL and pass now).
+- The writer's symbol lag counter clocks its three low bits in each cycle
+  of an open symbol and the other thirteen only on their carry.
+- The flow gives a root gate whose branch ends more than 25 ps after the
+  registers' mean arrival its clock one level higher on the free clock
+  (`flow/gate_branches.tcl`), which took the table branch from 57 ps late
+  to 33 ps.
 
-The release layout was built from the RTL through the flow's own stages. The
-project has no ECO or metal-change script, so none stays outside the build. A clean-clone CI run of the release
-commit passed in 1,806 s. Later commits add documents, the run record,
-the PLC overload case and a comment in the constraints, and change no step of
-the layout.
+The specification's pointer budget now gives bounds read from the RTL's
+structure, checked by the `pointer_worst` case of `make
+check-pointer-cycles`. The release layout was built from the RTL through the
+flow's own stages. The project has no ECO or metal-change script, so none
+stays outside the build. Later commits change the documents, the run
+record, the CI script's package installation, the checks' planted faults
+and proofs, and no step of the layout.
 
-Release 1.3 (commit `673d389`, runs/31) passed the sign-off command with
-idle at 36.8%, release 1.2 (commit `63876e6`, runs/27) with idle at 36.9%,
-and release 1.1 (commit `8a9290f`, runs/25) with idle at 39.5%. Release
-1.0 (commit `7406a45`, runs/22) ended with SIGNOFF FAIL, because the rtl
-check could not read the engine's posterior.
+Release 1.4 (commit `8662af8`, runs/35) passed the sign-off command and
+missed the clock check (skew 81.0 ps, a port register 33.3 ps from the mean)
+and idle power (37.7%). Release 1.3 (commit `673d389`, runs/31) passed the
+sign-off command with idle at 36.8%, release 1.2 (commit `63876e6`, runs/27)
+with idle at 36.9%, and release 1.1 (commit `8a9290f`, runs/25) with idle at
+39.5%. Release 1.0 (commit `7406a45`, runs/22) ended with SIGNOFF FAIL,
+because the rtl check could not read the engine's posterior.
 
 ## Targets and results
 
@@ -82,103 +84,96 @@ Each figure names the run that made it; the run records are in `runs/`.
 
 | Target (specification) | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Setup, full rate, SS | slack >= 0 | +10.1 ps (whole sign-off), from `u_buf[7]`'s SRAM read to the bank select | runs/35 | met |
-| Setup, economy, SS | slack >= 0 | +365.7 ps | runs/35 | met |
-| Setup, shift, SS | slack >= 0 | +164.5 ps | runs/35 | met |
-| Hold, all modes, SS, TT and FF | slack >= 0 | +7.2 ps at FF (inside the PLC demapper), +13.8 ps at TT, +27.1 ps at SS | runs/35 | met |
-| Clock skew, full and economy | <= 80 ps | 81.0 ps spread of the late arrivals on the routed layout (`make check-clock-final`), from `u_buf[3]`'s SRAM clock to table A's write data; sign-off's own skew figure 69.0 ps | runs/35 | **missed** |
-| Insertion delay from the mux inputs | <= 350 ps | 331.2 ps on the routed layout with extracted parasitics (`make check-clock-final`) | runs/35 | met |
-| Port registers from the mean arrival | <= 30 ps | 33.3 ps at `u_clk.dp_rst` (`make check-clock-final`); sign-off's port skew check, limit 40.7 ps, passed at 33.6 ps | runs/35 | **missed** |
-| SLVT share of cells | <= 28% | 0.0% of 101,970 cells of the routed netlist (`make check-slvt CHECK_FROM=final`) | runs/35 | met |
-| Standard-cell idle power against full load, full rate | <= 15% at SS | 37.7% at SS, 33.6% at TT (`make idle-power`); 34.5% in the trial layout of runs/33 | runs/35 | **missed** |
-| Standard-cell idle power against full load, economy | <= 15% at SS | 65.0% at SS, 58.2% at TT with `clk_pll` stopped after the switch (`make idle-power-economy`) | runs/35 | **missed** |
-| Decoder engine cycles a symbol at idle | <= the decoder row's limit | 462 against 199 in full rate and 219 in economy under the reset budget's 0.06 mW row | runs/35 | **missed** |
-| Static IR drop per rail | <= 3% | 1.06% (6.7 mV) on VDD, 0.85% on VSS, sign-off's ir check with 3 mW a SRAM | runs/35 | met |
-| Narrowest clk_rx pulse over 20 switches | >= 406.9 ps | 406.9 ps on the RTL and the routed netlist (`make check-mux`) | runs/35 | met |
-| Switch time | <= 14.6 ns | 12.6 ns from the final change of `clk_sel`, and 12.8 ns from the end of the switch before for a change during a switch, on the RTL and the routed netlist (`make check-mux`) | runs/35 | met |
-| Pointers of a symbol after its last subcarrier | <= 5,000 cycles | 4,822 on the worst field at the limit 8 with a PLC decode running when it ends (`make check-pointer-cycles`, RTL); 1,357 in the bench's workload | runs/35 | met |
-| Extraction of an 8K symbol x lanes | <= 7,680 | 5,467 x 1 (bench, throughput) | runs/35 | met |
-| Die area at freeze | <= 63,056 um2 | 220.32 x 286.20 um = 63,056 um2, the outline frozen at release 1.0 | runs/35 | met |
-| Synthesized cells | <= 150,000 (1.5 x 100,000) | 83,698 at one lane, SRAMs included | runs/35 | met |
-| Planned size | about 50,000 at first, corrected to about 91,500 after the first synthesis (the decoder's 11,700 storage flip-flops) | 83,698; one lane still comes nearest 50,000, since each lane adds about 4,700 cells | runs/35 | met against the corrected estimate |
+| Setup, full rate, SS | slack >= 0 | +16.1 ps (whole sign-off), from `u_buf[7]`'s SRAM read to the bank select | runs/36 | met |
+| Setup, economy, SS | slack >= 0 | +368.8 ps | runs/36 | met |
+| Setup, shift, SS | slack >= 0 | +131.5 ps | runs/36 | met |
+| Hold, all modes, SS, TT and FF | slack >= 0 | +7.2 ps at FF and +16.1 ps at TT, on a scan path from the parser's queue count, and +27.5 ps at SS, on a scan path inside the PLC demapper | runs/36 | met |
+| Clock skew, full and economy | <= 80 ps | 63.2 ps spread of the late arrivals on the routed layout in both modes (`make check-clock-final`); sign-off's own skew figure 57.3 ps | runs/36 | met |
+| Insertion delay from the mux inputs | <= 350 ps | 316.7 ps on the routed layout with extracted parasitics (`make check-clock-final`) | runs/36 | met |
+| Port registers from the mean arrival | <= 30 ps | 11.3 ps at `u_clk.on_out` (`make check-clock-final`); sign-off's port skew check, limit 40.7 ps, 21.0 ps | runs/36 | met |
+| SLVT share of cells | <= 28% | 0.0% of 102,831 cells of the routed netlist (`make check-slvt CHECK_FROM=final`) | runs/36 | met |
+| Standard-cell idle power against full load, full rate | <= 15% at SS | 38.1% at SS, 33.8% at TT (`make idle-power`); 36.8% on release 1.3's layout (runs/31) | runs/36 | **missed** |
+| Standard-cell idle power against full load, economy | <= 15% at SS | 65.1% at SS, 58.2% at TT with `clk_pll` stopped after the switch (`make idle-power-economy`) | runs/36 | **missed** |
+| Decoder engine cycles a symbol at idle | <= the decoder row's limit | 462 against 202 in full rate and 222 in economy under the reset budget's 0.06 mW row | runs/36 | **missed** |
+| Static IR drop per rail | <= 3% | 1.06% (6.7 mV) on VDD, 0.84% on VSS, sign-off's ir check with 3 mW a SRAM | runs/36 | met |
+| Narrowest clk_rx pulse over 20 switches | >= 406.9 ps | 406.9 ps on the RTL and the routed netlist (`make check-mux`) | runs/36 | met |
+| Switch time | <= 14.6 ns | 12.6 ns from the final change of `clk_sel`, and 12.8 ns from the end of the switch before for a change during a switch, on the RTL and the routed netlist (`make check-mux`) | runs/36 | met |
+| Pointers of a symbol after its last subcarrier | <= 5,000 cycles | bound 4,867 + 1.05 F cycles at the limit 8 for a field with F other subcarriers in its span (specification, Pointer budget), within the budget for F up to 126; 4,822 on the worst field with a PLC decode running when it ends and 4,872 on the worst fields after a PLC decode ending around its preemption, against their bound of 4,876 (`make check-pointer-cycles`, RTL); 1,357 in the bench's workload | runs/36 | met |
+| Extraction of an 8K symbol x lanes | <= 7,680 | 5,467 x 1 (bench, throughput) | runs/36 | met |
+| Die area at freeze | <= 63,056 um2 | 220.32 x 286.20 um = 63,056 um2, the outline frozen at release 1.0 | runs/36 | met |
+| Synthesized cells | <= 150,000 (1.5 x 100,000) | 83,532 at one lane, SRAMs included | runs/36 | met |
+| Planned size | about 50,000 at first, corrected to about 91,500 after the first synthesis (the decoder's 11,700 storage flip-flops) | 83,532; one lane still comes nearest 50,000, since each lane adds about 4,700 cells | runs/36 | met against the corrected estimate |
 
 ## What is closed and what is open
 
-Closed on the release 1.4 layout (run 35): every check of the sign-off
-command, and every project check of `make signoff` but the clock check and
-the two idle-power checks. The hand-off views agree with each other and with
-a timing session of the netlist (`make check-views`, 1 ps tolerance), and
-`make check-views-signoff-timer` finds no view figure more than 1 ps more
+Closed on the release 1.5 layout (run 36): every check of the sign-off
+command, and every project check of `make signoff` but the two idle-power
+checks. The hand-off views agree with each other and with a timing session
+of the netlist (`make check-views`, 1 ps tolerance), and `make
+check-views-signoff-timer` finds no view figure more than 1 ps more
 optimistic than OpenSTA, the sign-off's timer, in any mode and corner (at
-most 0.33 ps). The views are up to 13.6 ps more pessimistic in input setup,
-because the router's engine times inputs of one net as switching together
-(integration manual, Views). The scan shift check gives every pattern back
-through the 16 chains of 1,490 or 1,491 flip-flops of the routed netlist,
-the four-state reset check shows no unknown control output after reset, the
-placed design meets its floorplan and scan targets on the frozen core, and
-the mask and wake cases pass on the routed netlist. On the RTL, the PLC
-density and pointer checks pass. The mutant check catches 27 of 30 and 15
-of 20.
+most 0.33 ps). The scan shift check gives every pattern back through the 16
+chains of 1,490 or 1,491 flip-flops of the routed netlist, the four-state
+reset check shows no unknown control output after reset, the placed design
+meets its floorplan and scan targets on the frozen core, and the mask and
+wake cases pass on the routed netlist. On the RTL, the PLC density and
+pointer checks pass (`make ci`). The mutant check catches 27 of 30 and 14 of
+20.
 
 Open:
 
-- **The clock check misses on the release 1.4 layout**: skew 81.0 ps
-  against 80 ps, from `u_buf[3]`'s SRAM clock at 212.1 ps to table A's
-  write data register at 331.2 ps, and `u_clk.dp_rst` 33.3 ps from the mean
-  arrival against 30 ps, on a leaf buffer of its own 11 um away. Sign-off's
-  own clock and port skew checks passed (69.0 ps, and 33.6 ps against its
-  40.7 ps). A scripted ECO on the routed database that hangs `dp_rst` on
-  the leaf net of `u_clk.u_rst_sync` beside it and delays `u_buf[3]`'s SRAM
-  clock was not run, because the whole sign-off would then have to run
-  again.
 - **Idle power is missed in both functional modes, and the design is not
-  signed off on it.** Idle is 37.7% of full load at SS in full rate
-  (1.128 against 2.987 mW) and 65.0% in economy on the release 1.4 layout.
-  The best full-rate figure is 34.5%, with the clock structure of
-  `CLOCK_CLUSTER=1` on release 1.3's placement (runs/33). Under the reset
-  budget (`doc/idle_power.rst`) the rows at idle are leakage 0.183, clock
-  root and trunks 0.450, gated trees 0.139, decoder 0.139 and writer and
-  banks 0.200 mW, against aims of 0.09, 0.06, 0.04, 0.06 and 0.06 mW and an
-  allowance of 0.328 mW. The decoder's and writer's work alone (0.339 mW)
-  exceeds the allowance, and the clock root row is the largest, nearly all
-  of it the free clock (49 buffers, 0.294 mW) and the two source pins'
-  trees. The writer's row rose by 0.026 mW from release 1.3. The symbol
-  lag counters of release 1.4 are on its clock, and their share was not
-  measured.
-- Built but not released: the clock structure of `make CLOCK_CLUSTER=1`
-  (runs/33), which took idle to 34.5% on release 1.3's placement with
-  insertion 325.8 ps and skew 64.9 ps; the default still builds the
-  release's tree.
+  signed off on it.** Idle is 38.1% of full load at SS in full rate
+  (1.163 against 3.054 mW) and 65.1% in economy on the release 1.5 layout.
+  Under the reset budget (`doc/idle_power.rst`) the rows at idle are
+  leakage 0.192, clock root and trunks 0.488, gated trees 0.140, decoder
+  0.137 and writer and banks 0.189 mW, against aims of 0.09, 0.06, 0.04,
+  0.06 and 0.06 mW and an allowance of 0.334 mW. The rise from release
+  1.3 is in the free clock below the OR: the tree builder put 42 buffers
+  there for release 1.3's RTL, 49 for release 1.4's and 63 for this one, and
+  the buffers that serve only the always-on registers grew from 12 to 23 to
+  36, as delay chains that bring those registers to the mean arrival. The
+  writer's row fell by 0.011 mW with the split lag counter, and stays
+  0.015 mW above release 1.3's. The best full-rate figure is 34.5%, with the
+  clock structure of `CLOCK_CLUSTER=1` on release 1.3's placement (runs/33);
+  on this RTL that option stops at the threshold stage, with a reader
+  demapper path 25.2 ps under the stage's 30 ps floor and no swapped cell
+  on it.
 - Not done from the power plan's third revision: unit gates below the root
   gates (runs/32), strong trunk drivers on M6 and M7, a hold register for
   each bank at the writer (runs/30), the clock tree's leaves in RVT
   (runs/29), and the decoder's energy a cycle down to its aim (21.7 pJ
   against about 5 pJ).
-- PLC codewords are still dropped at 16 PLC subcarriers a symbol when NCP
-  work alone keeps the engine busy for longer than a codeword takes to fill
-  (`make check-plc-overload`, symbols of 300 to 700 subcarriers at the limit
-  15, fails on the RTL: codewords 3 and 4 dropped). The specification
-  states it, since NCP work comes first. At the limit 8, a PLC codeword that
-  needs more engine time than the gaps between symbol jobs plus 440 cycles
-  can still be abandoned again and again.
-- With PLC decoding on, the largest iteration limit that keeps the pointer
-  budget is 8, down from 9 in release 1.3, because a running PLC decode
-  is no longer abandoned above the limit 8.
-- Of the eight mutant survivors, three are in the symbol lag counters
-  (`u_jobs.lag` twice, the writer's lag gate) and are caught by `make
-  check-pointer-cycles` when planted as drawn (runs/35). One inverts the
+- The pointer bound holds for fields with at most 126 pilot, excluded or PLC
+  subcarriers in their span, which the interface states and the RTL does not
+  check. Its c_bank term is derived from the writer's write rate and was
+  not reached in simulation, since `pointer_worst` holds the input during
+  the decode.
+- A PLC decode that a symbol job preempts at the limit 8 or less starts
+  again from its first iteration. The writer's hold keeps every codeword,
+  so the engine time of a preempted decode delays the PLC messages and is
+  not lost to a drop.
+- Of the nine mutant survivors, three are in the symbol lag counters
+  (`u_jobs.lag` twice, the writer's low lag gate), and `make
+  check-pointer-cycles-test` plants each and sees it fail. One inverts the
   clock of the `clk_pll` side's first synchronizer stage for the `clk_cnv`
   side's started flag; it moves the sampling by half a `clk_pll` cycle and
-  changed no result of the switch benches in three seeds, and only a
-  `clk_sel` change that the interface forbids after `rst_n` could show it.
-  The engine's, the control's and the packer's are caught by `make
-  check-intent` (runs/34), and the reader's rests on
-  `tests/intent/reader_bits_proof.sh`.
+  only a `clk_sel` change that the interface forbids after `rst_n` could
+  show it, so no test catches it. The gather's, whose gate stays open,
+  differs from the RTL only in `hold` after a restart of the PLC alignment
+  within three cycles of a PLC subcarrier (`tests/intent/gather_busy_proof.sh`,
+  in `make check-intent-test`), which the writer's configuration rule keeps
+  from the ports; that rule was read in the RTL, not proved. The engine's,
+  the control's and the packer's are caught by `make check-intent`
+  (runs/34), and the reader's rests on `tests/intent/reader_bits_proof.sh`.
+- `tests/clock/plc_gate_proof.sh`, the proof of an earlier gather mutant,
+  no longer reads the RTL, whose chains are now registers of their own, and
+  runs in no target.
 - The clock check has not been run at the tree step of the release layout.
 - The views leave out the exceptions with `-through` or `-to`
   (`doc/integration.rst`).
-- The drawing check runs on the windows that sign-off draws (134 of 667),
-  not on the whole die. Signal routing uses M2 to M7.
+- The drawing check runs on the windows that sign-off draws, not on the
+  whole die. Signal routing uses M2 to M7.
 - The power feed points in `signoff/ncp_rx.toml` are a copy of what the
   grid step writes to `build/flow/sources.toml`.
 
@@ -225,8 +220,8 @@ hierarchy in its layout, so no flat timing across partitions is needed.
 | `make check-intent` | the top-level bench with checks of internal registers whose wrong load no port shows |
 | `make check-mask` | the top-level bench on the cases of `tests/mask/cases` (`model/make_mask_cases.py`), in which a codeword of a subscribed profile continues into the next symbol after a register write has cleared the subscription mask; on the RTL, or on the routed netlist with `MASK_FROM=final` |
 | `make check-wake` | the top-level bench, in `tests/wake/wake_top.sv`, on the cases of `tests/wake/cases` (`model/make_wake_cases.py`): words in the first cycle after `rst_n`, after soft resets and after long gaps, a clock switch while the writer is idle, and the first write into each gated group after its root gate has been off; on the RTL, or on the routed netlist with `WAKE_FROM=final` |
-| `make check-plc-density` | the top-level bench, in `tests/ports/ports_top.sv`, on the PLC case of `tests/ports/cases` (`model/make_port_cases.py`): 120 symbols of 350 to 650 subcarriers offered back to back, each with 16 PLC subcarriers below its NCP field, at the iteration limit 8. Every PLC codeword's message must leave, numbered in order with none skipped, beside the model's comparison of every beat; on the RTL (about 40 s). `make check-plc-overload` runs the same check on symbols of 300 to 700 subcarriers at the limit 15, where NCP work alone fills about 80% of the engine's time; it fails, and stays outside `make ci` as a listed miss |
-| `make check-pointer-cycles` | the same bench on the pointer cases: symbols whose jobs wait behind fields of six data blocks at 8 iterations a codeword, an end of symbol 1,000 cycles after its last subcarrier, and the worst field with a PLC decode running when it ends. Each status beat's pointer cycles must lie from 8 below to exactly the cycles between the symbol's last subcarrier at the input and the beat's first offer at the output, and at most 5,000 on the worst field; on the RTL (about 45 s) |
+| `make check-plc-density` | the top-level bench, in `tests/ports/ports_top.sv`, on the PLC cases of `tests/ports/cases` (`model/make_port_cases.py`), each with 16 PLC subcarriers a symbol and symbols offered back to back: `plc_density` (120 symbols of 350 to 650 subcarriers at the limit 8, PLC below the NCP field), `plc_density_limit8` (the same sizes with the mask at 15, PLC codewords of 6 to 8 iterations at random places) and `plc_density_limit15` (96 symbols of 300 to 700 subcarriers at the limit 15, PLC codewords of 2 to 15 iterations, where NCP work alone fills about 80% of the engine's time). Every PLC codeword's message must leave, numbered in order with none skipped, beside the model's comparison of every beat; on the RTL (about a minute) |
+| `make check-pointer-cycles` | the same bench on the pointer cases: symbols whose jobs wait behind fields of six data blocks at 8 iterations a codeword, an end of symbol 1,000 cycles after its last subcarrier, the worst field with a PLC decode running when it ends (`pointer_budget`, at most 5,000), and the worst field after a PLC decode that ends 0 to 300 subcarriers before the symbol's end (`pointer_worst`, at most the specification's bound of 4,876 for its fields). Each status beat's pointer cycles must lie from 8 below to exactly the cycles between the symbol's last subcarrier at the input and the beat's first offer at the output; on the RTL (about a minute) |
 | `make idle-power` | standard-cell idle power against full load at SS and TT, by unit, by budget row and by threshold, the clock row by branch, and the decoder cycle limit (about half an hour) |
 | `make idle-power-economy` | the same in economy mode, from the economy case and the economy idle case of `tests/power/cases` (about half an hour once the simulation is built) |
 | `make decoder-breakdown` | the decoder's cells, flip-flops and power at SS by sub-block, from the routed netlist and the reports that `make idle-power` leaves |
