@@ -44,7 +44,7 @@ settings = $(shell mkdir -p $(SETTINGS) && printf '%s\n' $(2) > $(SETTINGS)/$(1)
   rm -f $(SETTINGS)/$(1).new)
 $(call settings,synth.txt,"$(THREADS)" "$(DONT_USE)" "$(PARAMETERS)" "$(SYNTH_LIBS)")
 $(call settings,flow.txt,"$(THREADS)" "$(DONT_USE)" "$(SDC)" "$(FLOW_HOME)")
-# CLOCK_CLUSTER=1 builds the clock structure of runs/33 in place of release 1.3's tree
+# CLOCK_CLUSTER=1 builds the clock structure of runs/33 in place of the release's tree
 CLOCK_CLUSTER := 0
 $(call settings,clock.txt,"$(CLOCK_CLUSTER)")
 

@@ -100,40 +100,40 @@ if {$slot > 60} {
   utl::error FLW 942 "$slot group gates do not fit beside the root"
 }
 
-# the clock structure of runs/33, with FLOW_CLOCK_CLUSTER=1 (make CLOCK_CLUSTER=1); without it the
-# tree is release 1.3's
+# the clock structure of runs/33, with FLOW_CLOCK_CLUSTER=1 (make CLOCK_CLUSTER=1)
 set ::cluster_sram_gates {}
 set ::switch_registers {}
 set ::always_on_registers {}
+
+# a register that starts a path to a stream or scan output stays where placement put it, by its
+# port: the running flags reach in_ready and out_valid through the port block, and from the root
+# that path missed by 38 ps after the tree's repair
+set port_starts [dict create]
+foreach pin [get_fanin -to [get_ports {in_ready out_valid out_llr* out_tag* scan_out*}] -startpoints_only] {
+  dict set port_starts [get_full_name [get_property $pin instance]] 1
+}
+
+proc net_registers {net port_starts} {
+  set names {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] ne "CLOCK"} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(ICG|BUF|OR3|AND2)} [$master getName]]} continue
+    if {[dict exists $port_starts [$inst getName]]} {
+      puts "by its port: [$inst getName]"
+      continue
+    }
+    lappend names [$inst getName]
+  }
+  return [lsort $names]
+}
+
 if {[info exists ::env(FLOW_CLOCK_CLUSTER)] && $::env(FLOW_CLOCK_CLUSTER)} {
   # registers clocked ahead of every gate: the always-on registers on clk_rx and the source switch's
   # registers on each source pin. In one cluster beside their source the tree builder gives each
   # group one short delay branch, where scattered they each took a long one that toggles in every
   # cycle (runs/33)
-  # A register that starts a path to a stream or scan output stays where placement put it, by its
-  # port: the running flags reach in_ready and out_valid through the port block, and from the root
-  # that path missed by 38 ps after the tree's repair
-  set port_starts [dict create]
-  foreach pin [get_fanin -to [get_ports {in_ready out_valid out_llr* out_tag* scan_out*}] -startpoints_only] {
-    dict set port_starts [get_full_name [get_property $pin instance]] 1
-  }
-
-  proc net_registers {net port_starts} {
-    set names {}
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] ne "CLOCK"} continue
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {[$master isBlock] || [regexp {^(ICG|BUF|OR3|AND2)} [$master getName]]} continue
-      if {[dict exists $port_starts [$inst getName]]} {
-        puts "by its port: [$inst getName]"
-        continue
-      }
-      lappend names [$inst getName]
-    }
-    return [lsort $names]
-  }
-
   # names in rows from first_row outwards (step +1 or -1), at most per_row a row, each row centred on
   # x_centre, rows counted from y_centre
   proc cluster_rows {block names first_row step per_row x_centre y_centre row_height} {
@@ -187,16 +187,20 @@ if {[info exists ::env(FLOW_CLOCK_CLUSTER)] && $::env(FLOW_CLOCK_CLUSTER)} {
     }
   }
 
-  # the always-on registers too: after the tree they share one leaf buffer, hung where its arrival
-  # meets the registers' mean, in place of the builder's leaf and delay buffers for each few of them
-  set ::always_on_registers $always_on
-  foreach name $always_on {
-    [[$block findInst $name] findITerm CLK] disconnect
-  }
-
   puts "registers beside the root: [llength $always_on] always-on, [llength $pll_side] on clk_pll,\
     [llength $cnv_side] on clk_cnv; SRAM gates beside the root: [llength $bank_gates]"
 }
+
+# the always-on registers off port paths come off the tree, and after it they share one leaf buffer,
+# hung where its arrival meets the registers' mean (always_on_clocks.tcl). Left on the tree, each
+# few of them took a delay chain of their own up to the mean, 36 buffers that toggle in every cycle
+# (runs/36)
+set always_on [net_registers [[[$block findInst u_clk.u_rx_or.u_cell] findITerm Y] getNet] $port_starts]
+set ::always_on_registers $always_on
+foreach name $always_on {
+  [[$block findInst $name] findITerm CLK] disconnect
+}
+puts "always-on registers off the tree: [llength $always_on]"
 
 detailed_placement
 foreach {name column row} $root_places {

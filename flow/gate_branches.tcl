@@ -1,15 +1,18 @@
-# root gates whose branch ends late
-# The tree builder treats a root gate as one sink and does not see the wire from the gate by the
-# root to the top of its own branch, so a branch far from the root ends late (run 36: the table
-# branch 55 ps after the unit branches). Such a gate takes its clock one level higher on the
-# free clock, one level at a time, while its latest sink stays more than the guard after the mean
-# and its earliest sink no more than the guard before it.
+# root gates, and the writer's port gate, whose branch ends late
+# The tree builder treats a gate on the free clock as one sink and does not see the wire from the
+# gate to the top of its own branch, so a branch far from its gate ends late (run 36: the table
+# branch 57 ps after the mean, and in a trial the writer's port branch, whose registers must stay
+# within 30 ps of the mean, 45 ps). Such a gate takes its clock one level higher on the free
+# clock, one level at a time, while its latest sink stays more than the guard after the mean and
+# its earliest sink no more than the guard before it. Applied to every gate on the free clock,
+# the same step left an SRAM 113 ps late (run 36), so it stays with these.
 # rise_arrival, mean_arrival, sta_pin and net_driver come from sram_clocks.tcl, sourced before.
 
 set block [ord::get_db_block]
 set clock clk_pll
 set branch_guard 25.0
-set root_gates {u_clk.u_ncp_gate.u_cell u_clk.u_ext_gate.u_cell u_clk.u_out_gate.u_cell u_clk.u_tab_gate.u_cell}
+set root_gates {u_clk.u_ncp_gate.u_cell u_clk.u_ext_gate.u_cell u_clk.u_out_gate.u_cell u_clk.u_tab_gate.u_cell
+  u_writer.u_port_gate.u_cell}
 
 # clock pins below a gate, through buffers and gates
 proc branch_sinks {block gate_name} {
