@@ -14,26 +14,27 @@ parasitics at SS and TT. SRAM power is reported but is not part of the ratio.
 Release 1.5
 -----------
 
-On the release 1.5 layout (run 36, commit 634d144, ``make signoff`` on a
-clean checkout), ``make idle-power`` gave idle 1.163 mW and full load
-3.054 mW at SS, **38.1%** (33.8% at TT), and ``make idle-power-economy``
-gave 0.751 and 1.154 mW, **65.1%** (58.2% at TT). Under the reset budget the
-rows at idle are leakage 0.192, clock root and trunks 0.488, gated trees
-0.140, decoder 0.137 and writer and banks 0.189 mW, against an allowance of
-0.334 mW. The free clock below the OR holds 63 buffers and 0.319 mW.
+On the release 1.5 layout (run 37, commit e57b3a3, ``make signoff`` on a
+clean checkout), ``make idle-power`` gave idle 1.066 mW and full load
+2.919 mW at SS, **36.5%** (32.3% at TT), and ``make idle-power-economy``
+gave 0.710 and 1.104 mW, **64.3%** (57.3% at TT). Under the reset budget the
+rows at idle are leakage 0.182, clock root and trunks 0.405, gated trees
+0.136, decoder 0.136 and writer and banks 0.190 mW, against an allowance of
+0.327 mW. The free clock below the OR holds 31 cells and 0.240 mW.
 
-Against release 1.3 the writer's row is 0.015 mW higher and the clock root
-row 0.045 mW. Release 1.4's lag counter counted all 16 bits in every cycle
-of an open symbol (0.021 mW, and 0.004 mW in its gate, at idle in run 35).
-Release 1.5 clocks the three low bits in each such cycle and the rest on
-their carry, which took the writer's row from 0.200 to 0.189 mW. The free
-clock grew from 42 buffers in release 1.3 to 49 in release 1.4 and 63 in
-release 1.5, as the tree steps of the three commits, rebuilt after the
-release, show: the buffers that serve only the always-on registers, delay
-chains that pad each few of them to the mean arrival, went from 12 to 23
-to 36. Taking those registers off the tree and hanging them on one leaf
-after it left 33 buffers and gave 36.6% in a trial layout, which missed the
-port-register target (run 36, Trials after the release).
+Release 1.4's lag counter counted all 16 bits in every cycle of an open
+symbol (0.021 mW, and 0.004 mW in its gate, at idle in run 35). Release
+1.5 clocks the three low bits in each such cycle and the rest on their
+carry, which took the writer's row from 0.200 to 0.189 mW on run 36's
+layout, still 0.015 mW above release 1.3's. The larger rise was in the free
+clock, which grew from 42 buffers in release 1.3 to 49 in release 1.4 and
+63 on commit 634d144 (run 36, 38.1%), as the tree steps of the three
+commits, rebuilt after run 36, show. The buffers that serve only the
+always-on registers, delay chains that pad each few of them to the mean
+arrival, went from 12 to 23 to 36. Release 1.5 takes the 12 of them that
+start no path to a port off the tree and hangs them on one leaf buffer
+after it, which left the free clock 31 cells and put the clock root row at
+0.405 mW, under release 1.3's 0.443 mW.
 
 Release 1.4
 -----------

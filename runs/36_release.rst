@@ -1,9 +1,9 @@
-Run 36: release 1.5
-===================
+Run 36: whole sign-off of commit 634d144
+=========================================
 
-Release 1.5 is commit 634d144. ``make signoff`` ran on a clean checkout of
-it beside the locked limits, with an empty home folder and eight threads,
-from 04:28 to 06:25 by the log's clock (6,992 s, 6,282 s of them after the
+Commit 634d144 was built as release 1.5 first. ``make signoff`` ran on a
+clean checkout of it beside the locked limits, with an empty home folder and
+eight threads, from 04:28 to 06:25 by the log's clock (6,992 s, 6,282 s of them after the
 layout and views). The RTL changes in two places and the flow in one:
 
 - the writer holds the first subcarrier of a PLC codeword while a PLC
@@ -42,7 +42,7 @@ lock compared. ``make signoff`` ended with ``make signoff: FAIL (
 idle-power idle-power-economy )``.
 
 =============================================  ===============  ===============
-Figure                                         Run 35 (1.4)     Run 36 (1.5)
+Figure                                         Run 35 (1.4)     Run 36
 =============================================  ===============  ===============
 Synthesized cells                              83,698           83,532
 Cells of the routed netlist                    101,970          102,831
@@ -111,12 +111,12 @@ cycle. How the builder groups
 them follows the placement of each netlist, so the count moved with every
 RTL change.
 
-Trials after the release
-------------------------
+Trials after the run
+--------------------
 
 Each trial below ran ``make final`` and ``make check-clock-final`` on eight
-threads from a worktree of commit 70e9fb6, whose RTL and flow are the
-release's, with the change named.
+threads from a worktree of commit 70e9fb6 (d: b71e95f), whose RTL and flow
+are those of 634d144, with the change named.
 
 == ====================================================================
 a  ``make CLOCK_CLUSTER=1``, the clock structure of runs/33
@@ -125,6 +125,7 @@ b  the always-on registers that start no path to a port taken off the tree
    (the part of ``CLOCK_CLUSTER=1`` that does not move cells)
 c  b, and ``flow/gate_branches.tcl`` applied to every gate on the free
    clock that drives no SRAM, in place of the four root gates
+d  b, and the writer's port gate added to the four root gates
 == ====================================================================
 
 Trial a stopped at the threshold stage (FLW-0960): a path of the reader's
@@ -139,7 +140,7 @@ full load 2.923 mW at SS, **36.6%** (32.4% at TT). The clock check failed
 one target: ``u_writer.head_word[17]`` stood 38.1 ps from the mean arrival
 in both modes, against 30 ps, with skew 63.5 ps and insertion 324.0 ps.
 The tree builder had put the writer's port gate one level deeper than in
-the release, and its branch ended 44.7 ps late after the port clock step
+run 36, and its branch ended 44.7 ps late after the port clock step
 had dropped the one delay stage that it could.
 
 Trial c raised six gates, among them the writer's port gate, and left
@@ -147,6 +148,19 @@ every port register within 8.8 ps of the mean, but ``u_buf[6]``'s SRAM
 clock came out at 375.3 ps, so skew was 112.7 ps and insertion 375.3 ps,
 and setup at SS after the threshold stage fell to 12.9 ps. Its cause was
 not found.
+
+Trial d raised the port gate one level and the table gate two, as in
+b. The clock check passed in both modes: skew 52.4 ps, insertion 321.2 ps,
+and the port registers within 7.1 ps of the mean. After the threshold stage
+the flow read 30.0 ps of setup at SS and 0.4 ps of hold at FF, and
+``signoff run --only slack`` on it gave setup +20.8 ps at SS (``in_valid``
+into the port gate's enable, since the raised gate's clock comes earlier)
+and hold +1.1 ps at FF (``scan_in[0]`` into a bank's write data register).
+``make idle-power-economy`` gave 0.709 mW against 1.104 mW, 64.2%, on
+trial b, and 64.3% on trial d.
+
+Trials b and d left run 36's idle rise behind, and d met every clock
+target, so its two changes became release 1.5's flow (run 37).
 
 Mutant survivors
 ----------------
@@ -170,7 +184,6 @@ reader survivors, and survivor 25 the synchronizer clock of run 35.
 Not run
 -------
 
-The clock check at the tree step was not run on the release layout. The
-pictures in doc/images were drawn from the release layout after the run.
-Economy idle power was not run on trials a to c, and sign-off on none of
-them.
+The clock check at the tree step was not run on this layout.
+Economy idle power was run on trials b and d only, full-rate idle power on
+b only, and of sign-off only the slack check on d.

@@ -12,7 +12,7 @@ Liberty, netlist, SPEF and SDC.
 
 <img src="doc/images/floorplan.png" width="640" alt="floorplan">
 
-The floorplan of the routed layout of run 36, release 1.5 (`make floorplan-picture`):
+The floorplan of the routed layout of run 37, release 1.5 (`make floorplan-picture`):
 buffer banks 0 to 5 along the north edge, banks 6 and 7 and the bit-loading
 tables A to D along the south edge, the standard cells coloured by unit in
 the corridor between them, the clock trunk spreading from its root in the
@@ -24,30 +24,29 @@ without a unit name take the colour of the unit they connect to.
 
 ## Release
 
-**Release 1.5 is commit `634d144`.** `make signoff` ran on a clean checkout
+**Release 1.5 is commit `e57b3a3`.** `make signoff` ran on a clean checkout
 of it beside the locked limits, with an empty home folder and eight threads
-(runs/36, 6,992 s in all):
+(runs/37, 6,285 s in all):
 
-- The sign-off command gave **`SIGNOFF PASS ncp_rx: 28 passed`**, with
-  frozen, antenna, rebuilt, levels, faults and record not applicable. Setup
-  in full rate at SS is +16.1 ps, on an SRAM read into the bank select, and
-  hold at FF +7.2 ps.
+- The sign-off command gave **`SIGNOFF PASS ncp_rx: 28 passed`**, with frozen, antenna, rebuilt,
+  levels, faults and record not applicable. Setup in full rate at SS is
+  +20.8 ps, from `in_valid` into the writer's port gate enable, and hold
+  at FF +1.1 ps, from `scan_in[0]` into a bank's write data register.
 - The project's clock check passed on the routed layout (`make
-  check-clock-final`): skew 63.2 ps against 80 ps, insertion 316.7 ps
-  against 350 ps, and the port registers within 11.3 ps of the mean arrival
+  check-clock-final`): skew 52.4 ps against 80 ps, insertion 321.2 ps
+  against 350 ps, and the port registers within 7.1 ps of the mean arrival
   against 30 ps.
-- **The idle-power checks missed**: idle is 38.1% of full load at SS in
-  full rate and 65.1% in economy, against at most 15%, and above release
-  1.3's 36.8% and 64.5%. **The design is not signed off** on idle power,
-  which is the two rows of `signoff/pending`. `make signoff` ended with
-  `make signoff: FAIL ( idle-power idle-power-economy )`.
+- Idle is 36.5% of full load at SS in full rate and 64.3% in economy,
+  at or below release 1.3's 36.8% and 64.5%, and still above the 15% target.
+  **The design is not signed off** on idle power, which is the two rows of
+  `signoff/pending`. `make signoff` ended with `make signoff: FAIL ( idle-power idle-power-economy )`.
 - Every other project check of `make signoff` passed on the release
   layout: the views against each other and against OpenSTA, scan shift,
   four-state reset, mux switching and switch requests, the clock check, SLVT
   share, the placed design, the design check, and the mask and wake cases on
   the routed netlist.
 
-Release 1.5 changes the RTL in two places, and the flow in one:
+Release 1.5 changes the RTL in two places, and the clock tree in two:
 
 - The writer holds the first subcarrier of a PLC codeword at the input, with
   `in_ready` low, while both gather stores hold codewords or an earlier PLC
@@ -57,18 +56,21 @@ Release 1.5 changes the RTL in two places, and the flow in one:
   1.4's RTL and pass now).
 - The writer's symbol lag counter clocks its three low bits in each cycle
   of an open symbol and the other thirteen only on their carry.
-- The flow gives a root gate whose branch ends more than 25 ps after the
-  registers' mean arrival its clock one level higher on the free clock
-  (`flow/gate_branches.tcl`), which took the table branch from 57 ps late
-  to 33 ps.
+- The always-on registers that start no path to a port come off the tree
+  and share one leaf buffer after it, where the tree builder had padded
+  each few of them with a delay chain up to the mean arrival.
+- A root gate, or the writer's port gate, whose branch ends more than 25 ps
+  after the registers' mean arrival takes its clock one level higher on the
+  free clock (`flow/gate_branches.tcl`).
 
 The specification's pointer budget now gives bounds read from the RTL's
 structure, checked by the `pointer_worst` case of `make
 check-pointer-cycles`. The release layout was built from the RTL through the
 flow's own stages. The project has no ECO or metal-change script, so none
-stays outside the build. Later commits change the documents, the run
-record, the CI script's package installation, the checks' planted faults
-and proofs, and no step of the layout.
+stays outside the build. Later commits change the documents and the run
+record, and no step of the layout. Commit 634d144, the same RTL with
+release 1.4's tree steps and the table gate's raise, passed the whole
+sign-off (runs/36) with idle at 38.1% and 65.1%.
 
 Release 1.4 (commit `8662af8`, runs/35) passed the sign-off command and
 missed the clock check (skew 81.0 ps, a port register 33.3 ps from the mean)
@@ -84,66 +86,66 @@ Each figure names the run that made it; the run records are in `runs/`.
 
 | Target (specification) | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Setup, full rate, SS | slack >= 0 | +16.1 ps (whole sign-off), from `u_buf[7]`'s SRAM read to the bank select | runs/36 | met |
-| Setup, economy, SS | slack >= 0 | +368.8 ps | runs/36 | met |
-| Setup, shift, SS | slack >= 0 | +131.5 ps | runs/36 | met |
-| Hold, all modes, SS, TT and FF | slack >= 0 | +7.2 ps at FF and +16.1 ps at TT, on a scan path from the parser's queue count, and +27.5 ps at SS, on a scan path inside the PLC demapper | runs/36 | met |
-| Clock skew, full and economy | <= 80 ps | 63.2 ps spread of the late arrivals on the routed layout in both modes (`make check-clock-final`); sign-off's own skew figure 57.3 ps | runs/36 | met |
-| Insertion delay from the mux inputs | <= 350 ps | 316.7 ps on the routed layout with extracted parasitics (`make check-clock-final`) | runs/36 | met |
-| Port registers from the mean arrival | <= 30 ps | 11.3 ps at `u_clk.on_out` (`make check-clock-final`); sign-off's port skew check, limit 40.7 ps, 21.0 ps | runs/36 | met |
-| SLVT share of cells | <= 28% | 0.0% of 102,831 cells of the routed netlist (`make check-slvt CHECK_FROM=final`) | runs/36 | met |
-| Standard-cell idle power against full load, full rate | <= 15% at SS | 38.1% at SS, 33.8% at TT (`make idle-power`); 36.8% on release 1.3's layout (runs/31) | runs/36 | **missed** |
-| Standard-cell idle power against full load, economy | <= 15% at SS | 65.1% at SS, 58.2% at TT with `clk_pll` stopped after the switch (`make idle-power-economy`) | runs/36 | **missed** |
-| Decoder engine cycles a symbol at idle | <= the decoder row's limit | 462 against 202 in full rate and 222 in economy under the reset budget's 0.06 mW row | runs/36 | **missed** |
-| Static IR drop per rail | <= 3% | 1.06% (6.7 mV) on VDD, 0.84% on VSS, sign-off's ir check with 3 mW a SRAM | runs/36 | met |
-| Narrowest clk_rx pulse over 20 switches | >= 406.9 ps | 406.9 ps on the RTL and the routed netlist (`make check-mux`) | runs/36 | met |
-| Switch time | <= 14.6 ns | 12.6 ns from the final change of `clk_sel`, and 12.8 ns from the end of the switch before for a change during a switch, on the RTL and the routed netlist (`make check-mux`) | runs/36 | met |
-| Pointers of a symbol after its last subcarrier | <= 5,000 cycles | bound 4,867 + 1.05 F cycles at the limit 8 for a field with F other subcarriers in its span (specification, Pointer budget), within the budget for F up to 126; 4,822 on the worst field with a PLC decode running when it ends and 4,872 on the worst fields after a PLC decode ending around its preemption, against their bound of 4,876 (`make check-pointer-cycles`, RTL); 1,357 in the bench's workload | runs/36 | met |
-| Extraction of an 8K symbol x lanes | <= 7,680 | 5,467 x 1 (bench, throughput) | runs/36 | met |
-| Die area at freeze | <= 63,056 um2 | 220.32 x 286.20 um = 63,056 um2, the outline frozen at release 1.0 | runs/36 | met |
-| Synthesized cells | <= 150,000 (1.5 x 100,000) | 83,532 at one lane, SRAMs included | runs/36 | met |
-| Planned size | about 50,000 at first, corrected to about 91,500 after the first synthesis (the decoder's 11,700 storage flip-flops) | 83,532; one lane still comes nearest 50,000, since each lane adds about 4,700 cells | runs/36 | met against the corrected estimate |
+| Setup, full rate, SS | slack >= 0 | +20.8 ps (whole sign-off), from `in_valid` into the writer's port gate enable | runs/37 | met |
+| Setup, economy, SS | slack >= 0 | +367.7 ps | runs/37 | met |
+| Setup, shift, SS | slack >= 0 | +130.2 ps | runs/37 | met |
+| Hold, all modes, SS, TT and FF | slack >= 0 | +1.1 ps at FF, from `scan_in[0]` into a bank's write data register, +14.2 ps at TT and +27.4 ps at SS, on scan paths inside the reader's demapper | runs/37 | met |
+| Clock skew, full and economy | <= 80 ps | 52.4 ps spread of the late arrivals on the routed layout in both modes (`make check-clock-final`); sign-off's own skew figure 45.5 ps | runs/37 | met |
+| Insertion delay from the mux inputs | <= 350 ps | 321.2 ps on the routed layout with extracted parasitics (`make check-clock-final`) | runs/37 | met |
+| Port registers from the mean arrival | <= 30 ps | 7.1 ps at `u_out.skid_beat[205]` (`make check-clock-final`); sign-off's port skew check, limit 40.7 ps, 16.3 ps | runs/37 | met |
+| SLVT share of cells | <= 28% | 0.0% of 101,731 cells of the routed netlist (`make check-slvt CHECK_FROM=final`) | runs/37 | met |
+| Standard-cell idle power against full load, full rate | <= 15% at SS | 36.5% at SS, 32.3% at TT (`make idle-power`); 36.8% on release 1.3's layout (runs/31) and 38.1% on run 36's | runs/37 | **missed** |
+| Standard-cell idle power against full load, economy | <= 15% at SS | 64.3% at SS, 57.3% at TT with `clk_pll` stopped after the switch (`make idle-power-economy`); 64.5% on release 1.3's layout | runs/37 | **missed** |
+| Decoder engine cycles a symbol at idle | <= the decoder row's limit | 462 against 203 in full rate and 223 in economy under the reset budget's 0.06 mW row | runs/37 | **missed** |
+| Static IR drop per rail | <= 3% | 1.06% (6.7 mV) on VDD, 0.84% on VSS, sign-off's ir check with 3 mW a SRAM | runs/37 | met |
+| Narrowest clk_rx pulse over 20 switches | >= 406.9 ps | 406.9 ps on the RTL and the routed netlist (`make check-mux`) | runs/37 | met |
+| Switch time | <= 14.6 ns | 12.6 ns from the final change of `clk_sel`, and 12.8 ns from the end of the switch before for a change during a switch, on the RTL and the routed netlist (`make check-mux`) | runs/37 | met |
+| Pointers of a symbol after its last subcarrier | <= 5,000 cycles | bound 4,867 + 1.05 F cycles at the limit 8 for a field with F other subcarriers in its span (specification, Pointer budget), within the budget for F up to 126; 4,822 on the worst field with a PLC decode running when it ends and 4,872 on the worst fields after a PLC decode ending around its preemption, against their bound of 4,876 (`make check-pointer-cycles`, RTL); 1,357 in the bench's workload | runs/37 | met |
+| Extraction of an 8K symbol x lanes | <= 7,680 | 5,467 x 1 (bench, throughput) | runs/37 | met |
+| Die area at freeze | <= 63,056 um2 | 220.32 x 286.20 um = 63,056 um2, the outline frozen at release 1.0 | runs/37 | met |
+| Synthesized cells | <= 150,000 (1.5 x 100,000) | 83,532 at one lane, SRAMs included | runs/37 | met |
+| Planned size | about 50,000 at first, corrected to about 91,500 after the first synthesis (the decoder's 11,700 storage flip-flops) | 83,532; one lane still comes nearest 50,000, since each lane adds about 4,700 cells | runs/37 | met against the corrected estimate |
 
 ## What is closed and what is open
 
-Closed on the release 1.5 layout (run 36): every check of the sign-off
+Closed on the release 1.5 layout (run 37): every check of the sign-off
 command, and every project check of `make signoff` but the two idle-power
 checks. The hand-off views agree with each other and with a timing session
 of the netlist (`make check-views`, 1 ps tolerance), and `make
 check-views-signoff-timer` finds no view figure more than 1 ps more
-optimistic than OpenSTA, the sign-off's timer, in any mode and corner (at
-most 0.33 ps). The scan shift check gives every pattern back through the 16
-chains of 1,490 or 1,491 flip-flops of the routed netlist, the four-state
-reset check shows no unknown control output after reset, the placed design
-meets its floorplan and scan targets on the frozen core, and the mask and
-wake cases pass on the routed netlist. On the RTL, the PLC density and
-pointer checks pass (`make ci`). The mutant check catches 27 of 30 and 14 of
-20.
+optimistic than OpenSTA, the sign-off's timer, in any mode and corner. The
+scan shift check gives every pattern back through the 16 chains of the
+routed netlist, the four-state reset check shows no unknown control output
+after reset, the placed design meets its floorplan and scan targets on the
+frozen core, and the mask and wake cases pass on the routed netlist. On the
+RTL, the PLC density and pointer checks pass (`make ci`). The mutant check
+catches 27 of 30 and 14 of 20.
 
 Open:
 
 - **Idle power is missed in both functional modes, and the design is not
-  signed off on it.** Idle is 38.1% of full load at SS in full rate
-  (1.163 against 3.054 mW) and 65.1% in economy on the release 1.5 layout.
-  Under the reset budget (`doc/idle_power.rst`) the rows at idle are
-  leakage 0.192, clock root and trunks 0.488, gated trees 0.140, decoder
-  0.137 and writer and banks 0.189 mW, against aims of 0.09, 0.06, 0.04,
-  0.06 and 0.06 mW and an allowance of 0.334 mW. The rise from release
-  1.3 is in the free clock below the OR: the tree builder put 42 buffers
-  there for release 1.3's RTL, 49 for release 1.4's and 63 for this one, and
-  the buffers that serve only the always-on registers grew from 12 to 23 to
-  36, as delay chains that bring those registers to the mean arrival. The
-  writer's row fell by 0.011 mW with the split lag counter, and stays
-  0.015 mW above release 1.3's. The best full-rate figure is 34.5%, with the
-  clock structure of `CLOCK_CLUSTER=1` on release 1.3's placement (runs/33);
-  on this RTL that option stops at the threshold stage, with a reader
-  demapper path 25.2 ps under the stage's 30 ps floor and no swapped cell
-  on it.
+  signed off on it.** Idle is 36.5% of full load at SS in full rate
+  (1.066 against 2.919 mW) and 64.3% in economy on the release
+  1.5 layout. Under the reset budget (`doc/idle_power.rst`) the rows at idle
+  are leakage 0.182, clock root and trunks 0.405, gated trees
+  0.136, decoder 0.136 and writer and banks 0.190 mW, against aims
+  of 0.09, 0.06, 0.04, 0.06 and 0.06 mW and an allowance of 0.327 mW.
+  The decoder's and writer's work alone nearly fills the allowance, and the
+  clock root row is the largest: the free clock below the OR (0.240 mW)
+  and the two source pins' trees.
 - Not done from the power plan's third revision: unit gates below the root
   gates (runs/32), strong trunk drivers on M6 and M7, a hold register for
   each bank at the writer (runs/30), the clock tree's leaves in RVT
   (runs/29), and the decoder's energy a cycle down to its aim (21.7 pJ
-  against about 5 pJ).
+  against about 5 pJ). `make CLOCK_CLUSTER=1` (runs/33) stops at the
+  threshold stage on this RTL, with a reader demapper path 25.2 ps under the
+  stage's 30 ps floor (runs/36).
+- Hold at FF is +1.1 ps on the release layout, on `scan_in[0]` into a
+  bank's write data register, and the flow's own figure after the threshold
+  stage 0.4 ps, so the layout has almost no hold margin at FF.
+- The gate branch step raises the four root gates and the writer's port
+  gate only. Applied to every gate on the free clock it left `u_buf[6]`'s
+  SRAM clock 113 ps late in a trial, for a cause not found (runs/36).
 - The pointer bound holds for fields with at most 126 pilot, excluded or PLC
   subcarriers in their span, which the interface states and the RTL does not
   check. Its c_bank term is derived from the writer's write rate and was
