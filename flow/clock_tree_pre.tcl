@@ -129,6 +129,9 @@ proc net_registers {net port_starts} {
   return [lsort $names]
 }
 
+# registers on clk_rx ahead of every gate, off port paths
+set always_on [net_registers [[[$block findInst u_clk.u_rx_or.u_cell] findITerm Y] getNet] $port_starts]
+
 if {[info exists ::env(FLOW_CLOCK_CLUSTER)] && $::env(FLOW_CLOCK_CLUSTER)} {
   # registers clocked ahead of every gate: the always-on registers on clk_rx and the source switch's
   # registers on each source pin. In one cluster beside their source the tree builder gives each
@@ -157,7 +160,6 @@ if {[info exists ::env(FLOW_CLOCK_CLUSTER)] && $::env(FLOW_CLOCK_CLUSTER)} {
     return $placed
   }
 
-  set always_on [net_registers [[[$block findInst u_clk.u_rx_or.u_cell] findITerm Y] getNet] $port_starts]
   set pll_side [net_registers [[$block findBTerm clk_pll] getNet] $port_starts]
   set cnv_side [net_registers [[$block findBTerm clk_cnv] getNet] $port_starts]
   if {![llength $always_on] || ![llength $pll_side] || ![llength $cnv_side]} {
@@ -195,7 +197,6 @@ if {[info exists ::env(FLOW_CLOCK_CLUSTER)] && $::env(FLOW_CLOCK_CLUSTER)} {
 # hung where its arrival meets the registers' mean (always_on_clocks.tcl). Left on the tree, each
 # few of them took a delay chain of their own up to the mean, 36 buffers that toggle in every cycle
 # (runs/36)
-set always_on [net_registers [[[$block findInst u_clk.u_rx_or.u_cell] findITerm Y] getNet] $port_starts]
 set ::always_on_registers $always_on
 foreach name $always_on {
   [[$block findInst $name] findITerm CLK] disconnect

@@ -68,7 +68,8 @@ structure, checked by the `pointer_worst` case of `make
 check-pointer-cycles`. The release layout was built from the RTL through the
 flow's own stages. The project has no ECO or metal-change script, so none
 stays outside the build. Later commits change the documents and the run
-record, and no step of the layout. Commit 634d144, the same RTL with
+record, and the tree step's script only in where it lists the always-on
+registers; that step rebuilt the release's tree database byte for byte. Commit 634d144, the same RTL with
 release 1.4's tree steps and the table gate's raise, passed the whole
 sign-off (runs/36) with idle at 38.1% and 65.1%.
 
