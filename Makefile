@@ -309,29 +309,33 @@ check-intent:
 	done < $(INTENT)/runs.txt; test -z "$$failed"
 
 # each fault is a mutant of the mutant check that the ports cannot show, planted in a copy of the RTL as
-# the check draws it, and must fail its intent check in the run that reaches it (runs/21, runs/34). The
+# the check draws it, and must fail its intent check in the run that reaches it (runs/21, runs/34, and
+# run 35's survivor 25 for sync). The
 # reader's drawn mutant, its set-up's idle match stuck at 1 in the load of bits, equals the RTL, which
 # tests/intent/reader_bits_proof.sh proves, so the reader's fault loads bits in every idle cycle instead
 # The gather's drawn mutant, its gate held open, differs from the RTL only in hold after a restart that
 # comes while a PLC subcarrier is in the demapper, which tests/intent/gather_busy_proof.sh shows, and which a
 # configuration word cannot cause, since the writer takes one only once every subcarrier before it is released
-INTENT_FAULTS := engine control reader packer queue
+INTENT_FAULTS := engine control reader packer queue sync
 intent_fault_engine = sed -i '0,/if (rst || stop) begin/s//if (rst) begin/' $(1)/ncp_engine.sv
 intent_fault_control = perl -0pi -e 's/(            sym_base <= job_base;\n)            sym_mask <= job_mask;\n/$$1/; \
   s/\n(      case \(state\)\n)/\n      if (job_valid) begin\n        sym_mask <= job_mask;\n      end\n$$1/' $(1)/ncp_control.sv
 intent_fault_reader = sed -i "0,/^        2'd0: begin$$/s//        2'd0: begin\n          bits <= (sym_bits == 2'd0) ? 2'd1 : sym_bits;/" $(1)/ncp_reader.sv
 intent_fault_queue = sed -i "s/assign full = (count + 5'(stage_valid) >= 5'd16);/assign full = (count + 5'd1 >= 5'd16);/" $(1)/ncp_ptr_queue.sv
 intent_fault_packer = perl -0pi -e 's/        symbol <= g_symbol;\n      end\n    end\n/      end\n    end\n    if (g_valid && g_start)\n      symbol <= g_symbol;\n/' $(1)/extract_pack.sv
+intent_fault_sync = sed -i 's/cell_sync_flop u_started_meta (.clk(clk),/cell_sync_flop u_started_meta (.clk(~clk),/' $(1)/clock_switch_side.sv
 intent_run_engine := +test=workload
 intent_run_control := +test=resets
 intent_run_reader := +test=cross_16qam
 intent_run_packer := +test=backpressure +seed=3
 intent_run_queue := +test=fft4k
+intent_run_sync := +test=clock_switch
 intent_says_engine := engine: a_valid or a_load set after a stop
 intent_says_control := control: sym_base or sym_mask changed without a symbol start
 intent_says_reader := reader: bits changed without a symbol start
 intent_says_packer := packer: profile or symbol changed while the pipeline stood
 intent_says_queue := pointer queue: full with fewer than 16 entries
+intent_says_sync := clock switch: u_pll_side.u_second.u_started_meta changed away from a rising edge of its clock
 
 check-intent-test:
 	@for fault in $(INTENT_FAULTS); do \
@@ -343,6 +347,7 @@ check-intent-test:
 	    reader) $(call intent_fault_reader,$$dir); run="$(intent_run_reader)"; says="$(intent_says_reader)";; \
 	    packer) $(call intent_fault_packer,$$dir); run="$(intent_run_packer)"; says="$(intent_says_packer)";; \
 	    queue) $(call intent_fault_queue,$$dir); run="$(intent_run_queue)"; says="$(intent_says_queue)";; \
+	    sync) $(call intent_fault_sync,$$dir); run="$(intent_run_sync)"; says="$(intent_says_sync)";; \
 	  esac; \
 	  if diff -q rtl $$dir > /dev/null; then echo "fault $$fault not planted"; exit 1; fi; \
 	  $(call intent_files,$$dir) > $$dir/files.f; \

@@ -160,9 +160,11 @@ Open:
   (`u_jobs.lag` twice, the writer's low lag gate), and `make
   check-pointer-cycles-test` plants each and sees it fail. One inverts the
   clock of the `clk_pll` side's first synchronizer stage for the `clk_cnv`
-  side's started flag; it moves the sampling by half a `clk_pll` cycle and
-  only a `clk_sel` change that the interface forbids after `rst_n` could
-  show it, so no test catches it. The gather's, whose gate stays open,
+  side's started flag, which moves the sampling by half a `clk_pll` cycle
+  and no port shows; `make check-intent` checks that each synchronizer
+  stage of the switch changes only on a rising edge of its clock, and `make
+  check-intent-test` plants this mutant and sees that check fail in the
+  `clock_switch` run. The gather's, whose gate stays open,
   differs from the RTL only in `hold` after a restart of the PLC alignment
   within three cycles of a PLC subcarrier (`tests/intent/gather_busy_proof.sh`,
   in `make check-intent-test`), which the writer's configuration rule keeps
@@ -220,7 +222,7 @@ hierarchy in its layout, so no flat timing across partitions is needed.
 | `make check-equivalence` | the synthesized and placed netlists against the RTL |
 | `make check-clock` | insertion delay and skew after the tree, in full rate and economy, the enable setup slack of every clock gate, and the clock gates between the OR and every clock pin (at most two); `CLOCK_FROM=final` (or `make check-clock-final`) on the routed layout with its extracted parasitics |
 | `make check-mux`, `make check-xreset`, `make check-scan`, `make check-slvt` | clock switching (switches under traffic, `clk_sel` changes during a switch and after `rst_n`), four-state reset, scan shift and SLVT share; `CHECK_FROM=final` reads the routed netlist |
-| `make check-intent` | the top-level bench with checks of internal registers whose wrong load no port shows |
+| `make check-intent` | the top-level bench with checks of internal registers whose wrong load no port shows, and of the clock switch's synchronizer stages, which change only on a rising edge of their clock |
 | `make check-mask` | the top-level bench on the cases of `tests/mask/cases` (`model/make_mask_cases.py`), in which a codeword of a subscribed profile continues into the next symbol after a register write has cleared the subscription mask; on the RTL, or on the routed netlist with `MASK_FROM=final` |
 | `make check-wake` | the top-level bench, in `tests/wake/wake_top.sv`, on the cases of `tests/wake/cases` (`model/make_wake_cases.py`): words in the first cycle after `rst_n`, after soft resets and after long gaps, a clock switch while the writer is idle, and the first write into each gated group after its root gate has been off; on the RTL, or on the routed netlist with `WAKE_FROM=final` |
 | `make check-plc-density` | the top-level bench, in `tests/ports/ports_top.sv`, on the PLC cases of `tests/ports/cases` (`model/make_port_cases.py`), each with 16 PLC subcarriers a symbol and symbols offered back to back: `plc_density` (120 symbols of 350 to 650 subcarriers at the limit 8, PLC below the NCP field), `plc_density_limit8` (the same sizes with the mask at 15, PLC codewords of 6 to 8 iterations at random places) and `plc_density_limit15` (96 symbols of 300 to 700 subcarriers at the limit 15, PLC codewords of 2 to 15 iterations, where NCP work alone fills about 80% of the engine's time). Every PLC codeword's message must leave, numbered in order with none skipped, beside the model's comparison of every beat; on the RTL (about a minute) |
