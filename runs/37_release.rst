@@ -49,6 +49,17 @@ Idle over full load, economy, SS               65.1%            64.3%
    check-clock-final: port registers 508, farthest 7.1 ps from the mean at u_out.skid_beat[205]$_DFFE_PP_/CLK
    idle over full load at SS: 36.5% (limit 15%, judged here)
 
+``make check-clock`` on the same checkout after the run (four threads) redid
+the stages up to the tree, whose ``4_1_cts.odb`` had the run's SHA-256, and
+read the tree step with placement parasitics: clean in both modes.
+
+::
+
+   mode full: skew 54.1 ps late, 40.0 ps early; insertion max 321.1 ps, mean 262.7 ps
+   mode full: port registers 508, farthest 6.7 ps from the mean at u_writer.skid_word[18]$_DFFE_PP_/CLK
+   mode economy: skew 54.1 ps late, 40.0 ps early; insertion max 320.0 ps
+   clock check full: clean; clock check economy: clean
+
 Idle power
 ----------
 

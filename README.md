@@ -174,7 +174,6 @@ Open:
 - `tests/clock/plc_gate_proof.sh`, the proof of an earlier gather mutant,
   no longer reads the RTL, whose chains are now registers of their own, and
   runs in no target.
-- The clock check has not been run at the tree step of the release layout.
 - The views leave out the exceptions with `-through` or `-to`
   (`doc/integration.rst`).
 - The drawing check runs on the windows that sign-off draws, not on the
