@@ -58,7 +58,7 @@ set raised 0
 foreach gate_name $root_gates {
   set gate [$block findInst $gate_name]
   if {$gate eq "NULL"} {
-    utl::error FLW 960 "no root gate $gate_name"
+    utl::error FLW 960 "no clock gate $gate_name to raise"
   }
   set pins [branch_sinks $block $gate_name]
   lassign [branch_span $clock $pins] early late
