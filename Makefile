@@ -310,9 +310,9 @@ check-intent:
 
 # each fault is a mutant of the mutant check that the ports cannot show, planted in a copy of the RTL as
 # the check draws it, and must fail its intent check in the run that reaches it (runs/21, runs/34, and
-# run 35's survivor 25 for sync). The
-# reader's drawn mutant, its set-up's idle match stuck at 1 in the load of bits, equals the RTL, which
-# tests/intent/reader_bits_proof.sh proves, so the reader's fault loads bits in every idle cycle instead
+# run 35's survivor 25 for sync). The reader's drawn mutant, its set-up's idle match stuck at 1 in the
+# load of bits, equals the RTL, which tests/intent/reader_bits_proof.sh proves, so the reader's fault
+# loads bits in every idle cycle instead
 # The gather's drawn mutant, its gate held open, differs from the RTL only in hold after a restart that
 # comes while a PLC subcarrier is in the demapper, which tests/intent/gather_busy_proof.sh shows, and which a
 # configuration word cannot cause, since the writer takes one only once every subcarrier before it is released

@@ -103,33 +103,30 @@ module tb_intent;
   // clock switch: each synchronizer stage changes only on a rising edge of its side's clock, or when
   // the clear pulls it low, so each first stage gives the second a whole cycle to resolve. A stage
   // clocked on the falling edge moves the sampling by half a cycle, which no port shows.
+  // started_moves counts the clk_pll side's first started stage, which moves once after each rst_n
+  // that starts clk_cnv; sync_moves counts the other stages
   int sync_moves = 0;
+  int started_moves = 0;
 
-  `define SYNC_STAGE(side, stage) \
+  `define SYNC_STAGE(side, stage, moves) \
     always @(u_tb.dut.u_clk.side.stage.q) \
       if (u_tb.dut.u_clk.side.clear_n === 1'b1) begin \
         if (u_tb.dut.u_clk.side.clk !== 1'b1) \
           fail(`"clock switch: side.stage changed away from a rising edge of its clock`"); \
-        sync_moves++; \
+        moves++; \
       end
 
-  `SYNC_STAGE(u_pll_side, u_want_meta)
-  `SYNC_STAGE(u_pll_side, u_want_sync)
-  `SYNC_STAGE(u_pll_side, u_other_meta)
-  `SYNC_STAGE(u_pll_side, u_other_sync)
-  `SYNC_STAGE(u_pll_side, u_second.u_started_meta)
-  `SYNC_STAGE(u_pll_side, u_second.u_started_sync)
-  `SYNC_STAGE(u_cnv_side, u_want_meta)
-  `SYNC_STAGE(u_cnv_side, u_want_sync)
-  `SYNC_STAGE(u_cnv_side, u_other_meta)
-  `SYNC_STAGE(u_cnv_side, u_other_sync)
+  `SYNC_STAGE(u_pll_side, u_want_meta, sync_moves)
+  `SYNC_STAGE(u_pll_side, u_want_sync, sync_moves)
+  `SYNC_STAGE(u_pll_side, u_other_meta, sync_moves)
+  `SYNC_STAGE(u_pll_side, u_other_sync, sync_moves)
+  `SYNC_STAGE(u_pll_side, u_second.u_started_meta, started_moves)
+  `SYNC_STAGE(u_pll_side, u_second.u_started_sync, sync_moves)
+  `SYNC_STAGE(u_cnv_side, u_want_meta, sync_moves)
+  `SYNC_STAGE(u_cnv_side, u_want_sync, sync_moves)
+  `SYNC_STAGE(u_cnv_side, u_other_meta, sync_moves)
+  `SYNC_STAGE(u_cnv_side, u_other_sync, sync_moves)
   `undef SYNC_STAGE
-
-  // the clk_pll side's first started stage, which moves once after each rst_n that starts clk_cnv
-  int started_moves = 0;
-
-  always @(u_tb.dut.u_clk.u_pll_side.u_second.u_started_meta.q)
-    if (u_tb.dut.u_clk.u_pll_side.clear_n === 1'b1) started_moves++;
 
   // what the directed parts of the cases are for
   // cross_16qam: a read of the extractor refused by a buffer write while its return queue has room
@@ -161,7 +158,7 @@ module tb_intent;
     reached("cross_16qam", "a refused extractor read with room for another", refused_with_room);
     reached("fft4k", "a push into a pointer queue of 15 entries", queue_deep);
     reached("clock_switch", "a move of the clk_pll side's first started stage", started_moves);
-    $display("intent: %0d failures; engine stops %0d, offered control %0d, idle reader %0d, held packer %0d, held continuation %0d, refused reads %0d, deep queue %0d, synchronizer moves %0d, started moves %0d",
+    $display("intent: %0d failures; engine stops %0d, offered control %0d, idle reader %0d, held packer %0d, held continuation %0d, refused reads %0d, deep queue %0d, other synchronizer moves %0d, started moves %0d",
              failures, engine_stops, control_offered, reader_idle, pack_held, continuation_held, refused_with_room, queue_deep,
              sync_moves, started_moves);
   end
