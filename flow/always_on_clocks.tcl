@@ -59,6 +59,25 @@ if {[llength $::always_on_registers]} {
   reconnect [$leaf findITerm A] [$block findNet [lindex $best 1]]
   estimate_parasitics -placement
 
+  # still late: the leaf takes its clock one level higher, while that brings it nearer the target
+  for {set raised 0} {$raised < 3} {incr raised} {
+    set before [rise_arrival $clock $probe]
+    if {$before - $target < 12.0} break
+    set net [[$leaf findITerm A] getNet]
+    set driver [net_driver $net]
+    if {$driver eq "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} break
+    reconnect [$leaf findITerm A] [[input_of [$driver getInst]] getNet]
+    estimate_parasitics -placement
+    set after [rise_arrival $clock $probe]
+    if {abs($after - $target) >= abs($before - $target)} {
+      reconnect [$leaf findITerm A] $net
+      estimate_parasitics -placement
+      break
+    }
+    puts [format "always-on registers: leaf raised above %s, %+.1f ps from the target" \
+      [[$driver getInst] getName] [expr {$after - $target}]]
+  }
+
   # still early: delay ahead of the leaf, up to three buffers
   for {set added 0} {$added < 3} {incr added} {
     if {$target - [rise_arrival $clock $probe] < 12.0} break
@@ -66,7 +85,7 @@ if {[llength $::always_on_registers]} {
       -buffer_name clkbuf_always_on_delay -net_name clknet_always_on_delay
     estimate_parasitics -placement
   }
-  puts [format "always-on registers: %d on one leaf on %s (%.0f um), at %.1f ps, %+.1f from the target" \
-    $count [lindex $best 1] [lindex $best 2] [rise_arrival $clock $probe] \
+  puts [format "always-on registers: %d on one leaf below %s, at %.1f ps, %+.1f from the target" \
+    $count [[[net_driver [[$leaf findITerm A] getNet]] getInst] getName] [rise_arrival $clock $probe] \
     [expr {[rise_arrival $clock $probe] - $target}]]
 }

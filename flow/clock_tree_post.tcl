@@ -20,6 +20,22 @@ foreach entry $::sram_gates {
 }
 puts "SRAM gate nets with a stronger driver: $upsized"
 
+# the stronger drivers bring the SRAMs on those nets earlier: a gate that now comes more than
+# 12 ps before the mean takes a delay buffer below it, up to two
+estimate_parasitics -placement
+lassign [mean_arrival $clock] target count
+foreach entry $::sram_gates {
+  set gate_name [lindex $entry 0]
+  if {$gate_name in $::cluster_sram_gates} continue
+  for {set added 0} {$added < 2} {incr added} {
+    set early [expr {$target - [macro_arrival $block $clock $gate_name]}]
+    if {$early < 12.0} break
+    below_gate $block $gate_name BUFx2_ASAP7_75t_L sram_clock_delay
+    estimate_parasitics -placement
+    puts [format "SRAM gate %s %.1f ps early after the stronger drivers: a delay buffer below it" $gate_name $early]
+  }
+}
+
 # the switch's registers on their source gate's clock net
 set source_gates {clk_pll u_clk.u_pll_gate.u_cell clk_cnv u_clk.u_cnv_gate.u_cell}
 foreach entry $::switch_registers {
@@ -28,6 +44,19 @@ foreach entry $::switch_registers {
   [[$block findInst $name] findITerm CLK] connect $net
 }
 puts "switch registers on their source gate's clock net: [llength $::switch_registers]"
+
+# the table gate sits beside the root, and its one wire runs about 120 um to the branch's root
+# buffer by the tables: a buffer halfway along it repeats the edge
+set drive [below_gate $block u_clk.u_tab_gate.u_cell BUFx12_ASAP7_75t_L tab_clock_drive]
+foreach iterm [[[$drive findITerm Y] getNet] getITerms] {
+  if {[$iterm isInputSignal]} {
+    set far [$iterm getInst]
+  }
+}
+lassign [$drive getLocation] near_x near_y
+lassign [$far getLocation] far_x far_y
+$drive setLocation [expr {($near_x + $far_x) / 2}] [expr {($near_y + $far_y) / 2}]
+estimate_parasitics -placement
 
 source $::env(FLOW_DIR)gate_branches.tcl
 source $::env(FLOW_DIR)port_clocks.tcl
@@ -48,6 +77,36 @@ estimate_parasitics -placement
 
 # the gates' enable slack is read after repair, and the moved chains' paths are repaired again
 source $::env(FLOW_DIR)gate_chains.tcl
+
+# early leaves in RVT
+# a leaf whose registers all come more than 12 ps before the mean takes the RVT buffer of its size,
+# which leaks about an eighth of the LVT one at SS and brings them a few picoseconds later; the
+# trunk and the other leaves stay in LVT for the insertion limit
+lassign [mean_arrival $clock] mean count
+set leaves 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]]} continue
+  if {![regexp {^(BUFx\w+)_ASAP7_75t_L$} [[$inst getMaster] getName] -> base]} continue
+  set latest ""
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {![regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} {
+      set latest ""
+      break
+    }
+    set arrival [rise_arrival $clock [sta_pin $iterm]]
+    if {$arrival ne "" && ($latest eq "" || $arrival > $latest)} {
+      set latest $arrival
+    }
+  }
+  if {$latest eq "" || $latest - $mean > -12.0} continue
+  set rvt [[ord::get_db] findMaster ${base}_ASAP7_75t_R]
+  if {$rvt eq "NULL"} continue
+  $inst swapMaster $rvt
+  incr leaves
+}
+estimate_parasitics -placement
+puts "early clock leaves in RVT: $leaves"
 repair_timing_helper
 detailed_placement
 estimate_parasitics -placement

@@ -1,14 +1,14 @@
 # port registers against the mean clock arrival
-# the tree builder balances the free clock's registers against the gated branches with buffers
-# that drive only another buffer; where a port register comes late, such stages on its branch
-# are dropped, one at a time and only while the stage's delay leaves the register within the guard
+# a port register that comes more than the guard late takes its clock one net higher, one level at
+# # a time, while that brings it earlier and leaves it within the guard. Only the register moves,
+# since dropping a delay stage that it shares would move every sink below the stage as well.
 
 set block [ord::get_db_block]
 set clock clk_pll
 set port_guard 15.0
 
 # rise_arrival, mean_arrival, sta_pin and net_driver come from sram_clocks.tcl, sourced
-# just before, whose last estimate of the parasitics this step starts from
+# before, whose clock wire values this step keeps
 
 proc clock_pin_of {inst_name} {
   foreach pin [get_pins -of_objects [get_cells $inst_name]] {
@@ -39,24 +39,6 @@ proc loads_of {net} {
   return $loads
 }
 
-# delay-only stages above a clock pin: a buffer whose single load is another buffer
-proc delay_stages {clock_iterm} {
-  set stages {}
-  set net [$clock_iterm getNet]
-  while {$net ne "NULL"} {
-    set driver [net_driver $net]
-    if {$driver eq ""} break
-    set inst [$driver getInst]
-    if {![regexp {^BUF} [[$inst getMaster] getName]]} break
-    set loads [loads_of $net]
-    if {[llength $loads] == 1 && [regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-      lappend stages $inst
-    }
-    set net [[input_of $inst] getNet]
-  }
-  return $stages
-}
-
 lassign [mean_arrival $clock] mean count
 if {!$count} {
   utl::error FLW 955 "no register clock pins reached by $clock"
@@ -83,30 +65,30 @@ foreach name [dict keys $port_registers] {
 puts [format "port clocks: mean arrival %.1f ps over %d registers, %d port registers, %d more than %.0f ps late" \
   $mean $count [dict size $port_registers] [llength $late_registers] $port_guard]
 
-set dropped 0
+set raised 0
 foreach entry [lsort -real -decreasing -index 1 $late_registers] {
   set name [lindex $entry 0]
   set pin [clock_pin_of $name]
   set clock_iterm [[$block findInst $name] findITerm [get_property $pin lib_pin_name]]
-  foreach stage [delay_stages $clock_iterm] {
-    set offset [expr {[rise_arrival $clock $pin] - $mean}]
-    if {$offset <= $port_guard} break
-    set input [input_of $stage]
-    set output_net [[$stage findITerm Y] getNet]
-    set load [lindex [loads_of $output_net] 0]
-    set stage_delay [expr {[rise_arrival $clock [sta_pin $load]] - [rise_arrival $clock [sta_pin $input]]}]
-    if {$offset - $stage_delay < -$port_guard} continue
-    set input_net [$input getNet]
-    set stage_name [$stage getName]
-    $load disconnect
-    $input disconnect
-    odb::dbInst_destroy $stage
-    odb::dbNet_destroy $output_net
-    $load connect $input_net
+  while {[rise_arrival $clock $pin] - $mean > $port_guard} {
+    set net [$clock_iterm getNet]
+    set driver [net_driver $net]
+    if {$driver eq "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} break
+    set upper [[input_of [$driver getInst]] getNet]
+    set before [rise_arrival $clock $pin]
+    $clock_iterm disconnect
+    $clock_iterm connect $upper
     estimate_parasitics -placement
-    incr dropped
-    puts [format "port clocks: %s dropped (%.1f ps) for %s, now %+.1f ps from the mean" $stage_name \
-      $stage_delay $name [expr {[rise_arrival $clock $pin] - $mean}]]
+    set after [rise_arrival $clock $pin]
+    if {$after - $mean < -$port_guard || $after >= $before} {
+      $clock_iterm disconnect
+      $clock_iterm connect $net
+      estimate_parasitics -placement
+      break
+    }
+    incr raised
+    puts [format "port clocks: %s raised above %s, now %+.1f ps from the mean" $name \
+      [[$driver getInst] getName] [expr {$after - $mean}]]
   }
 }
-puts "port clocks: $dropped delay stages dropped"
+puts "port clocks: $raised port register clock pins raised"

@@ -51,11 +51,9 @@ proc net_driver {net} {
 }
 
 set_propagated_clock [all_clocks]
-# with the clock structure of runs/33, clock wires priced as routed, since the platform's values put
-# a long wire to an SRAM about 90 ps later than the router does
-if {[llength $::cluster_sram_gates]} {
-  source $::env(FLOW_DIR)clock_rc.tcl
-}
+# clock wires priced as routed, since the platform's values put a long wire to an SRAM about 90 ps
+# later than the router does; every step of the tree hook after this one judges with them
+source $::env(FLOW_DIR)clock_rc.tcl
 estimate_parasitics -placement
 
 # mean late arrival at the register clock pins, and their count
