@@ -975,6 +975,12 @@ check-pointer-skip-test:
 	    echo "check-pointer-skip passed pointer_skip_held with the noredirect fault: $$(grep -h '^BENCH' $$dir/run.log | tail -1)"; exit 1; fi; \
 	  echo "check-pointer-skip fails pointer_skip_held with the noredirect fault, as it must: $$(grep -h '^BENCH' $$dir/run.log | tail -1)"
 
+# a field whose every buffer word holds one field subcarrier, which misses the pointer budget on this
+# RTL (a listed miss in the README), so it stays out of ci
+.PHONY: check-pointer-sparse
+check-pointer-sparse:
+	@$(MAKE) --no-print-directory check-pointer-skip SKIP_NAMES=pointer_skip_sparse SKIP_RUN=$(SKIP)/sparse
+
 # the decoder's cells, flip-flops and power by sub-block, from the routed netlist and the
 # reports that idle-power leaves; BREAKDOWN_NETLIST and BREAKDOWN_REPORT take another layout's
 BREAKDOWN_NETLIST ?= $(FINAL)/$(TOP).v

@@ -69,7 +69,7 @@ def test_every_field_needs_eight_iterations_a_codeword_and_is_kept(name):
     assert all(record["iterations"] == 8 * (BLOCKS + 1) for record in records)
 
 
-@pytest.mark.parametrize("name", [name for name in NAMES if name != "pointer_skip_runs"])
+@pytest.mark.parametrize("name", [name for name in NAMES if name not in ("pointer_skip_runs", "pointer_skip_sparse")])
 def test_band_and_pilots_lie_inside_every_field_span(name):
     for symbol in symbols(stored_words(make_skip_cases.CASES, name)):
         classes = classes_of(symbol)
@@ -158,3 +158,16 @@ def test_skip_terms_count_runs_that_fill_a_word_and_single_words():
     assert skip_terms(span_layout([PILOT] * 8)) == (1, 0)
     assert skip_terms(span_layout([PILOT] * 3 + [DATA] + [PILOT] * 4)) == (0, 1)
     assert skip_terms(span_layout([PILOT] * 3 + [DATA] + [PILOT] * 9)) == (1, 1)
+
+
+def test_sparse_case_puts_every_field_subcarrier_in_a_word_of_its_own():
+    found = symbols(stored_words(make_skip_cases.CASES, "pointer_skip_sparse"))
+    assert len(found) == 1
+    classes = classes_of(found[0])
+    start = field_start(classes)
+    assert start >= make_skip_cases.SPARSE_SIZE - make_skip_cases.SPARSE_SPAN
+    layout = np.array(classes)
+    assert skip_terms(layout) == (0, (BLOCKS + 1) * NCP_CARRIERS)
+    assert all(sum(sc_class == DATA for sc_class in classes[word:word + 5]) == 1
+               for word in range(start - start % 5, len(classes), 5))
+    assert run_arguments("pointer_skip_sparse")["pointer_budget"] == str(BUDGET)
