@@ -464,7 +464,7 @@ the project's own checks of the targets that sign-off does not measure.
      - passes on the RTL: every status reports 5 or 6 cycles fewer than the
        cycles from its last subcarrier to its status beat, and the worst
        fields report 4,820 cycles, against 5,000 and against the
-       specification's bound of 4,826 for the fields of ``pointer_worst``
+       specification's bound of 4,827 for the fields of ``pointer_worst``
    * - T4
      - high
      - The reader examined every subcarrier of the NCP field's span at one a
@@ -484,6 +484,20 @@ the project's own checks of the targets that sign-off does not measure.
        check-pointer-skip-test``, which plants a reader that never turns its
        reads
      - passes on the RTL: 4,820 to 4,821 cycles for every band width, 4,837
-       for the 27 runs against their bound of 4,971, and 4,820 at the real
+       for the 27 runs against their bound of 4,975, and 4,820 at the real
        rate in both modes with no input stall; the reader without the turn
        takes 5,300 cycles with the band of 1,200
+   * - T5
+     - high
+     - A word of the NCP field's span that holds a single field subcarrier
+       costs the walk a wait for the next word, since the reader keeps at
+       most three words in flight against five cycles from request to
+       capture. A field whose 672 subcarriers each have a word of their own
+       takes 5,695 pointer cycles.
+     - none yet; the specification counts 1.3 cycles for each such word, as
+       measured, and the interface states the budget only where
+       5 R + 1.3 S stays within 139
+     - ``make check-pointer-sparse`` (``pointer_skip_sparse``: slots 1 and 2
+       excluded and 3 and 4 pilots in every word of the span), outside
+       ``make ci``
+     - fails on the RTL: 5,695 cycles against 5,000

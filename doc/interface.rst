@@ -159,10 +159,14 @@ configuration error.
 
 The pointer budget holds for iteration limits up to the largest one given in
 the specification (section Decoder budgets), which is at least the reset
-value, with any number of pilot, excluded and PLC subcarriers among the NCP
-subcarriers, in up to 27 separate runs that each hold a whole buffer word
-(subcarriers 5j to 5j + 4 of the symbol). A larger limit is accepted, but at
-the real rate the input may then stop while a failing NCP field is decoded.
+value, with pilot, excluded and PLC subcarriers among the NCP subcarriers
+where R runs of them that each hold a whole buffer word (subcarriers 5j to
+5j + 4 of the symbol) and S words of the field's span that hold a single
+field subcarrier keep 5 R + 1.3 S within 139 (specification, Pointer
+budget), for example 27 such runs or about 100 such words. A field with more
+is not covered: one whose every word holds a single field subcarrier takes
+5,695 cycles. A larger limit is accepted, but at the real rate the input may
+then stop while a failing NCP field is decoded.
 
 Counters
 ~~~~~~~~

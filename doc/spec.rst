@@ -872,15 +872,18 @@ c_end       116           the CRC result (its 48 cycles ran during the CRC
                           block) and two control cycles, then the entry walk: a
                           division by 5 (14 cycles) and 16 cycles for each of
                           the six data blocks
-c_skip      5 R + S       other subcarriers (pilot, excluded or PLC) in the
+c_skip      5 R + 1.3 S   other subcarriers (pilot, excluded or PLC) in the
                           field's span. One inside a word costs nothing, since
                           the walk steps to the word's next data-class slot at
                           once. Each run of them that fills a whole buffer word
                           costs at most 5 cycles, the read latency of the word
                           that the run's place names (R runs). Each word that
-                          holds a single subcarrier of the field costs at most
-                          one cycle more, since the reads bring a word in two
-                          (S words)
+                          holds a single subcarrier of the field adds the wait
+                          for the next word, since at most three words are in
+                          flight against five cycles from request to capture:
+                          1.3 cycles a word in ``pointer_skip_sparse`` (S
+                          words). The 1.3 is measured on that case, not
+                          bounded
 c_bank      1 + c_skip/4  reads refused for a write of the writer. The writer
                           writes at most one word in five cycles. A refusal
                           delays the walk only at the field's first word and
@@ -894,10 +897,14 @@ The worst pointer time is::
 
 At the reset limit of 8 this is 446 + 16 + 5 + 7 x 606 + 116 + 1 = 4,826
 cycles plus 1.25 x c_skip, a margin of 174 cycles for a field whose span
-holds no whole word of other subcarriers. The number of other subcarriers
-does not enter, since a run of any length costs at most 5 cycles. The
-budget holds for 5 R + S up to 139, for example 27 separate runs that each
-fill a word, such as excluded bands, in the span of one field. Every further
+holds no whole word of other subcarriers and no word with a single field
+subcarrier. The length of a run does not enter, since a run of any length
+costs at most 5 cycles. The budget holds for 5 R + 1.3 S up to 139, for
+example 27 separate runs that each fill a word, such as excluded bands, in
+the span of one field, or about 100 words with a single field subcarrier.
+It is missed beyond that: ``pointer_skip_sparse``, whose 672 field
+subcarriers each have a word of their own (``make check-pointer-sparse``),
+takes 5,695 cycles. Every further
 iteration adds 7 x 62 = 434 cycles. With PLC decoding on, the largest limit
 that keeps the budget, ``I_max``, is therefore 8, and above 8 a PLC decode is
 never preempted. With PLC decoding off, c_wait is 3 and T_ptr at 9 is 4,817,
@@ -908,7 +915,7 @@ Without input during the decode, c_bank is 0. The ``pointer_worst`` case of
 ``make check-pointer-cycles`` holds each symbol until the one before is done,
 ends a PLC codeword at 8 iterations 0 to 300 subcarriers before each
 symbol's end and spans up to 51 single PLC subcarriers in its fields. It
-reports 4,820 cycles against its bound of 4,826.
+reports 4,820 cycles against its bound of 4,827.
 
 Engine cycles at idle
 ~~~~~~~~~~~~~~~~~~~~~
