@@ -11,6 +11,29 @@ netlist of the release 1.1 run (run 25, commit 8a9290f): the bench's
 activity as SAIF, and the static timer reports power with the extracted
 parasitics at SS and TT. SRAM power is reported but is not part of the ratio.
 
+Release 1.7
+-----------
+
+On the release 1.7 layout (run 39, commit 632f2e4, ``make signoff`` on a
+clean checkout), ``make idle-power`` gave idle 1.064 mW and full load
+2.914 mW at SS, **36.5%** (32.2% at TT), and ``make idle-power-economy``
+gave 0.723 and 1.117 mW, **64.7%** (57.8% at TT). Under the reset budget the
+rows at idle are leakage 0.185, clock root and trunks 0.392, gated trees
+0.136, decoder 0.142 and writer and banks 0.195 mW, against an allowance of
+0.326 mW. In economy they are leakage 0.182, clock root and trunks 0.126,
+gated trees 0.105, decoder 0.129 and writer and banks 0.166 mW, against an
+allowance of 0.070 mW. Leakage at SS is 0.122 mW in LVT, 0.035 mW in the
+SRAM flavour and 0.028 mW in RVT.
+
+Release 1.6 (run 38) had 36.7% and 65.0%, with leakage 0.193, clock root
+and trunks 0.386, gated trees 0.138, decoder 0.143 and writer and banks
+0.194 mW at idle in full rate. Release 1.7 has the same RTL and a new tree
+step (commit 632f2e4), which among other changes puts the 34 clock leaves
+whose registers all come more than 12 ps before the mean in RVT. Those
+leaves account for about 0.001 mW of the 0.008 mW that leakage fell by; the
+rest was not traced. Full rate is back at release 1.5's 36.5%, and economy
+stays 0.4 points above release 1.5's 64.3%.
+
 Release 1.5
 -----------
 

@@ -109,8 +109,8 @@ Port budgets
 The budgets come from the mode constraints. Input and output delays count
 from the clock arrival at one register near the mean arrival of the block's
 port registers, which the hand-off constraints name with ``-reference_pin``
-(``u_ncp.u_plc.g_chain[1].entries[1454]`` in every mode of the release 1.5
-layout, run 37). The flow picks this register again for each layout.
+(``u_ncp.u_engine.d_post[119]`` in every mode of the release 1.7 layout,
+run 39). The flow picks this register again for each layout.
 Minimum delays are 0 in every mode.
 
 The stream inputs are ``in_valid``, ``in_type``, ``in_data`` and
@@ -214,9 +214,9 @@ switch                              switch before, measured
 ==================================  ========================================
 
 The measured figures come from ``make check-mux`` in the release runs of
-commits 8662af8 (run 35), 634d144 (run 36) and e57b3a3 (run 37), on the RTL
-and on the routed netlist. The clock switch's RTL is the same in all three,
-and their extremes agree. The clock
+commits 8662af8 (run 35), 634d144 (run 36), e57b3a3 (run 37) and 632f2e4
+(run 39), on the RTL and on the routed netlist. The clock switch's RTL is the
+same in all four, and their extremes agree. The clock
 switching results document lists each switch and what the simulation leaves
 out.
 
@@ -315,7 +315,7 @@ run 14 took the workload's power at SS in full rate and 3 mW for each SRAM
 The 3 mW is the specification's assumption for the SRAM, whose view gives
 about 0.14 mW a macro in the runs below.
 
-The standard-cell power of the release 1.5 layout (run 37), from ``make
+The standard-cell power of the release 1.7 layout (run 39), from ``make
 idle-power`` and ``make idle-power-economy`` on the final netlist, is given
 below. Full rate runs the bench's ``workload`` case (every profile
 subscribed) and its ``idle`` case (none subscribed) at the channel's real
@@ -329,21 +329,21 @@ breaks each down by unit, by budget row, by threshold and by clock branch.
 =======  ==========  ============  =========  ===========  ===================
 Mode     Corner      Run           Total mW   SRAMs mW     Standard cells mW
 =======  ==========  ============  =========  ===========  ===================
-full     SS          workload      4.677      1.758        2.919
-full     SS          idle          2.725      1.659        1.066
-full     TT          workload      5.248      1.758        3.490
-full     TT          idle          2.785      1.659        1.126
-economy  SS          economy       2.772      1.668        1.104
-economy  SS          economy_idle  2.357      1.647        0.710
-economy  TT          economy       2.862      1.668        1.195
-economy  TT          economy_idle  2.332      1.647        0.685
+full     SS          workload      4.672      1.758        2.914
+full     SS          idle          2.723      1.659        1.064
+full     TT          workload      5.239      1.758        3.481
+full     TT          idle          2.779      1.659        1.120
+economy  SS          economy       2.785      1.668        1.117
+economy  SS          economy_idle  2.370      1.647        0.723
+economy  TT          economy       2.875      1.668        1.207
+economy  TT          economy_idle  2.344      1.647        0.698
 =======  ==========  ============  =========  ===========  ===================
 
-Idle is 36.5% of full load at SS in full rate and 64.3% in economy, against
+Idle is 36.5% of full load at SS in full rate and 64.7% in economy, against
 a target of at most 15% in both. The block's register groups are clocked
 only where work is, and storage and every cell off the clock network with
-slack use the SRAM threshold flavour, but leakage (0.182 mW at SS), the
-always-on clock tree with its gates (0.541 mW in full rate) and the
+slack use the SRAM threshold flavour, but leakage (0.185 mW at SS), the
+always-on clock tree with its gates (0.528 mW in full rate) and the
 decoder's and writer's work on the NCP and PLC do not scale with traffic. A
 chip that keeps ``clk_pll`` running in economy adds the tree up to the shut
 source gate, about 0.08 mW at SS. Leakage at SS is about eleven times that

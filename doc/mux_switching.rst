@@ -14,10 +14,10 @@ commit 8662af8 (run 35), which runs two testbenches on the RTL and on the
 routed netlist. The mux-switching testbench printed the same table on both,
 figure for figure, and both ended ``mux check: PASS``. The request
 testbench's figures below are the routed netlist's, and both of its runs
-ended ``switch request check: PASS``. The runs of commits 634d144 (run 36)
-and e57b3a3 (run 37), with the same clock switch RTL on new layouts, drew
-other stream words and gave the same extremes: 12.6 and 12.4 ns in the two directions,
-406.9 ps, pauses up to 9.1 and 1.5 ns, and 12.8 and 11.2 ns in the request
+ended ``switch request check: PASS``. The runs of commits 634d144 (run 36),
+e57b3a3 (run 37) and 632f2e4 (run 39), with the same clock switch RTL on new
+layouts, drew other stream words and gave the same extremes: 12.6 and
+12.4 ns in the two directions, 406.9 ps, pauses up to 9.1 and 1.5 ns, and 12.8 and 11.2 ns in the request
 testbench's cases c and d.
 
 Testbench

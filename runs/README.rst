@@ -46,10 +46,11 @@ Run   Stage reached      Commit     WNS (ps)  TNS (ns)   Hold      Overflow  DRC
 36    whole sign-off     634d144    +16.1     0          +7.2      --        0    83,532   `36_release.rst`
 37    release 1.5        e57b3a3    +20.8     0          +1.1      --        0    83,532   `37_release.rst`
 38    release 1.6        106bb50    +15.4     0          +7.2      --        0    84,572   `38_release.rst`
+39    release 1.7        632f2e4    +14.1     0          +9.7      --        0    84,572   `39_release.rst`
 ====  =================  =========  ========  =========  ========  ========  ===  =======  ==============================
 
 ``signoff.csv`` holds the main figures of the last recorded sign-off run
-(run 38, the release 1.6 run); the sign-off command writes it with
+(run 39, the release 1.7 run); the sign-off command writes it with
 ``--record`` and compares later runs with it.
 
 Cells are those of the synthesized netlist, SRAMs included. A commit with a
