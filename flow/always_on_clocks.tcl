@@ -63,11 +63,8 @@ if {[llength $::always_on_registers]} {
   for {set raised 0} {$raised < 3} {incr raised} {
     set before [rise_arrival $clock $probe]
     if {$before - $target < 12.0} break
-    set net [[$leaf findITerm A] getNet]
-    set driver [net_driver $net]
-    if {$driver eq "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} break
-    reconnect [$leaf findITerm A] [[input_of [$driver getInst]] getNet]
-    estimate_parasitics -placement
+    set net [raise_clock_pin [$leaf findITerm A]]
+    if {$net eq ""} break
     set after [rise_arrival $clock $probe]
     if {abs($after - $target) >= abs($before - $target)} {
       reconnect [$leaf findITerm A] $net
@@ -75,7 +72,7 @@ if {[llength $::always_on_registers]} {
       break
     }
     puts [format "always-on registers: leaf raised above %s, %+.1f ps from the target" \
-      [[$driver getInst] getName] [expr {$after - $target}]]
+      [[[net_driver $net] getInst] getName] [expr {$after - $target}]]
   }
 
   # still early: delay ahead of the leaf, up to three buffers

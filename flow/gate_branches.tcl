@@ -99,6 +99,8 @@ foreach net [branch_nets $block [$free_net getName]] {
 }
 
 lassign [mean_arrival $clock] mean count
+# the spread over every sink changes only where a raise stays, which updates it
+lassign [sink_span $clock] low high
 set raised 0
 foreach gate_name $root_gates {
   set gate [$block findInst $gate_name]
@@ -110,15 +112,10 @@ foreach gate_name $root_gates {
   puts [format "gate branches: %s, %d sinks from %+.1f to %+.1f ps of the mean" $gate_name \
     [llength $pins] [expr {$early - $mean}] [expr {$late - $mean}]]
   set clock_iterm [$gate findITerm CLK]
-  lassign [sink_span $clock] low high
   while {$late - $mean > $branch_guard} {
-    set net [$clock_iterm getNet]
+    set net [raise_clock_pin $clock_iterm]
+    if {$net eq ""} break
     set driver [net_driver $net]
-    if {$driver eq "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} break
-    set upper [[[$driver getInst] findITerm A] getNet]
-    $clock_iterm disconnect
-    $clock_iterm connect $upper
-    estimate_parasitics -placement
     lassign [branch_span $clock $pins] new_early new_late
     lassign [sink_span $clock] new_low new_high
     # a raise that brings the branch too early may still serve with delay buffers below the gate

@@ -1,6 +1,6 @@
 # port registers against the mean clock arrival
 # a port register that comes more than the guard late takes its clock one net higher, one level at
-# # a time, while that brings it earlier and leaves it within the guard. Only the register moves,
+# a time, while that brings it earlier and leaves it within the guard. Only the register moves,
 # since dropping a delay stage that it shares would move every sink below the stage as well.
 
 set block [ord::get_db_block]
@@ -71,14 +71,9 @@ foreach entry [lsort -real -decreasing -index 1 $late_registers] {
   set pin [clock_pin_of $name]
   set clock_iterm [[$block findInst $name] findITerm [get_property $pin lib_pin_name]]
   while {[rise_arrival $clock $pin] - $mean > $port_guard} {
-    set net [$clock_iterm getNet]
-    set driver [net_driver $net]
-    if {$driver eq "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} break
-    set upper [[input_of [$driver getInst]] getNet]
     set before [rise_arrival $clock $pin]
-    $clock_iterm disconnect
-    $clock_iterm connect $upper
-    estimate_parasitics -placement
+    set net [raise_clock_pin $clock_iterm]
+    if {$net eq ""} break
     set after [rise_arrival $clock $pin]
     if {$after - $mean < -$port_guard || $after >= $before} {
       $clock_iterm disconnect
@@ -88,7 +83,7 @@ foreach entry [lsort -real -decreasing -index 1 $late_registers] {
     }
     incr raised
     puts [format "port clocks: %s raised above %s, now %+.1f ps from the mean" $name \
-      [[$driver getInst] getName] [expr {$after - $mean}]]
+      [[[net_driver $net] getInst] getName] [expr {$after - $mean}]]
   }
 }
 puts "port clocks: $raised port register clock pins raised"

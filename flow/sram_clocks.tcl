@@ -118,6 +118,19 @@ proc reconnect {iterm net} {
   $iterm connect $net
 }
 
+# moves a clock input pin from its net to the input net of the buffer that drives it, and returns
+# the net it was on, or "" where no buffer drives it and nothing moved
+proc raise_clock_pin {iterm} {
+  set net [$iterm getNet]
+  set driver [net_driver $net]
+  if {$driver eq "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    return ""
+  }
+  reconnect $iterm [[[$driver getInst] findITerm A] getNet]
+  estimate_parasitics -placement
+  return $net
+}
+
 proc hang {block gate_name net_name} {
   reconnect [[$block findInst $gate_name] findITerm CLK] [$block findNet $net_name]
 }
