@@ -39,7 +39,8 @@ of it beside the locked limits, with an empty home folder and eight threads
   against 30 ps.
 - Idle is 36.5% of full load at SS in full rate and 64.7% in economy, and
   still above the 15% target. **The design is not signed off** on idle
-  power, which is the two rows of `signoff/pending`. `make signoff` ended
+  power, which is two of the three rows of `signoff/pending`; the third is
+  the pointer budget's miss on a sparse NCP field (below). `make signoff` ended
   with `make signoff: FAIL ( idle-power idle-power-economy )`.
 - Every other project check of `make signoff` passed on the release
   layout: the views against each other and against OpenSTA, scan shift,
@@ -72,9 +73,11 @@ in shift (+124.0 ps against +130.2 ps) are still worse.
 
 The release layout was built from the RTL through the flow's own stages.
 The project has no ECO or metal-change script, so none stays outside the
-build. Later commits change the documents, the run record, the pictures and
+build. Later commits change the documents, the run record, the pictures,
 the pointer cases outside the release's checks (`pointer_skip_sparse`, and
-the bounds of the generated pointer cases) only.
+the bounds of the generated pointer cases) and, in commit `bddc1c5`, the
+tree step's code without its result: rebuilt on the release's placement, the
+tree step gives a `4_1_cts.odb` with the release's SHA-256.
 
 Release 1.6 (commit `106bb50`, runs/38) passed the sign-off command and the
 clock check (skew 63.2 ps), with idle at 36.7% and 65.0%.
@@ -162,7 +165,8 @@ Open:
   and the interface states the budget only where that stays within 139, for
   example 27 such runs or about 100 such words. `make check-pointer-sparse`
   (672 field subcarriers, each in a word of its own) takes 5,695 cycles and
-  fails. The requirements set no condition on the channel, and no DOCSIS
+  fails; it is a row of `signoff/pending`. The requirements set no
+  condition on the channel, and no DOCSIS
   3.1 bound on exclusions among the NCP subcarriers was found to cite.
   Reaching it would take a read per cycle and reads that do not wait
   on the word before, for example a compacted copy of the field's
